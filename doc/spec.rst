@@ -1,0 +1,942 @@
+Rottnest-MSHR specification
+===========================
+
+Rottnest-MSHR is the miss-status and victim buffer of one slice of a shared
+L2 cache in an automotive SoC. The SoC runs eight cores as four lockstep pairs
+over a 2 MB L2 in four slices, and the block is instanced once per slice. It
+takes misses and dirty victim lines from the slice's tag pipeline, merges
+misses to lines already in flight, reads lines from memory and writes victims
+back over an AXI4 manager port, and returns each filled line to the slice with
+the requesters that wait on it.
+
+Every miss and victim carries a criticality level, level 0 to level 3, where
+level 0 (ASIL D) is the most critical and level 3 (QM) the least. Each level
+owns its own MSHRs, victim entries, buffer lines and write slots, so traffic
+of one level never takes a resource of another. This follows the
+partitioned replacement of the shared cache in ISOLDE D2.2, *Intermediate
+report on foundational IP cores*, section 4.1.2 (Improved L2C-lite), which
+partitions the cache to remove interference between tasks.
+
+The block is one flat level in ASAP7 at 1.11 GHz, about 80,000 cells and 32
+SRAM macros. What is seen at the ports and registers is specified in
+``interface.rst``, and that document wins where the two differ. The review of
+this plan is kept in ``design_review.rst``.
+
+Sizes
+-----
+
+The sizing parameter ``ENTRIES_PER_LEVEL`` (``N``) is 8 and may be set from 4
+to 8. The buffer macros hold 32 lines, which caps it at 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - at N = 8
+     - formula
+   * - MSHRs, each with a fill-buffer line
+     - 32
+     - 4N
+   * - victim entries, each with a victim-buffer line
+     - 32
+     - 4N
+   * - targets per MSHR
+     - 4
+     -
+   * - miss queue places per level
+     - 2
+     -
+   * - park and replay registers per level
+     - 1 and 1
+     -
+   * - write slots per level (reset value)
+     - 8
+     - N
+   * - interference counters
+     - 16 of 32 bits
+     -
+   * - fill-buffer and victim-buffer macros
+     - 16 and 16
+     -
+
+Data flow
+---------
+
+A miss enters its level's queue at the north edge. The allocation stage
+compares it with every entry and either merges it into the MSHR of its line,
+parks it, hands it back for replay, or allocates an MSHR. The MSHR's read goes
+out on AR at the south edge. The two R beats are encoded lane by lane and
+written into the fill-buffer macros. The completed fill is read from the 16
+macros, corrected, and registered for the fill port at the north edge, with
+its targets.
+
+A victim line arrives at the north edge, is captured whole, encoded with its
+dirty bits and written into the victim-buffer macros. When it wins the write
+channel, it is read in two halves, corrected, and sent as AW and two W beats
+at the south edge, with WSTRB from the dirty bits. Its B response frees the
+entry and releases any MSHR whose read waited on it.
+
+The line is split into 16 lanes of 32 bits. AXI beat lane ``k`` carries lane
+``k`` in beat 0 and lane ``k+8`` in beat 1, and the L2 data array's banks
+hold lanes in the order 0, 8, 1, 9 and so on to 7, 15 from west to east. Lane
+pair ``k`` (lanes ``k`` and ``k+8``) has its slice pins, its four
+macros and its AXI pins in one column of the strip, which is called group
+``k``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - unit
+     - function
+     - storage
+   * - ``miss_alloc``
+     - miss queues, the one-cycle match and allocation stage, merges, park
+       and replay registers, dependencies
+     - queues, park and replay registers
+   * - ``mshr_table``
+     - 4N MSHRs: line address, level, way, dependency, beat state, four
+       targets, error flags
+     - flip-flops
+   * - ``victim_table``
+     - 4N victim entries: line address, own and effective level, drain and
+       slot state, failure
+     - flip-flops
+   * - ``fabric_arbiter``
+     - grants AR, AW and W, and the fill output by effective level and age,
+       write slots
+     - age matrices, slot counters
+   * - ``fill_path``
+     - R beat encode, 16 fill-buffer macros, read, correction
+     - 16 macros
+   * - ``victim_path``
+     - victim capture, encode with dirty bits, 16 victim-buffer macros,
+       read, correction, W beats with WSTRB
+     - 16 macros
+   * - ``fill_output``
+     - fill output register and skid register
+     - flip-flops
+   * - ``axi_manager``
+     - AXI channel registers, W buffer, ID and response handling
+     - flip-flops
+   * - ``interference_counters``
+     - 4 x 4 saturating counters
+     - flip-flops
+   * - ``ring_node``, ``ring_regs``
+     - register ring node (``ring_clk``), core registers, the crossing
+       between them
+     - flip-flops
+   * - wrappers
+     - ``sram_1r1w_32x46``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     -
+
+Pipelines
+---------
+
+Cycles count ``clk`` edges. "End of ``n``" is the edge that ends cycle ``n``.
+
+Fill path
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - 0
+     - the last R beat transfers and is registered at the pin
+   * - 1
+     - its 8 lanes are encoded (39,32) and written to the 8 macros of that
+       beat's lanes at the end of 1, and the completed fill requests the fill
+       output, whose grant is registered into the read-address copies of
+       each group
+   * - 2
+     - the 16 fill macros are read at the end of 2
+   * - 3
+     - the 16 lanes are checked and corrected, and the line and its targets
+       are registered into the fill output register at the end of 3
+   * - 4
+     - the fill output register drives the port
+
+Beat 0 is written in the same way at the end of its own cycle 1. With the
+slice ready and no older fill waiting, the fill transfers four cycles after
+its last beat, against a limit of six. The skid register behind the output
+register lets one grant per cycle go on while ``slc_fill_ready`` is high, and
+grants stop when both are full. A line is never read and written in one cycle,
+because a fill line is written only before its fill is granted and read only
+after.
+
+Victim capture
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - t
+     - the victim transfers, its entry is taken, and the line and mask are
+       captured at the end of t
+   * - t+1
+     - the 16 lanes are encoded (43,36) with their dirty bits and written to
+       all 16 victim macros at the end of t+1, while the allocation stage
+       compares misses with the captured address
+   * - t+2
+     - the victim table holds the address, and the victim may request the
+       write channel
+
+Drain
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - d
+     - the write channel is granted, and the read address is registered
+   * - d+1
+     - lanes 0 to 7 are read
+   * - d+2
+     - beat 0 is corrected, and lanes 8 to 15 are read
+   * - d+3
+     - AW and W beat 0 are on the port
+   * - d+4
+     - W beat 1 is on the port
+
+A two-beat W buffer absorbs ``axi_wready`` low. A drain is granted only when
+its AW and both beats have room, so AW is presented with its first beat and
+the two beats of a write stay together. With ``axi_awready`` and
+``axi_wready`` high, one writeback leaves every two cycles.
+
+Match and allocation
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - a-1
+     - the miss is chosen from the queues' next state and loaded into the
+       stage register at the end of a-1
+   * - a
+     - its address is broadcast to 4N MSHRs, 4N victim entries, the victim in
+       capture and the sticky error address, the outcome is decided with
+       free vectors taken from the tables' next state, and the tables are
+       written at the end of a
+   * - a+1
+     - the next miss is compared against the updated tables, with no bypass
+
+The free-entry and free-target vectors for cycle ``a+1`` are computed in
+cycle ``a`` from the next state, this cycle's pick included, so back-to-back
+allocations or merges with one entry or one target left are exact.
+
+AR
+~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - a
+     - the MSHR is allocated (or its dependency clears at a B response)
+   * - a+1
+     - the MSHR is eligible, the AR arbiter grants it, and the AR register
+       is loaded at the end of a+1
+   * - a+2
+     - AR is on the port until ``axi_arready``
+
+Ring access
+~~~~~~~~~~~
+
+The ring runs at 200 MHz. A core register access crosses to ``clk`` and back
+through a four-phase request and acknowledge handshake, each level passing a
+two-flop synchronizer, with address and data held stable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - ``ring_clk``
+     - step
+   * - h
+     - a request header with hop 0 arrives and is taken
+   * - h+1
+     - its data word arrives
+   * - h+2
+     - a ring register is read or written, or the request to the core
+       domain is raised
+   * - h+3
+     - a ring register's response header is sent, and its data word at h+4
+   * - core side
+     - the request is seen after two ``clk`` flops, the register is
+       accessed (a counter read takes its snapshot), and the acknowledge is
+       raised with the data and status held
+   * - ring side
+     - the acknowledge is seen after two ``ring_clk`` flops, the request
+       falls, and the node waits for the acknowledge to fall before it sends
+       the response header and data word
+
+A core register access answers in about 10 ``ring_clk`` cycles, within the
+16 that the interface allows, because the handshake returns to low before the
+response leaves. While the node sees the core domain in reset, it answers
+with status 1 at once. The node follows the core domain's synchronized reset,
+not ``rst_n`` itself, so that a request is never raised to a core side that
+is still held, and the core side acts only on a request that rises after its
+reset.
+
+Allocation outcomes
+-------------------
+
+Each level has a queue of two misses with a registered ready bit, and one park
+register and one replay register. The stage takes one miss per cycle, the
+most critical level first, and skips a blocked level. The outcomes, first
+match first, are listed in ``interface.rst`` (Allocation and match). In short:
+an open MSHR with a free target takes a merge. A closed or full MSHR sends the
+miss to the park register, else to the replay register, else blocks the
+level. A miss with no MSHR hit allocates in its own level, with a dependency
+on a pending victim of its line. A level with no free MSHR is blocked until
+one frees.
+
+Merges close the cycle after the fill is granted. When a fill transfers, the
+park registers waiting on it and every queued miss of its line, including
+one that transfers at the port in that cycle, are sent for replay, and the
+slice withdraws its unaccepted misses of the line from the next cycle. A line
+never has two MSHRs and is never fetched twice while a miss of it waits.
+
+A victim is allocated on arrival into a free entry that its level's ready bit
+promises. Victims never queue, because a queued victim could be overtaken by
+a miss of its own line that would read the old data from memory.
+
+Effective levels and the arbiter
+--------------------------------
+
+Priority inheritance keeps lower-level traffic from holding up a level-0
+request for long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - object
+     - effective level, the most critical of
+     - used for
+   * - MSHR
+     - its own level, its targets' levels, the levels of park registers
+       waiting on it, and the levels of misses that hit it and went to a
+       replay register (kept until it frees)
+     - AR order, ARQOS, fill order among equals, counter charges
+   * - victim
+     - its own level and the effective levels of the MSHRs waiting on it,
+       one cycle late
+     - AW and W order, AWQOS
+
+The arbiter grants three resources each cycle. AR goes to the most critical
+effective level first and the oldest allocation within it, by an age matrix.
+The write channel goes the same way among victims that are eligible. The fill
+output takes completed fills first, oldest completion first, and then
+replays, most critical level first and park register before replay register.
+Fills go ahead of replays so that replays of a popular line cannot push a
+fill past its latency limit.
+
+Each level owns write slots, from 1 to ``N`` over the ring and ``N`` after
+reset. A write holds a slot of its own level from AW issue to B whatever its
+effective level. A victim is eligible when its own level has a free slot, or
+when its effective level is more critical than its own. An inherited victim
+therefore issues even when its own level's slots are all in use, keeping its
+inherited AWQOS and W priority, and never takes a slot of the level it
+inherited from.
+
+AxQOS carries 3 minus the effective level, so a larger value is more urgent,
+and AxUSER carries the requester ID. The identity of the requester thus
+survives the cache on the AXI user bits, as in ISOLDE D2.2, section 4.2.3
+(Context-Aware BUS), and its urgency on the QoS bits, which the traffic
+sniffer of section 4.2.2 (AXI traffic sniffer) reads.
+
+A level-0 request loses at most 4 cycles to lower-level traffic while the
+fabric and the slice are ready. On the write channel the bound comes from AW
+being issued only when its beats can follow at once, so a level-0 write waits
+behind at most one lower-level write of two beats.
+
+Interference counters
+---------------------
+
+The counters follow the contention monitor of ISOLDE D2.2, section 4.2.2 (AXI
+traffic sniffer), which blames the head of a queue for the delay of the
+requests behind it. Counter ``C[w][h]`` counts cycles in which a request of
+effective level ``w`` waited at a resource that a request of effective level
+``h`` held or won. The four resources are the allocation stage, AR, the
+write channel and the fill output, so one counter can gain up to 4 per cycle.
+The rule in full, with freeze and clear, is in ``interface.rst``
+(Interference counters).
+
+Errors and error injection
+--------------------------
+
+Fill lanes use a (39,32) SEC-DED Hamming code and victim lanes a (43,36)
+code over the dirty bits and the data. Fill writes and victim drains use 8
+codecs each, and fill reads and victim captures 16.
+
+An R error response or an uncorrectable fill lane flags the fill as a data
+error. A victim fails on a B error response or an uncorrectable lane at
+drain, whose WSTRB bits are then cleared so that memory keeps its old bytes.
+A failed victim releases its waiting MSHRs with the writeback error, and is
+recorded in the sticky error register (kind, level and line address) or
+held there until the register is free. Misses of the recorded line, and of
+held failed victims, are flagged as writeback errors until software clears
+the register, so a detected loss never turns into a clean fill. The
+error-injection register corrupts one or two bits of the next fill or victim
+code word of lane 0, so that the safety mechanism can be tested in the field
+and by the testbench.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 901 ps
+     - core domain, both clocks of every macro
+   * - ``ring_clk``
+     - 5 ns, asynchronous
+     - ring node at the west end
+   * - both, scan shift
+     - 10 ns
+     - mode ``shift``
+
+Every flip-flop has a synchronous reset or none, because the ASAP7 scan
+flops have no asynchronous reset. Each reset input passes a ``reset_sync`` of
+its domain (two synchronizing flops and a registered stage), so a reset must
+last at least 4 running clock edges, and the first transfer is accepted at
+the 4th edge after release. A core reset alone clears the whole core domain,
+with the slice and the fabric, and sets ``STATUS.core_reset_seen`` so that a
+reset of any length is seen. A ring reset alone clears only the ring node.
+The exact rules are in ``interface.rst`` (Resets).
+
+The only crossings are the reset of the core domain into the ring node and
+the request and acknowledge levels of the register handshake, each through
+``sync_2ff``. The data of the handshake is sampled only after its level has
+been synchronized and is held stable until then.
+
+Scan has 16 chains, balanced by length (about 750 flops each) and stitched by
+location after a first placement. The ring-domain flops lead one chain behind
+a lockup latch. Clock gates are ``clock_gate`` instances, with ``scan_en`` on
+the test enable, on the wide registers: the fill output and skid registers,
+the victim capture register, the W buffer and the table entries.
+
+Memories
+--------
+
+All 32 macros are ``fakeregfile_32x46`` of the ASAP7 platform, 1R1W with 32
+words of 46 bits, 6.08 x 16.8 um, with every signal pin on the west edge on
+M4 and supplies as 11 horizontal M4 stripes per net. They are reached only
+through ``sram_1r1w_32x46``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - buffer
+     - bits used
+     - live inputs
+     - word
+   * - fill
+     - 39 of 46
+     - 51
+     - 32 data and 7 check bits
+   * - victim
+     - 43 of 46
+     - 55
+     - 32 data, 4 dirty and 7 check bits
+
+Unused write bits are tied low and ``wmask_in`` is tied high. The platform's
+simulation model has unusable ports, so the project keeps its own behavioural
+model, ``model/fakeregfile_32x46.v``, with write-mask semantics. Its Liberty
+view is typical only (218 ps clock to output, 50 ps setup and hold), so
+sign-off adds a 10% derate, and every figure that rests on it is an
+estimate.
+
+Floorplan
+---------
+
+The block is a strip of about 6:1 whose long edges face the L2 data array
+(north) and the mesh stop (south). The outline is fixed from the trial
+synthesis at 62% starting utilization, counting macros, and frozen at RTL
+freeze. The estimate below uses about 8,600 um2 of cells (12,000 flip-flops
+and 68,000 other cells) until synthesis gives the real figure.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - figure
+   * - cell area, estimate
+     - 8,600 um2
+   * - cell area, trial synthesis
+     - not yet synthesized
+   * - macro area, 32 x 6.08 x 16.8 um
+     - 3,269 um2
+   * - core area at 62%, (8,600 + 3,269) / 0.62
+     - 19,143 um2
+   * - height at 6:1, sqrt(19,143 / 6)
+     - 56.5 um, taken as 210 rows of 0.27 um = 56.70 um
+   * - width, 19,143 / 56.70 = 337.6 um, rounded up on the 0.054 um site
+       grid
+     - 338.04 um (6,260 sites)
+   * - utilization of that core
+     - 61.9%
+
+Macro groups
+~~~~~~~~~~~~
+
+Each group is a 2 x 2 block of macros under its bank pair, on the strip's
+centre line. The two fill macros form the west column (R0, pins facing west)
+and the two victim macros the east column (MY, pins facing east), abutted.
+The macros stay unrotated so that their M4 supply stripes run across the M5
+straps and connect. The upper macro is placed 63 rows above the lower, so
+both sit on the row grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - figure
+   * - block width, 2 x 6.08 um
+     - 12.16 um
+   * - block height, 63 rows + 16.8 um
+     - 33.81 um
+   * - lower macro at row 42
+     - y = 11.34 um
+   * - rows north of the block, less a 2 um halo
+     - 9.55 um (35 rows)
+   * - rows south of the block, less a 2 um halo
+     - 9.34 um (34 rows)
+
+A group's fill logic (one encoder, two decoders, read-address copies) sits in
+the channel west of its block and its victim logic (two encoders, one
+decoder) in the channel east of it. Its slice-side registers (fill output and
+skid lanes, victim capture lanes) lie in the rows to the north and its AXI
+registers (R beat lanes, W buffer lanes) in the rows to the south. Every
+channel is at least 14 um wide. After the 2 um halo, its rows are 12 um long,
+shorter than the 30 um tap distance, so their end caps tap them. One side of
+a group's datapath is about 80 um2 of cells, which at 62% takes 3.8 um of
+that width. The rest carries the escape of the two macros' pins (about 100
+live pins each, leaving on M4 and turning onto M3 and M5), hold cells and
+overflow of the match cluster.
+
+.. list-table:: Along the strip
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - width
+   * - eight blocks, 8 x 12.16 um
+     - 97.28 um
+   * - sixteen channels at 14 um
+     - 224.00 um
+   * - centre column, 338.04 - 97.28 - 224.00
+     - 16.76 um
+
+The match cluster (``miss_alloc``, both tables, the arbiter and the
+counters) is about 60% of the cells, some 8,300 um2 of placement area at 62%.
+It takes the centre column between groups 3 and 4 and the free rows of
+groups 2 to 5, about half of the strip. The farthest comparator is then about
+90 um from the stage register at the centre. Register copies near each group
+drive its macro controls. The AXI manager's control sits south of the centre,
+and the ring node and scan logic at the west end.
+
+Pins
+~~~~
+
+Slice ports are on the north edge in the data array's bank order, AXI on the
+south edge with lane ``k`` under group ``k``, ring and scan on the west edge,
+and ``clk`` and ``rst_n`` at mid-south. Pins on the long edges use M5 (pitch
+0.048 um) and those on the west edge M4 (pitch 0.048 um), both from the
+platform's technology LEF.
+
+.. list-table:: Pin count
+   :header-rows: 1
+   :widths: 22 18 18 14 28
+
+   * - edge
+     - lane pins
+     - other pins
+     - total
+     - length at 0.144 um (3 tracks)
+   * - north
+     - 1,088 (136 per group)
+     - 261
+     - 1,349
+     - 194.3 um of 338.04 um
+   * - south
+     - 544 (68 per group)
+     - 184
+     - 728
+     - 104.8 um of 338.04 um
+   * - west
+     -
+     - 69
+     - 69
+     - 9.9 um of 56.70 um
+
+The north lane pins are fill data, victim data and mask (64 + 64 + 8 per
+group), and the other pins are the miss request (71) and the control of the
+fill output (141) and victim input (49). Each group's 136 lane pins take
+19.6 um of its 42.3 um share of the edge, and the 261 control pins take
+37.6 um at the centre over the match cluster, half in the shares of groups 3
+and 4. Every pin keeps two free M5 tracks to its neighbours.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
+rails on the rows, M5 and M6 straps over the standard cells, M5 straps over
+each macro crossing its M4 supply stripes, and M8 and M9 straps, with the
+block's supply pins on M9.
+
+The static drop limit is 2.5% of 0.63 V at SS, 15.75 mV on each rail, with
+1.2 mW for each SRAM (an estimate, because the macros have no power model).
+The block is one level, so the whole 2.5% is the block's share, fed at its M9
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - part of the path
+     - current
+     - share of 15.75 mV
+   * - M9 pins through M8, M6 and the via stacks to the M5 straps
+     - about 93 mA in all
+     - 6 mV
+   * - M5 straps over a group and their cuts into the M4 stripes
+     - 7.6 mA per group
+     - 6 mV
+   * - M1 and M2 rails between M5 straps
+     - about 1 uA per um of rail
+     - 1 mV
+   * - margin
+     -
+     - 2.75 mV
+
+Each macro draws 1.2 mW / 0.63 V = 1.9 mA, 61 mA for all 32. The cells are
+taken at about 20 mW (32 mA) until the workload run gives their activity.
+With M5 straps over a macro at 1.08 um pitch (5 per net), each net reaches
+the 11 stripes through 55 cuts, about 35 uA per cut. The drop is judged by
+the sign-off ir check at SS.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at mid-south and climbs to a trunk along the strip's centre
+line, routed on M6 and M7 over the blocks with a buffer in every channel. The
+trunk is balanced east and west and taps each group and the match cluster,
+whose local trees drive the flops and the macros' clock pins. Each macro's
+``rclk`` and ``wclk`` join the leaf net of the flops that drive its inputs,
+so that a macro input sees little skew from its own launch.
+
+.. list-table:: Insertion delay at SS
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - estimate
+   * - root and climb to the centre line
+     - 40 ps
+   * - trunk to the end groups, about 170 um in 5 stages
+     - 175 ps
+   * - clock gate
+     - 50 ps
+   * - local tree, 3 levels
+     - 110 ps
+   * - total, against a limit of 380 ps
+     - 375 ps
+
+.. list-table:: Skew over flops and the 64 macro clock pins
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - estimate
+   * - trunk taps
+     - 10 ps
+   * - local trees
+     - 30 ps
+   * - 5% OCV on about 320 ps of path below the root
+     - 16 ps
+   * - total, against a limit of 60 ps
+     - 56 ps
+
+The fake macro model has no internal clock latency, so the macros' clock pins
+count as leaves. The clock latency at each port register is handed to the
+slice owner for balancing.
+
+Budgets
+-------
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - target
+   * - corner
+     - SS, 0.63 V, 100 C, with 5% OCV, and hold also at FF
+   * - period
+     - 901 ps, 27 ps setup and 8 ps hold uncertainty
+   * - slice, AXI and ring ports outside
+     - 360 ps, 450 ps, 2.5 ns
+   * - SLVT share
+     - at most 28% of cells
+   * - insertion delay and skew
+     - at most 380 ps and 60 ps
+   * - hold buffers
+     - under 7% of cell area
+   * - static drop
+     - 2.5% per rail at SS
+
+Port paths
+~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay does not eat them, but every port register must sit close to
+that mean. Every port is registered at the pin. Flop figures are the ASAP7
+scan flop at SS (about 90 ps clock to output and 35 ps setup), and the
+logic estimates carry the 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 30 18
+
+   * - path
+     - inside budget
+     - use
+     - margin
+   * - slice input to register, 901 - 360 - 27 - 35
+     - 479 ps
+     - ``slc_fill_ready`` to the clock-gate enables of the fill output
+       and skid lanes along the whole strip, about 300 ps
+     - 179 ps
+   * - register to slice output, 901 - 360 - 27
+     - 514 ps
+     - clock to output and wire to the pin, about 140 ps
+     - 374 ps
+   * - AXI input to register, 901 - 450 - 27 - 35
+     - 389 ps
+     - ``axi_wready`` to the clock-gate enables of the W buffer lanes
+       along the strip, about 300 ps
+     - 89 ps
+   * - register to AXI output, 901 - 450 - 27
+     - 424 ps
+     - about 140 ps
+     - 284 ps
+
+The ready inputs are the tightest port paths, because each reaches every
+group from one pin.
+
+Core paths
+~~~~~~~~~~
+
+.. list-table:: Fill read stage (cycle 3)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - figure
+   * - macro clock to output, 218 ps typical plus 10% derate
+     - 240 ps
+   * - wire from the macro pins to the decoder in the channel
+     - 40 ps
+   * - syndrome, decode and correction
+     - under 350 ps
+   * - output and skid select, wire to the north rows
+     - 40 ps
+   * - setup, setup uncertainty, skew
+     - 35 + 27 + 60 ps
+   * - total, against 901 ps
+     - 792 ps, leaving 109 ps
+
+.. list-table:: Match stage (cycle a), estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - figure
+   * - clock to output of the stage register
+     - 90 ps
+   * - address broadcast to 64 comparators within 90 um
+     - 150 ps
+   * - 38-bit compare
+     - 110 ps
+   * - hit vectors back to the centre
+     - 60 ps
+   * - outcome and entry select, with precomputed free vectors
+     - 150 ps
+   * - table write enables out to the entries
+     - 150 ps
+   * - setup and uncertainty
+     - 62 ps
+   * - total, against 901 ps
+     - 772 ps, leaving 129 ps
+
+Hold
+~~~~
+
+Hold buffers must stay under 7% of cell area, about 600 um2 at the estimate.
+The budget is split between the macro inputs, the scan shift paths and the
+ports. Hold repair may use the HB1xp67 to HB4xp67 delay cells, which the
+platform's default list bars, because buffers alone would exceed the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 28 20
+
+   * - share
+     - count
+     - cells each
+     - area
+   * - macro inputs, about 50 ps at FF
+     - 1,696 (16 x 51 + 16 x 55)
+     - HB4xp67 and HB1xp67, 0.160 um2
+     - 272 um2
+   * - scan shift links
+     - about 2,400 of 12,000
+     - HB1xp67, 0.058 um2
+     - 140 um2
+   * - input ports
+     - 965 bits
+     - HB1xp67, 0.058 um2
+     - 56 um2
+   * - total
+     -
+     -
+     - 468 um2, 5.4%
+
+With BUFx2 alone and the macro clocks on their own branches, the macro inputs
+need about 110 ps each, which brings the total to about 9% of cell area.
+
+Protocol models
+---------------
+
+The ordering rules are checked in two Murphi models, ``model/messages.m`` and
+``model/pipeline.m``, run by ``make model``. Both use the smallest size at
+which requests collide: two lines, two levels, one MSHR and one victim entry
+per level, two targets, three requesters, queues of two and an output stage
+of two.
+
+The message model lets the slice, the block and memory exchange messages
+one atomic step at a time, and treats a message that a state does not expect
+as an error. The pipeline model steps the allocation stage and its tables
+cycle by cycle, with every table and only the stalls and bypasses of this
+plan. Both check ownership (one MSHR and one pending victim per line, no MSHR
+for a line that the slice holds), data (no read of a line while its victim is
+pending, and every fill returns the newest data), order (every accepted miss
+is held exactly once, and a parked miss waits on a live MSHR) and deadlock
+(the block drains to idle). Each has a switch that restores a fault of an
+earlier plan (victims in a queue, a slice that keeps a miss up after its
+line's fill, free vectors taken from the current state), which must make the
+checks fail.
+
+The results and the decisions that the models needed are entered here when
+the runs are complete. Each counterexample becomes a directed case named
+``model_<name>``.
+
+Verification plan
+-----------------
+
+The specification and a reference model come before the RTL. The
+self-checking testbench is written from ``interface.rst`` by someone other
+than the RTL's author, with a scoreboard model of the block. Every run
+prints the figures of ``interface.rst`` (Measured figures) that apply to it.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - purpose
+   * - ``+test=workload``
+     - sustained fill and writeback rates, activity for power
+   * - ``+test=merge``
+     - merges, parking, replays, merge window, fifth miss
+   * - ``+test=dependency``
+     - writeback dependencies, victim in capture, inheritance
+   * - ``+test=level0``
+     - level isolation, level-0 bound under saturating lower-level traffic
+   * - ``+test=errors``
+     - R and B error responses, single and double injection on both
+       buffers, sticky register
+   * - ``+test=backpressure +seed=3``
+     - random back-pressure on every ready
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic, a transfer in the first cycle after
+   * - ``+test=ring_reset``
+     - ring reset alone in mid-traffic, an access in the first cycle after
+   * - ``+test=ring``
+     - configuration, write slots, counters, snapshot
+   * - ``+test=latency``
+     - fill latency with competing replays
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - long random runs
+
+.. list-table:: Directed cases (``tests/cases/``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - what it drives
+   * - ``r1_victim_race``
+     - a miss in the cycle its line's victim transfers, and one and two
+       cycles later, at every level pair
+   * - ``r2_merge_window``
+     - a merge in each cycle from fill grant to fill transfer, with the
+       slice not ready
+   * - ``r2_fifth_miss``
+     - a fifth miss to a line with four targets
+   * - ``r3_inheritance``
+     - a level-0 miss merged into a level-3 MSHR that waits on a level-3
+       victim, under lower-level writebacks
+   * - ``r4_last_entry``, ``r4_last_target``
+     - back-to-back allocations and merges with one entry or target left
+   * - ``r5_writeback_error``
+     - a B error and an uncorrectable lane on a victim that an MSHR waits on
+   * - ``r6_short_core_reset``
+     - the shortest core reset, seen through ``STATUS.core_reset_seen``
+   * - ``s1_fill_race``
+     - a miss that transfers in its line's fill transfer cycle, and one
+       held with its level's ready low
+   * - ``s2_stale_after_error``
+     - misses to a line after its victim failed and freed, and a second
+       failure while the register is taken
+   * - ``s3_park_full``
+     - a level-0 miss to a full MSHR while the park register is taken, with
+       a miss to another line behind it
+   * - ``s4_replay_latency``
+     - nine replays eligible as a level-3 fill completes
+   * - ``s5_inherited_slot``
+     - two inherited victims with level 0 set to one write slot
+   * - ``model_<name>``
+     - each counterexample of the protocol models
+
+Own scripts cover scan shift through every chain, a four-state simulation in
+which no control output is unknown after reset, and the targets that sign-off
+does not measure: utilization, skew, insertion delay, SLVT share, hold-buffer
+area and port clock latency.
