@@ -163,7 +163,7 @@ Fill output
    * - ``slc_fill_addr``
      - out
      - [43:6]
-     - line address
+     - line address of the fill, or of the replayed miss
    * - ``slc_fill_level``
      - out
      - 2
@@ -437,9 +437,9 @@ Register ring
 
 The ring runs on ``ring_clk`` and has no back-pressure. Each node delays
 ``ring_out`` by one ``ring_clk`` cycle. A frame is a header word followed by
-a data word, and the data word is the next valid word after the header. A node
-sends its own frames in two consecutive cycles, and forwarded frames keep the
-spacing with which they arrived.
+its data word in the next cycle, with ``ring_in_valid`` high in both. A node
+sends its own frames in the same way, and a forwarded frame keeps its two
+words together.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -656,9 +656,8 @@ The effective level of an MSHR is the most critical of its own level, its
 targets' levels, the levels of park registers waiting on it, and the levels
 of misses that hit it and were sent to a replay register. The last are kept
 until the MSHR frees, so that a replayed miss keeps raising the MSHR that
-holds it up. The effective level sets the order
-of AR issue, ``axi_arqos``, the order of fills among equals and the counter
-charges.
+holds it up. The effective level sets the order of AR issue, ``axi_arqos``
+and the counter charges.
 
 The effective level of a victim is the most critical of its own level and
 the effective levels of the MSHRs that wait on it. It follows them one cycle
@@ -925,7 +924,7 @@ The testbench prints these figures, one per line, as ``FIGURE name value``.
 The intervals of ``level0_lost_cycles`` are taken at the ports: for AR from
 the miss transfer (or from the B response that clears its dependency) to
 the AR transfer, for AW from the victim transfer (or from the transfer of the
-level-0 miss that it waits for, if later) to the AW transfer, for a fill from
+level-0 miss whose MSHR waits on the victim, if later) to the AW transfer, for a fill from
 the last R beat to the fill transfer, and for a replay from the fill transfer
 or miss transfer that causes it to the replay transfer. The idle-block
 latency of each kind is measured by the same testbench with a single request

@@ -336,7 +336,7 @@ request for long.
      - its own level, its targets' levels, the levels of park registers
        waiting on it, and the levels of misses that hit it and went to a
        replay register (kept until it frees)
-     - AR order, ARQOS, fill order among equals, counter charges
+     - AR order, ARQOS, counter charges
    * - victim
      - its own level and the effective levels of the MSHRs waiting on it,
        one cycle late
