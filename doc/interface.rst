@@ -704,7 +704,7 @@ Fill timing
 
 The last R beat of a line transfers in cycle 0. With ``slc_fill_ready`` high
 and no older completed fill waiting, the fill transfers in cycle 4. The fill
-output has a skid register, so one fill or replay can be granted each cycle
+output has a skid buffer, so one fill or replay can be granted each cycle
 while ``slc_fill_ready`` is high and nothing is lost when it falls.
 
 Collisions at one address or resource

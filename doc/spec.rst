@@ -118,7 +118,7 @@ Units
        read, correction, W beats with WSTRB
      - 16 macros
    * - ``fill_output``
-     - fill output register and skid register
+     - fill output register and its skid places
      - flip-flops
    * - ``axi_manager``
      - AXI channel registers, W buffer, ID and response handling
@@ -165,9 +165,10 @@ Fill path
 
 Beat 0 is written in the same way at the end of its own cycle 1. With the
 slice ready and no older fill waiting, the fill transfers four cycles after
-its last beat, against a limit of six. The skid register behind the output
-register lets one grant per cycle go on while ``slc_fill_ready`` is high, and
-grants stop when both are full. A line is never read and written in one cycle,
+its last beat, against a limit of six. Skid places behind the output register
+cover the grants already in the read pipeline, so one grant per cycle goes on
+while ``slc_fill_ready`` is high and nothing is lost when it falls. Grants
+stop when every place is taken. A line is never read and written in one cycle,
 because a fill line is written only before its fill is granted and read only
 after.
 
@@ -211,8 +212,8 @@ Drain
    * - d+4
      - W beat 1 is on the port
 
-A two-beat W buffer absorbs ``axi_wready`` low. A drain is granted only when
-its AW and both beats have room, so AW is presented with its first beat and
+A W buffer absorbs ``axi_wready`` low. A drain is granted only when its AW
+and both beats have room, counting the beats already in the drain pipeline, so AW is presented with its first beat and
 the two beats of a write stay together. With ``axi_awready`` and
 ``axi_wready`` high, one writeback leaves every two cycles.
 
