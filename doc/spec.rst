@@ -278,8 +278,9 @@ two-flop synchronizer, with address and data held stable.
    * - h+2
      - a ring register is read or written, or the request to the core
        domain is raised
-   * - h+3
-     - a ring register's response header is sent, and its data word at h+4
+   * - h+4
+     - a ring register's response header is on ``ring_out``, and its data
+       word at h+5
    * - core side
      - the request is seen after two ``clk`` flops, the register is
        accessed (a counter read takes its snapshot), and the acknowledge is
@@ -289,8 +290,9 @@ two-flop synchronizer, with address and data held stable.
        falls, and the node waits for the acknowledge to fall before it sends
        the response header and data word
 
-A core register access answers in about 10 ``ring_clk`` cycles, within the
-16 that the interface allows, because the handshake returns to low before the
+A core register access puts its response header on ``ring_out`` about 12
+``ring_clk`` cycles after the data word, within the 16 that the interface
+allows, because the handshake returns to low before the
 response leaves. While the node sees the core domain in reset, it answers
 with status 1 at once. The node follows the core domain's synchronized reset,
 not ``rst_n`` itself, so that a request is never raised to a core side that
