@@ -362,10 +362,12 @@ inherited AWQOS and W priority, and never takes a slot of the level it
 inherited from.
 
 AxQOS carries 3 minus the effective level, so a larger value is more urgent,
-and AxUSER carries the requester ID. The identity of the requester thus
-survives the cache on the AXI user bits, as in ISOLDE D2.2, section 4.2.3
-(Context-Aware BUS), and its urgency on the QoS bits, which the traffic
-sniffer of section 4.2.2 (AXI traffic sniffer) reads.
+and AxUSER carries the requester ID. In ISOLDE D2.2 the AXI traffic sniffer
+(section 4.2.2) carries the initiator's identity in the four QoS bits, and
+the Context-Aware BUS (section 4.2.3) carries context on the AXI user bits.
+This block carries the requester on the user bits, as the latter does, so
+that the identity survives the cache, and keeps the QoS bits for the level,
+which the fabric's arbitration needs.
 
 A level-0 request loses at most 4 cycles to lower-level traffic while the
 fabric and the slice are ready. On the write channel the bound comes from AW
@@ -395,8 +397,8 @@ An R error response or an uncorrectable fill lane flags the fill as a data
 error. A victim fails on a B error response or an uncorrectable lane at
 drain, whose WSTRB bits are then cleared so that memory keeps its old bytes.
 A failed victim releases its waiting MSHRs with the writeback error, and is
-recorded in the sticky error register (kind, level and line address) or
-held there until the register is free. Misses of the recorded line, and of
+recorded in the sticky error register (kind, level and line address), or is
+held in its entry until the register is free. Misses of the recorded line, and of
 held failed victims, are flagged as writeback errors until software clears
 the register, so a detected loss never turns into a clean fill. The
 error-injection register corrupts one or two bits of the next fill or victim
@@ -502,9 +504,9 @@ and 68,000 other cells) until synthesis gives the real figure.
      - 56.5 um, taken as 210 rows of 0.27 um = 56.70 um
    * - width, 19,143 / 56.70 = 337.6 um, rounded up on the 0.054 um site
        grid
-     - 338.04 um (6,260 sites)
+     - 337.66 um (6,253 sites)
    * - utilization of that core
-     - 61.9%
+     - 62.0%
 
 Macro groups
 ~~~~~~~~~~~~
@@ -555,8 +557,8 @@ overflow of the match cluster.
      - 97.28 um
    * - sixteen channels at 14 um
      - 224.00 um
-   * - centre column, 338.04 - 97.28 - 224.00
-     - 16.76 um
+   * - centre column, 337.66 - 97.28 - 224.00
+     - 16.38 um
 
 The match cluster (``miss_alloc``, both tables, the arbiter and the
 counters) is about 60% of the cells, some 8,300 um2 of placement area at 62%.
@@ -588,12 +590,12 @@ platform's technology LEF.
      - 1,088 (136 per group)
      - 261
      - 1,349
-     - 194.3 um of 338.04 um
+     - 194.3 um of 337.66 um
    * - south
      - 544 (68 per group)
      - 184
      - 728
-     - 104.8 um of 338.04 um
+     - 104.8 um of 337.66 um
    * - west
      -
      - 69
@@ -603,7 +605,7 @@ platform's technology LEF.
 The north lane pins are fill data, victim data and mask (64 + 64 + 8 per
 group), and the other pins are the miss request (71) and the control of the
 fill output (141) and victim input (49). Each group's 136 lane pins take
-19.6 um of its 42.3 um share of the edge, and the 261 control pins take
+19.6 um of its 42.2 um share of the edge, and the 261 control pins take
 37.6 um at the centre over the match cluster, half in the shares of groups 3
 and 4. Every pin keeps two free M5 tracks to its neighbours.
 
