@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+read_db $build_dir/1_floorplan.odb
+
+# supply nets
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power $power_net -ground $ground_net
+
+# core grid: rails, M5 to M9 straps with the block pins on M9
+define_pdn_grid -name core -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M6 and M8 both run horizontally, so a few M7 straps join them. Default via arrays
+# from M6 up break the cut spacing rules of the kit, so their cut pitch is set by hand.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# macro grid: M5 straps across the macros' M4 supply stripes
+define_pdn_grid -name macros -macro -cells $macro_master -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_strap_m5 width] \
+  -spacing [dict get $macro_strap_m5 spacing] -pitch [dict get $macro_strap_m5 pitch] \
+  -offset [dict get $macro_strap_m5 offset]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+write_db $build_dir/2_pdn.odb
+write_def $build_dir/2_pdn.def

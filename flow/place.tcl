@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build_dir/3_scan.odb
+read_sdc $sdc_file
+source $rc_file
+dict for {layer resistance} $top_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_dont_use $dont_use_cells
+
+# on-chip variation, and the macro's typical-only view derated on top
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_timing_derate -late [expr {1.0 + $ocv_derate}]
+set_timing_derate -late -cell_delay [expr {1.0 + $macro_derate}] [get_lib_cells */$macro_master]
+
+# global placement
+global_placement -timing_driven -density $place_density
+
+# scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ports and electrical repair
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+repair_design
+
+# legalization
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set report $build_dir/4_place
+report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $report.paths.rpt
+report_checks -path_delay max -group_path_count $report_paths -format end > $report.ends.rpt
+check_setup -verbose -unconstrained_endpoints > $report.unconstrained.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_design_area
+
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def

@@ -1,0 +1,117 @@
+# design
+set design rottnest_mshr
+set build_dir build/layout
+set netlist build/synth/rottnest_mshr.v
+set sdc_file constraints/func.sdc
+if {[info exists ::env(LAYOUT_NETLIST)]} {
+  set netlist $::env(LAYOUT_NETLIST)
+}
+if {[info exists ::env(LAYOUT_SDC)]} {
+  set sdc_file $::env(LAYOUT_SDC)
+}
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master fakeregfile_32x46
+set macro_lef $platform/lef/$macro_master.lef
+set macro_lib $platform/lib/NLDM/$macro_master.lib
+set slow_libs {}
+foreach vt {R L SL} {
+  foreach group {INVBUF_%sVT_SS_nldm_220122.lib.gz SIMPLE_%sVT_SS_nldm_211120.lib.gz \
+                 AO_%sVT_SS_nldm_211120.lib.gz OA_%sVT_SS_nldm_211120.lib.gz SEQ_%sVT_SS_nldm_220123.lib} {
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+lappend slow_libs $macro_lib
+set rc_file $platform/setRC.tcl
+set site asap7sc7p5t
+set row_height 0.27
+
+# the kit gives M8 and M9 no resistance, which stops drop analysis
+set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# tracks: layer {x_offset x_pitch y_offset y_pitch}
+set track_grid {
+  M1 {0.009 0.036 0.009 0.036}
+  M3 {0.009 0.036 0.009 0.036}
+  M4 {0.009 0.036 0.012 0.048}
+  M5 {0.012 0.048 0.012 0.048}
+  M6 {0.012 0.048 0.016 0.064}
+  M7 {0.016 0.064 0.016 0.064}
+  M8 {0.116 0.080 0.116 0.080}
+  M9 {0.116 0.080 0.116 0.080}
+}
+# horizontal M2 tracks sit at fixed heights inside each row, where the cells' pins are
+set m2_row_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
+set m2_x {0.009 0.036}
+
+# floorplan
+set aspect_ratio 6.0
+set start_utilization 0.62
+set utilization_limits {0.60 0.70}
+set core_margin 1.08
+set macro_pitch_y 2.16
+set macro_pitch_x 0.432
+set macro_halo 1.08
+set min_channel 14.0
+set group_count 8
+set fill_macro_regexp {fill.*lane[^0-9]*([0-9]+)}
+set victim_macro_regexp {victim.*lane[^0-9]*([0-9]+)}
+set centre_units {u_miss_alloc u_mshr_table u_victim_table u_fabric_arbiter}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# pins
+set edge_pin_layers {north {M5 M7} south {M5 M7} west {M4 M6}}
+set pin_length 0.5
+set pin_slot_margin 1.0
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set supply_pin_layer M9
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.6}
+set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.2}
+set strap_m7 {width 0.544 spacing 0.5 pitch 27.0 offset 18.5}
+set strap_m8 {width 1.6 spacing 1.0 pitch 13.5 offset 3.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 27.0 offset 5.0}
+set macro_strap_m5 {width 0.12 spacing 0.6 pitch 3.04 offset 0.5}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set core_clock_port clk
+set ring_clock_port ring_clk
+set async_inputs {rst_n ring_rst_n}
+set chain_count 16
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+
+# placement
+set place_density 0.70
+set port_buffer BUFx2_ASAP7_75t_R
+set ocv_derate 0.05
+set macro_derate 0.10
+set report_paths 5
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
