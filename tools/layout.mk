@@ -1,0 +1,49 @@
+LAYOUT_DIR := build/layout
+LAYOUT_THREADS ?= 4
+LAYOUT_NETLIST ?= build/synth/rottnest_mshr.v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_TOOL := laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
+export LAYOUT_NETLIST LAYOUT_SDC
+
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl $(LAYOUT_NETLIST)
+	mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/1_floorplan.log flow/floorplan.tcl
+
+$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
+	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/2_pdn.log flow/pdn.tcl
+
+$(LAYOUT_DIR)/3_scan.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb
+	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/3_scan.log flow/scan_swap.tcl
+
+$(LAYOUT_DIR)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/3_scan.odb
+	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/4_place.log flow/place.tcl
+
+# pictures come from the open tool, which reads the DEF
+define LAYOUT_PICTURE
+source flow/settings.tcl
+read_lef $$tech_lef
+foreach lef $$cell_lefs { read_lef $$lef }
+read_lef $$macro_lef
+read_def $(LAYOUT_DIR)/4_place.def
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area [list 0 0 [expr {[$$die xMax] / double($$dbu)}] [expr {[$$die yMax] / double($$dbu)}]] -resolution 0.2 $(LAYOUT_DIR)/placed.png
+exit
+endef
+
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/4_place.odb
+	$(file >$(LAYOUT_DIR)/picture.tcl,$(LAYOUT_PICTURE))
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(LAYOUT_DIR)/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	test -s $@
+
+.PHONY: floorplan pdn scan place layout-picture check-floorplan
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+scan: $(LAYOUT_DIR)/3_scan.odb
+place: $(LAYOUT_DIR)/4_place.odb
+layout-picture: $(LAYOUT_DIR)/placed.png
+
+check-floorplan: $(LAYOUT_DIR)/4_place.odb
+	openroad -exit -no_splash scripts/check_floorplan.tcl
