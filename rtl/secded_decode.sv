@@ -31,12 +31,27 @@ module secded_decode #(
 
   localparam logic [DATA_WIDTH-1:0][5:0] COLUMNS = columns();
 
+  // syndromes of a single error: none, a check bit, or a data column
+  function automatic logic [63:0] single_syndromes();
+    logic [63:0] known;
+    known = '0;
+    known[0] = 1'b1;
+    for (int position = 0; position < 6; position++) begin
+      known[1 << position] = 1'b1;
+    end
+    for (int bit_index = 0; bit_index < DATA_WIDTH; bit_index++) begin
+      known[COLUMNS[bit_index]] = 1'b1;
+    end
+    return known;
+  endfunction
+
+  localparam logic [63:0] SINGLE_SYNDROMES = single_syndromes();
+
   logic [DATA_WIDTH-1:0] received;
   logic [5:0][DATA_WIDTH-1:0] rows;
   logic [5:0] syndrome;
   logic parity_error;
   logic [DATA_WIDTH-1:0] flip;
-  logic check_or_parity;
   logic known;
 
   assign received = code[DATA_WIDTH-1:0];
@@ -62,9 +77,7 @@ module secded_decode #(
 
   assign data = received ^ flip;
 
-  // a zero or one-hot syndrome points at a check bit or at the parity bit
-  assign check_or_parity = (syndrome & (syndrome - 6'd1)) == 6'd0;
-  assign known = check_or_parity | (|flip);
+  assign known = SINGLE_SYNDROMES[syndrome];
   assign corrected = parity_error & known;
   assign uncorrectable = parity_error ? !known : (|syndrome);
 

@@ -36,6 +36,7 @@ module secded_encode #(
 
   logic [5:0][DATA_WIDTH-1:0] rows;
   logic [5:0] check;
+  logic [DATA_WIDTH-1:0] even_columns;
 
   always_comb begin
     for (int row = 0; row < 6; row++) begin
@@ -46,6 +47,15 @@ module secded_encode #(
     end
   end
 
-  assign code = {^{check, data}, check, data};
+  // A data bit enters the parity once by itself and once per check bit
+  // that covers it, so only bits with even-weight columns remain, and the
+  // parity tree is no deeper than a check tree.
+  always_comb begin
+    for (int bit_index = 0; bit_index < DATA_WIDTH; bit_index++) begin
+      even_columns[bit_index] = !(^COLUMNS[bit_index]) & data[bit_index];
+    end
+  end
+
+  assign code = {^even_columns, check, data};
 
 endmodule
