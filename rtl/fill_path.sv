@@ -18,6 +18,9 @@ module fill_path (
   localparam int GROUPS = 8;
   localparam int LANES = 16;
 
+  logic [GROUPS-1:0][38:0] group_code;
+  logic [GROUPS-1:0] group_read_enable;
+  logic [GROUPS-1:0][4:0] group_read_line;
   logic [LANES-1:0] lane_corrected;
   logic [LANES-1:0] lane_uncorrectable;
   logic read_issued_q;
@@ -28,14 +31,10 @@ module fill_path (
   assign inject_now = wr_valid && !wr_beat;
   assign inject_used = inject_now && (inject_flips != 2'd0);
 
-  // Lanes k (low) and k+8 (high) form group k and share its encoder and its
-  // read control copy, so every macro control comes from a register next to
-  // the group.
+  // Lanes k and k+8 form group k and share its encoder and its read control
+  // copy, so every macro control comes from a register next to the group.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic [38:0] code;
-    logic [38:0] write_code;
-    logic [45:0] low_word;
-    logic [45:0] high_word;
     logic read_enable_q;
     logic [4:0] read_line_q;
 
@@ -47,9 +46,9 @@ module fill_path (
     );
 
     if (group == 0) begin : g_inject
-      assign write_code = code ^ {37'd0, inject_now && inject_flips[1], inject_used};
+      assign group_code[group] = code ^ {37'd0, inject_now && inject_flips[1], inject_used};
     end else begin : g_plain
-      assign write_code = code;
+      assign group_code[group] = code;
     end
 
     always_ff @(posedge clk) begin
@@ -64,42 +63,34 @@ module fill_path (
       read_line_q <= rd_line;
     end
 
-    sram_1r1w_32x46 u_fill_lane_low (
-      .clk(clk),
-      .ren(read_enable_q),
-      .raddr(read_line_q),
-      .rdata(low_word),
-      .wen(wr_valid && !wr_beat),
-      .waddr(wr_line),
-      .wdata({7'd0, write_code})
-    );
+    assign group_read_enable[group] = read_enable_q;
+    assign group_read_line[group] = read_line_q;
+  end
 
-    sram_1r1w_32x46 u_fill_lane_high (
+  // lane j is in group j mod 8 and is written by beat j / 8
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int GROUP = lane % GROUPS;
+    localparam logic BEAT = lane >= GROUPS;
+
+    logic [45:0] word;
+
+    sram_1r1w_32x46 u_fill_lane (
       .clk(clk),
-      .ren(read_enable_q),
-      .raddr(read_line_q),
-      .rdata(high_word),
-      .wen(wr_valid && wr_beat),
+      .ren(group_read_enable[GROUP]),
+      .raddr(group_read_line[GROUP]),
+      .rdata(word),
+      .wen(wr_valid && wr_beat == BEAT),
       .waddr(wr_line),
-      .wdata({7'd0, write_code})
+      .wdata({7'd0, group_code[GROUP]})
     );
 
     secded_decode #(
       .DATA_WIDTH(32)
-    ) u_decode_low (
-      .code(low_word[38:0]),
-      .data(line_data[32*group +: 32]),
-      .corrected(lane_corrected[group]),
-      .uncorrectable(lane_uncorrectable[group])
-    );
-
-    secded_decode #(
-      .DATA_WIDTH(32)
-    ) u_decode_high (
-      .code(high_word[38:0]),
-      .data(line_data[32*(group+GROUPS) +: 32]),
-      .corrected(lane_corrected[group+GROUPS]),
-      .uncorrectable(lane_uncorrectable[group+GROUPS])
+    ) u_decode (
+      .code(word[38:0]),
+      .data(line_data[32*lane +: 32]),
+      .corrected(lane_corrected[lane]),
+      .uncorrectable(lane_uncorrectable[lane])
     );
   end
 

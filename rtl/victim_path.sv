@@ -18,16 +18,23 @@ module victim_path (
 );
 
   localparam int GROUPS = 8;
+  localparam int LANES = 16;
 
-  logic [GROUPS-1:0] lane_uncorrectable;
+  logic [LANES-1:0][42:0] lane_code;
+  logic [LANES-1:0][45:0] lane_word;
+  logic [GROUPS-1:0] group_write_enable;
+  logic [GROUPS-1:0][4:0] group_write_line;
+  logic [1:0][GROUPS-1:0] group_read;
+  logic [GROUPS-1:0][4:0] group_drain_line;
+  logic [GROUPS-1:0] group_uncorrectable;
   logic drain_granted_q;
   logic first_beat_q;
   logic second_beat_q;
   logic inject_now;
 
-  // Lanes k (low) and k+8 (high) form group k. Each group has its own clock
-  // gate for its capture registers and its own copies of the write and drain
-  // controls, so every macro control comes from a register next to the group.
+  // Lanes k and k+8 form group k. Each group has its own clock gate for its
+  // capture registers and its own copies of the write and drain controls, so
+  // every macro control comes from a register next to the group.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic capture_clk;
     logic [31:0] low_data_q;
@@ -41,10 +48,6 @@ module victim_path (
     logic read_high_q;
     logic select_high_q;
     logic [42:0] low_code;
-    logic [42:0] high_code;
-    logic [42:0] low_write;
-    logic [45:0] low_word;
-    logic [45:0] high_word;
     logic [42:0] read_code;
     logic [3:0] dirty;
 
@@ -72,7 +75,10 @@ module victim_path (
       end
     end
 
-    // encode and write, one cycle after capture
+    assign group_write_enable[group] = write_enable_q;
+    assign group_write_line[group] = write_line_q;
+
+    // encode, one cycle after capture
     secded_encode #(
       .DATA_WIDTH(36)
     ) u_encode_low (
@@ -84,17 +90,17 @@ module victim_path (
       .DATA_WIDTH(36)
     ) u_encode_high (
       .data({high_mask_q, high_data_q}),
-      .code(high_code)
+      .code(lane_code[group+GROUPS])
     );
 
     if (group == 0) begin : g_inject
       assign inject_now = write_enable_q;
-      assign low_write = low_code ^ {41'd0, inject_now && inject_flips[1], inject_used};
+      assign lane_code[group] = low_code ^ {41'd0, inject_now && inject_flips[1], inject_used};
     end else begin : g_plain
-      assign low_write = low_code;
+      assign lane_code[group] = low_code;
     end
 
-    // drain, low lanes in the cycle after the grant and high lanes after that
+    // drain, low lane in the cycle after the grant and high lane after that
     always_ff @(posedge clk) begin
       if (rst) begin
         read_low_q <= 1'b0;
@@ -113,30 +119,14 @@ module victim_path (
       end
     end
 
-    sram_1r1w_32x46 u_victim_lane_low (
-      .clk(clk),
-      .ren(read_low_q),
-      .raddr(drain_line_q),
-      .rdata(low_word),
-      .wen(write_enable_q),
-      .waddr(write_line_q),
-      .wdata({3'd0, low_write})
-    );
-
-    sram_1r1w_32x46 u_victim_lane_high (
-      .clk(clk),
-      .ren(read_high_q),
-      .raddr(drain_line_q),
-      .rdata(high_word),
-      .wen(write_enable_q),
-      .waddr(write_line_q),
-      .wdata({3'd0, high_code})
-    );
+    assign group_read[0][group] = read_low_q;
+    assign group_read[1][group] = read_high_q;
+    assign group_drain_line[group] = drain_line_q;
 
     // One decoder serves both lanes of the group, because their beats leave
     // in different cycles. The select is registered, so the multiplexer adds
     // only its data delay to the correction path.
-    assign read_code = select_high_q ? high_word[42:0] : low_word[42:0];
+    assign read_code = select_high_q ? lane_word[group+GROUPS][42:0] : lane_word[group][42:0];
 
     secded_decode #(
       .DATA_WIDTH(36)
@@ -144,10 +134,26 @@ module victim_path (
       .code(read_code),
       .data({dirty, beat_data[32*group +: 32]}),
       .corrected(),
-      .uncorrectable(lane_uncorrectable[group])
+      .uncorrectable(group_uncorrectable[group])
     );
 
-    assign beat_strb[4*group +: 4] = lane_uncorrectable[group] ? 4'd0 : dirty;
+    assign beat_strb[4*group +: 4] = group_uncorrectable[group] ? 4'd0 : dirty;
+  end
+
+  // lane j is in group j mod 8 and leaves in beat j / 8
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int GROUP = lane % GROUPS;
+    localparam int BEAT = lane / GROUPS;
+
+    sram_1r1w_32x46 u_victim_lane (
+      .clk(clk),
+      .ren(group_read[BEAT][GROUP]),
+      .raddr(group_drain_line[GROUP]),
+      .rdata(lane_word[lane]),
+      .wen(group_write_enable[GROUP]),
+      .waddr(group_write_line[GROUP]),
+      .wdata({3'd0, lane_code[lane]})
+    );
   end
 
   assign inject_used = inject_now && (inject_flips != 2'd0);
@@ -167,6 +173,6 @@ module victim_path (
 
   assign beat_valid = first_beat_q || second_beat_q;
   assign beat_last = second_beat_q;
-  assign beat_error = beat_valid && (|lane_uncorrectable);
+  assign beat_error = beat_valid && (|group_uncorrectable);
 
 endmodule
