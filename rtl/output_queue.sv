@@ -1,0 +1,112 @@
+module output_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 1,
+  parameter int CONTROL_BITS = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             test_enable,
+  input  logic             push_valid,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             load_allow,
+  output logic             next_valid,
+  output logic [WIDTH-1:0] next_data,
+  output logic             load,
+  input  logic             out_ready,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data
+);
+
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [POINTER_BITS-1:0] head;
+  logic [POINTER_BITS-1:0] tail;
+  logic [COUNT_BITS-1:0] count;
+  logic [WIDTH-1:0] slot_data [DEPTH];
+  logic stored;
+  logic store_push;
+  logic store_pop;
+
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  assign stored = count != '0;
+  assign next_valid = stored || push_valid;
+  assign next_data = stored ? slot_data[head] : push_data;
+  assign load = next_valid && load_allow && (!out_valid || out_ready);
+  assign store_pop = load && stored;
+  assign store_push = push_valid && (stored || !load);
+
+  // pointers and occupancy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      if (store_push) begin
+        tail <= advance(tail);
+      end
+      if (store_pop) begin
+        head <= advance(head);
+      end
+      count <= count + COUNT_BITS'(store_push) - COUNT_BITS'(store_pop);
+      out_valid <= load || (out_valid && !out_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (rst || !store_push || store_pop || count != COUNT_BITS'(DEPTH));
+  end
+
+  // skid slots
+  for (genvar index = 0; index < DEPTH; index++) begin : slots
+    logic write;
+    logic gated_clk;
+    logic [WIDTH-1:0] data;
+
+    assign write = store_push && tail == POINTER_BITS'(index);
+    assign slot_data[index] = data;
+
+    clock_gate slot_gate (
+      .clk(clk),
+      .enable(write),
+      .test_enable(test_enable),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data <= push_data;
+    end
+  end
+
+  // output register, control bits reset
+  logic out_clk;
+  logic [CONTROL_BITS-1:0] out_control;
+  logic [WIDTH-1:CONTROL_BITS] out_payload;
+
+  clock_gate out_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_payload <= next_data[WIDTH-1:CONTROL_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_control <= '0;
+    end else if (load) begin
+      out_control <= next_data[CONTROL_BITS-1:0];
+    end
+  end
+
+  assign out_data = {out_payload, out_control};
+
+endmodule
