@@ -33,16 +33,16 @@ module secded_decode #(
 
   // syndromes of a single error: none, a check bit, or a data column
   function automatic logic [63:0] single_syndromes();
-    logic [63:0] known;
-    known = '0;
-    known[0] = 1'b1;
+    logic [63:0] table_out;
+    table_out = '0;
+    table_out[0] = 1'b1;
     for (int position = 0; position < 6; position++) begin
-      known[1 << position] = 1'b1;
+      table_out[1 << position] = 1'b1;
     end
     for (int bit_index = 0; bit_index < DATA_WIDTH; bit_index++) begin
-      known[COLUMNS[bit_index]] = 1'b1;
+      table_out[COLUMNS[bit_index]] = 1'b1;
     end
-    return known;
+    return table_out;
   endfunction
 
   localparam logic [63:0] SINGLE_SYNDROMES = single_syndromes();
@@ -64,6 +64,7 @@ module secded_decode #(
       syndrome[row] = code[DATA_WIDTH+row] ^ (^rows[row]);
     end
   end
+
   assign parity_error = ^code;
 
   // The flip is not qualified by the parity error, to keep the parity tree

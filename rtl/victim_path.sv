@@ -78,7 +78,7 @@ module victim_path (
     assign group_write_enable[group] = write_enable_q;
     assign group_write_line[group] = write_line_q;
 
-    // encode, one cycle after capture
+    // encode {dirty, data}, one cycle after capture
     secded_encode #(
       .DATA_WIDTH(36)
     ) u_encode_low (
