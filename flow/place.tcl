@@ -16,11 +16,6 @@ dict for {layer resistance} $top_layer_rc {
 }
 set_dont_use $dont_use_cells
 
-# on-chip variation, and the macro's typical-only view derated on top
-set_timing_derate -early [expr {1.0 - $ocv_derate}]
-set_timing_derate -late [expr {1.0 + $ocv_derate}]
-set_timing_derate -late -cell_delay [expr {1.0 + $macro_derate}] [get_lib_cells */$macro_master]
-
 # global placement
 global_placement -timing_driven -density $place_density
 

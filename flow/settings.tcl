@@ -31,6 +31,7 @@ lappend slow_libs $macro_lib
 set rc_file $platform/setRC.tcl
 set site asap7sc7p5t
 set row_height 0.27
+set site_width 0.054
 
 # the kit gives M8 and M9 no resistance, which stops drop analysis
 set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
@@ -55,21 +56,19 @@ set aspect_ratio 6.0
 set start_utilization 0.62
 set utilization_limits {0.60 0.70}
 set core_margin 1.08
-set macro_pitch_y 2.16
-set macro_pitch_x 0.432
-set macro_halo 1.08
+set macro_grid_y 2.16
+set macro_halo 2.0
 set min_channel 14.0
 set group_count 8
 set fill_macro_regexp {fill.*lane[^0-9]*([0-9]+)}
 set victim_macro_regexp {victim.*lane[^0-9]*([0-9]+)}
-set centre_units {u_miss_alloc u_mshr_table u_victim_table u_fabric_arbiter}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
 
 # pins
-set edge_pin_layers {north {M5 M7} south {M5 M7} west {M4 M6}}
+set edge_pin_layers {north M5 south M5 west M4}
+set pin_pitch 0.144
 set pin_length 0.5
-set pin_slot_margin 1.0
 
 # routing layers
 set signal_layers M2-M7
@@ -86,7 +85,7 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.2}
 set strap_m7 {width 0.544 spacing 0.5 pitch 27.0 offset 18.5}
 set strap_m8 {width 1.6 spacing 1.0 pitch 13.5 offset 3.0}
 set strap_m9 {width 1.6 spacing 1.0 pitch 27.0 offset 5.0}
-set macro_strap_m5 {width 0.12 spacing 0.6 pitch 3.04 offset 0.5}
+set macro_strap_m5 {width 0.12 spacing 0.42 pitch 1.08 offset 0.3}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
@@ -111,7 +110,5 @@ set scan_twins {
 # placement
 set place_density 0.70
 set port_buffer BUFx2_ASAP7_75t_R
-set ocv_derate 0.05
-set macro_derate 0.10
 set report_paths 5
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
