@@ -111,14 +111,22 @@ for {set group 0} {$group < $group_count} {incr group} {
   if {[[dict get $groups $group fill 1] yMin] != [$fill yMax]} {
     fail "group $group does not stack lane $group under lane [expr {$group + $group_count}]"
   }
-  if {$previous_east >= 0} {
-    set channel [expr {[um [expr {[$fill xMin] - $previous_east}]] - 2 * $macro_halo}]
-    if {$channel < $min_channel} {
-      fail [format "channel west of group %d is %.2f um, under %.1f um" $group $channel $min_channel]
-    }
+  if {$previous_east < 0} {
+    set gap [um [expr {[$fill xMin] - [$core xMin]}]]
+    set wanted $min_channel
+  } else {
+    set gap [um [expr {[$fill xMin] - $previous_east}]]
+    set wanted [expr {2 * $min_channel}]
+  }
+  if {$gap < $wanted - 1e-3} {
+    fail [format "gap west of group %d is %.2f um, under %.1f um" $group $gap $wanted]
   }
   set previous_east [$victim xMax]
   lappend centres [expr {([$fill xMin] + [$victim xMax]) / 2}]
+}
+
+if {$previous_east >= 0 && [um [expr {[$core xMax] - $previous_east}]] < $min_channel - 1e-3} {
+  fail "gap east of the last group is under $min_channel um"
 }
 
 # keep-outs: no row and no cell within the halo of a macro
