@@ -5,6 +5,11 @@ LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_TOOL := laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 export LAYOUT_NETLIST LAYOUT_SDC
 
+# targets that the main Makefile runs in CI
+LAYOUT_PLACED_TARGET := place
+FLOORPLAN_CHECK_TARGET := check-floorplan
+EARLY_INPUT := $(LAYOUT_DIR)/4_place.def
+
 $(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl $(LAYOUT_NETLIST)
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/1_floorplan.log flow/floorplan.tcl
@@ -17,6 +22,8 @@ $(LAYOUT_DIR)/3_scan.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb
 
 $(LAYOUT_DIR)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/3_scan.odb
 	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/4_place.log flow/place.tcl
+
+$(LAYOUT_DIR)/4_place.def: $(LAYOUT_DIR)/4_place.odb ;
 
 # pictures come from the open tool, which reads the DEF
 define LAYOUT_PICTURE
