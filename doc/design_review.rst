@@ -28,7 +28,8 @@ the architecture is reviewed the same way before it is made.
      - Victims no longer queue. A victim is allocated on arrival into a free
        entry that its level's ready bit promises, and the match stage also
        compares with the victim in capture.
-     - planned: ``r1_victim_race`` (``+test=dependency``), message model
+     - planned: ``r1_victim_race``, ``model_victim_with_miss``
+       (``+test=dependency``). Both protocol models fail when victims queue.
    * - R2
      - A fill is read and registered while the slice holds ready low, and a
        miss to the same line merges into the table instead of the held fill.
@@ -39,8 +40,9 @@ the architecture is reviewed the same way before it is made.
        MSHR is parked and replayed after the fill transfers, and every miss
        of the line that is queued or parked then is replayed. A line never
        has two MSHRs.
-     - planned: ``r2_merge_window``, ``r2_fifth_miss`` (``+test=merge``),
-       both protocol models
+     - planned: ``r2_merge_window``, ``r2_fifth_miss``,
+       ``model_merge_in_grant_cycle``, ``model_replay_register_full``
+       (``+test=merge``). Both protocol models pass.
    * - R3
      - A level-0 miss merges into a level-3 MSHR whose read waits on a
        level-3 victim, while level-1 and level-2 writebacks fill the write
@@ -50,7 +52,7 @@ the architecture is reviewed the same way before it is made.
        targets and parked misses for AR order, ARQOS, fill order and the
        counters, and passes it to the victim it waits on.
      - planned: ``r3_inheritance`` (``+test=dependency``),
-       ``level0_lost_cycles`` of ``+test=level0``, pipeline model
+       ``level0_lost_cycles`` of ``+test=level0``
    * - R4
      - Free-entry and free-target vectors registered a cycle early give the
        last entry to two back-to-back level-0 misses, or the last target to
@@ -58,8 +60,9 @@ the architecture is reviewed the same way before it is made.
      - serious
      - The vectors are computed from the tables' next state, with this
        cycle's pick included.
-     - planned: ``r4_last_entry``, ``r4_last_target`` (``+test=merge``),
-       pipeline model
+     - planned: ``r4_last_entry``, ``r4_last_target``,
+       ``model_back_to_back_merge`` (``+test=merge``). The pipeline model fails
+       when the vectors are registered early.
    * - R5
      - A writeback answered with SLVERR frees its victim, and the waiting
        MSHR reads the old line and delivers it unflagged. An uncorrectable
@@ -127,7 +130,9 @@ the architecture is reviewed the same way before it is made.
        cycle after the fill transfer, and may change any unaccepted request.
        A miss that transfers in the fill's transfer cycle is marked for
        replay with the queued ones.
-     - planned: ``s1_fill_race`` (``+test=merge``)
+     - planned: ``s1_fill_race``, ``model_miss_at_fill_transfer``
+       (``+test=merge``). The message model fails when the slice keeps the
+       miss.
    * - S2
      - A victim with an uncorrectable lane drains with that lane's strobes
        cleared, its B arrives and the entry frees. A level-0 miss to the line

@@ -257,6 +257,11 @@ the testbench checks only that its AWID lies in the level's range and is not
 in use. The slice may lower ``slc_victim_valid`` or change the payload of a
 victim that has not transferred.
 
+The slice keeps a dirty line, so that its lookups hit, until the line's
+victim has transferred. A miss of the line can transfer in the victim's own
+transfer cycle or later, and then waits for the victim's write (see
+`Collisions at one address or resource`_).
+
 AXI4 manager
 ------------
 

@@ -842,27 +842,111 @@ Protocol models
 ---------------
 
 The ordering rules are checked in two Murphi models, ``model/messages.m`` and
-``model/pipeline.m``, run by ``make model``. Both use the smallest size at
-which requests collide: two lines, two levels, one MSHR and one victim entry
-per level, two targets, three requesters, queues of two and an output stage
-of two.
+``model/pipeline.m``, which ``make model`` runs outside CI with a limit of
+five minutes each. Both use the smallest size at which requests collide: two
+lines, two levels, one MSHR and one victim entry per level, two targets,
+queues of two and an output stage of two. The pipeline model needs four
+requesters, because a queue head blocked on a full replay register takes
+four misses to one line (two targets, the park register and the replay
+register).
 
-The message model lets the slice, the block and memory exchange messages
-one atomic step at a time, and treats a message that a state does not expect
-as an error. The pipeline model steps the allocation stage and its tables
-cycle by cycle, with every table and only the stalls and bypasses of this
-plan. Both check ownership (one MSHR and one pending victim per line, no MSHR
-for a line that the slice holds), data (no read of a line while its victim is
+The message model lets the slice, the block and memory exchange messages one
+atomic step at a time, and treats a message that a state does not expect as
+an error. The pipeline model steps the allocation stage and its tables cycle
+by cycle, with every table and only the stalls and bypasses of this plan.
+Both check ownership (one MSHR and one pending victim per line, no MSHR for a
+line that the slice holds), data (no read of a line while its victim is
 pending, and every fill returns the newest data), order (every accepted miss
 is held exactly once, and a parked miss waits on a live MSHR) and deadlock
-(the block drains to idle). Each has a switch that restores a fault of an
-earlier plan (victims in a queue, a slice that keeps a miss up after its
-line's fill, free vectors taken from the current state), which must make the
-checks fail.
+(the block drains to idle).
 
-The results and the decisions that the models needed are entered here when
-the runs are complete. Each counterexample becomes a directed case named
-``model_<name>``.
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 14 44 14 10 18
+
+   * - model
+     - size
+     - states
+     - time
+     - result
+   * - messages
+     - 1 entry per level, 3 requesters, data versions 0 to 2
+     - 1,483,946
+     - 64 s
+     - pass
+   * - messages
+     - 2 entries per level, otherwise as above
+     - 5,704,212
+     - 315 s
+     - pass, over the limit, so ``make model`` runs 1 entry
+   * - pipeline
+     - 1 entry per level, 4 requesters, data versions 0 to 1
+     - 572,781
+     - 120 s
+     - pass, drain within 40 cycles
+
+No counterexample was found against the rules of this specification. Each
+model has switches, off by default, that put back a fault, and ``make
+model-switches`` runs each and expects its named failure.
+
+.. list-table:: Faults put back
+   :header-rows: 1
+   :widths: 14 40 32 14
+
+   * - model
+     - fault
+     - fails with
+     - length
+   * - messages
+     - victims wait in a queue that the match does not see (R1)
+     - AR issued while a victim of the line is pending
+     - 17 steps
+   * - messages
+     - the slice keeps a miss up after accepting its line's fill (S1)
+     - an MSHR for a line that the slice holds
+     - 12 steps
+   * - pipeline
+     - victims queue and drain only when the stage is idle (R1)
+     - AR issued while a victim of the line is pending
+     - 9 cycles
+   * - pipeline
+     - free vectors registered from the current state (R4)
+     - a target given twice
+     - 3 cycles
+   * - pipeline
+     - the target list copied into the fill output at the grant
+     - a merged miss lost
+     - 6 cycles
+
+The models settled these points, which the interface states:
+
+* A miss merged in the cycle of its MSHR's fill grant belongs to that fill.
+  The target list is therefore taken with the line in fill cycle 3, not at
+  the grant.
+* A miss that hits an MSHR whose fill transfers in the same cycle, while its
+  level's replay register is taken, stays at the queue head marked for
+  replay, and its level is blocked until the register empties.
+* A park or replay register, or an MSHR, counts as free only if it is free
+  at the start of the cycle, so one freed in a cycle is not refilled in it.
+  A blocked level is released from the next state.
+* The slice keeps a dirty line until its victim has transferred. A miss of
+  the line may transfer in the victim's own cycle, because it reaches the
+  stage a cycle later, when the victim is in capture. A bypass from the port
+  to the stage would have to compare the victim at the port too.
+* A dependency released by a B response in cycle ``t`` gives an AR at
+  ``t+1`` at the earliest, so a victim that retires in the cycle of a miss's
+  allocation can be left out of the compare.
+
+The message model has no cycles, takes any arbiter order, and leaves out
+write slots, errors, the sticky error register, resets, counters and the
+ring. It treats a victim that hits a pending victim or an MSHR as an error, so
+the outcome of that slice protocol violation is not exercised. The pipeline
+model collapses the fill read (cycles 2 and 3) and the drain into one cycle
+each, keeps ``axi_arready`` high, computes the victim's effective level in the
+same cycle instead of a cycle late, and leaves out write slots (one entry per
+level always has its own slot), errors, the sticky compare, resets and
+counters. These parts are covered by the testbench alone. Each fault above
+becomes a directed case (``model_<name>``).
 
 Verification plan
 -----------------
@@ -938,8 +1022,19 @@ prints the figures of ``interface.rst`` (Measured figures) that apply to it.
      - nine replays eligible as a level-3 fill completes
    * - ``s5_inherited_slot``
      - two inherited victims with level 0 set to one write slot
-   * - ``model_<name>``
-     - each counterexample of the protocol models
+   * - ``model_victim_with_miss``
+     - a victim and a miss of its line in one cycle, and the miss one and two
+       cycles later, both level orders
+   * - ``model_back_to_back_merge``
+     - two misses of one line back to back, and two lines with one entry
+       left
+   * - ``model_merge_in_grant_cycle``
+     - a miss that reaches the stage in the cycle of its line's fill grant
+   * - ``model_miss_at_fill_transfer``
+     - a miss that transfers in the cycle of its line's fill transfer
+   * - ``model_replay_register_full``
+     - four misses of one line at one level, the last at the stage as the
+       fill transfers with the replay register taken
 
 Own scripts cover scan shift through every chain, a four-state simulation in
 which no control output is unknown after reset, and the targets that sign-off
