@@ -6,12 +6,13 @@ module age_arbiter #(
   input  logic [COUNT-1:0][COUNT-1:0] older,
   output logic [COUNT-1:0]            grant,
   output logic                        grant_valid,
-  output logic [1:0]                  grant_level
+  output logic [1:0]                  grant_level,
+  output logic [3:0]                  present,
+  output logic [3:0]                  others
 );
 
   // most critical level first, then the oldest request of that level
   logic [3:0][COUNT-1:0] at_level;
-  logic [2:0] level_present;
   logic [COUNT-1:0] contenders;
 
   for (genvar value = 0; value < 4; value++) begin : levels
@@ -20,11 +21,16 @@ module age_arbiter #(
     end
   end
 
-  for (genvar value = 0; value < 3; value++) begin : present
-    assign level_present[value] = |at_level[value];
+  // a level still waits if it is not the winner's, or holds two requests
+  for (genvar value = 0; value < 4; value++) begin : counts
+    logic several;
+
+    assign present[value] = |at_level[value];
+    assign several = |(at_level[value] & (at_level[value] - 1'b1));
+    assign others[value] = present[value] && (grant_level != 2'(value) || several);
   end
 
-  assign grant_level = level_present[0] ? 2'd0 : level_present[1] ? 2'd1 : level_present[2] ? 2'd2 : 2'd3;
+  assign grant_level = present[0] ? 2'd0 : present[1] ? 2'd1 : present[2] ? 2'd2 : 2'd3;
   assign contenders = at_level[grant_level];
   assign grant_valid = |request;
 

@@ -119,6 +119,7 @@ module axi_manager
   logic unused_ar_next_valid;
   logic [REQUEST_BITS-1:0] unused_ar_next_data;
   logic unused_ar_load;
+  logic ar_held;
 
   output_queue #(
     .WIDTH(REQUEST_BITS),
@@ -136,14 +137,15 @@ module axi_manager
     .load(unused_ar_load),
     .out_ready(axi_arready),
     .out_valid(axi_arvalid),
+    .out_held(ar_held),
     .out_data(ar_out)
   );
 
   assign {ar_line, axi_arid, axi_aruser, ar_qos} = ar_out;
   assign axi_araddr = {ar_line, 6'b0};
   assign axi_arqos = {2'b00, ar_qos};
-  assign ar_accept = axi_arvalid && axi_arready;
-  assign ar_holder_valid = axi_arvalid;
+  assign ar_accept = ar_held && axi_arready;
+  assign ar_holder_valid = ar_held;
   assign ar_holder_level = ~ar_qos;
 
   // read data register
@@ -215,10 +217,12 @@ module axi_manager
   logic w_next_first;
   logic w_load;
   logic aw_free;
+  logic aw_held;
+  logic w_held;
 
   assign {unused_w_next_beat, w_next_last} = w_next_data;
   assign w_next_first = !w_next_last;
-  assign aw_free = !axi_awvalid || axi_awready;
+  assign aw_free = !aw_held || axi_awready;
 
   output_queue #(
     .WIDTH(REQUEST_BITS),
@@ -236,6 +240,7 @@ module axi_manager
     .load(unused_aw_load),
     .out_ready(axi_awready),
     .out_valid(axi_awvalid),
+    .out_held(aw_held),
     .out_data(aw_out)
   );
 
@@ -255,6 +260,7 @@ module axi_manager
     .load(w_load),
     .out_ready(axi_wready),
     .out_valid(axi_wvalid),
+    .out_held(w_held),
     .out_data(w_out)
   );
 
@@ -266,8 +272,8 @@ module axi_manager
   assign axi_awaddr = {aw_line, 6'b0};
   assign axi_awqos = {2'b00, aw_qos};
   assign {axi_wdata, axi_wstrb, w_holder_level, axi_wlast} = w_out;
-  assign w_accept = axi_wvalid && axi_wready;
-  assign w_holder_valid = axi_wvalid;
+  assign w_accept = w_held && axi_wready;
+  assign w_holder_valid = w_held;
 
   // write response register
   always_ff @(posedge clk) begin

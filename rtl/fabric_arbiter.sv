@@ -78,6 +78,8 @@ module fabric_arbiter
   logic [ENTRIES-1:0] ar_winner;
   logic ar_winner_valid;
   logic ar_room;
+  logic [LEVELS-1:0] ar_present;
+  logic [LEVELS-1:0] ar_others;
 
   age_arbiter #(
     .COUNT(ENTRIES)
@@ -87,7 +89,9 @@ module fabric_arbiter
     .older(mshr_older),
     .grant(ar_winner),
     .grant_valid(ar_winner_valid),
-    .grant_level(ar_grant_level)
+    .grant_level(ar_grant_level),
+    .present(ar_present),
+    .others(ar_others)
   );
 
   assign ar_room = ar_used != 2'd2;
@@ -110,6 +114,8 @@ module fabric_arbiter
   logic [ENTRIES-1:0] drain_eligible;
   logic [ENTRIES-1:0] drain_winner;
   logic drain_winner_valid;
+  logic [LEVELS-1:0] drain_present;
+  logic [LEVELS-1:0] drain_others;
   logic [2:0] w_used;
   logic w_room;
   logic [1:0] drain_own_level;
@@ -142,7 +148,9 @@ module fabric_arbiter
     .older(victim_older),
     .grant(drain_winner),
     .grant_valid(drain_winner_valid),
-    .grant_level(drain_grant_level)
+    .grant_level(drain_grant_level),
+    .present(drain_present),
+    .others(drain_others)
   );
 
   // five beats of room cover the three cycles from grant to the port, and the
@@ -283,8 +291,8 @@ module fabric_arbiter
     for (int level = 0; level < LEVELS; level++) begin
       waiting[0][level] = alloc_waiting[level] && !(stage_valid && stage_level == 2'(level));
     end
-    waiting[1] = levels_of(ar_eligible & ~ar_grant, mshr_effective_level);
-    waiting[2] = levels_of(drain_eligible & ~drain_grant, victim_effective_level);
+    waiting[1] = ar_room ? ar_others : ar_present;
+    waiting[2] = w_room ? drain_others : drain_present;
     waiting[3] = fill_waiting;
   end
 

@@ -39,6 +39,8 @@ module fill_output
   output logic                            transfer_fill,
   output logic                            transfer_replay,
   output logic [ENTRY_BITS-1:0]           transfer_entry,
+  output logic [LINE_BITS-1:0]            transfer_line,
+  output logic [1:0]                      transfer_level,
   output logic                            holder_valid,
   output logic [1:0]                      holder_level
 );
@@ -99,8 +101,10 @@ module fill_output
   logic [ITEM_BITS-1:0] out_item;
   logic [TARGETS*TARGET_BITS-1:0] out_targets;
   logic unused_next_valid;
-  logic [ITEM_BITS-1:0] unused_next_data;
-  logic unused_load;
+  logic [ITEM_BITS-1:0] next_item;
+  logic load;
+  logic held;
+  logic [ENTRY_BITS+2-1:0] unused_out_fields;
 
   output_queue #(
     .WIDTH(ITEM_BITS),
@@ -114,14 +118,15 @@ module fill_output
     .push_data(item),
     .load_allow(1'b1),
     .next_valid(unused_next_valid),
-    .next_data(unused_next_data),
-    .load(unused_load),
+    .next_data(next_item),
+    .load(load),
     .out_ready(slc_fill_ready),
     .out_valid(slc_fill_valid),
+    .out_held(held),
     .out_data(out_item)
   );
 
-  assign {slc_fill_data, out_targets, slc_fill_addr, slc_fill_level, slc_fill_way, transfer_entry, holder_level,
+  assign {slc_fill_data, out_targets, slc_fill_addr, slc_fill_level, slc_fill_way, unused_out_fields,
           slc_fill_replay, slc_fill_error, slc_fill_target_valid} = out_item;
 
   for (genvar target = 0; target < TARGETS; target++) begin : targets
@@ -130,8 +135,27 @@ module fill_output
       = out_targets[TARGET_BITS*target+:TARGET_BITS];
   end
 
-  assign transfer_fill = slc_fill_valid && slc_fill_ready && !slc_fill_replay;
-  assign transfer_replay = slc_fill_valid && slc_fill_ready && slc_fill_replay;
-  assign holder_valid = slc_fill_valid;
+  // twin of the fields that the tables read, so the pin registers drive only the pins
+  logic held_replay;
+  logic held_clk;
+
+  clock_gate held_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    transfer_line <= next_item[CONTROL_BITS+2+ENTRY_BITS+4+2+:LINE_BITS];
+    transfer_level <= next_item[CONTROL_BITS+2+ENTRY_BITS+4+:2];
+    transfer_entry <= next_item[CONTROL_BITS+2+:ENTRY_BITS];
+    holder_level <= next_item[CONTROL_BITS+:2];
+    held_replay <= next_item[CONTROL_BITS-1];
+  end
+
+  assign transfer_fill = held && slc_fill_ready && !held_replay;
+  assign transfer_replay = held && slc_fill_ready && held_replay;
+  assign holder_valid = held;
 
 endmodule

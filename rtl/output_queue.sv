@@ -14,6 +14,7 @@ module output_queue #(
   output logic             load,
   input  logic             out_ready,
   output logic             out_valid,
+  output logic             out_held,
   output logic [WIDTH-1:0] out_data
 );
 
@@ -23,7 +24,8 @@ module output_queue #(
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
   logic [COUNT_BITS-1:0] count;
-  logic [WIDTH-1:0] slot_data [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] slot_data;
+  logic [WIDTH-1:0] head_data;
   logic stored;
   logic store_push;
   logic store_pop;
@@ -34,18 +36,26 @@ module output_queue #(
 
   assign stored = count != '0;
   assign next_valid = stored || push_valid;
-  assign next_data = stored ? slot_data[head] : push_data;
-  assign load = next_valid && load_allow && (!out_valid || out_ready);
+  assign next_data = stored ? head_data : push_data;
+
+  always_comb begin
+    head_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head_data = head_data | ({WIDTH{head == POINTER_BITS'(index)}} & slot_data[index]);
+    end
+  end
+  assign load = next_valid && load_allow && (!out_held || out_ready);
   assign store_pop = load && stored;
   assign store_push = push_valid && (stored || !load);
 
-  // pointers and occupancy
+  // pointers and occupancy; the pin register has a twin for internal use
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
       tail <= '0;
       count <= '0;
       out_valid <= 1'b0;
+      out_held <= 1'b0;
     end else begin
       if (store_push) begin
         tail <= advance(tail);
@@ -54,7 +64,8 @@ module output_queue #(
         head <= advance(head);
       end
       count <= count + COUNT_BITS'(store_push) - COUNT_BITS'(store_pop);
-      out_valid <= load || (out_valid && !out_ready);
+      out_valid <= load || (out_held && !out_ready);
+      out_held <= load || (out_held && !out_ready);
     end
   end
 

@@ -132,6 +132,8 @@ module rottnest_mshr
   logic [LINE_BITS-1:0] sticky_line;
   logic transfer_fill;
   logic [ENTRY_BITS-1:0] transfer_entry;
+  logic [LINE_BITS-1:0] transfer_line;
+  logic [1:0] transfer_level;
   logic fill_grant_valid;
   logic fill_grant_replay;
   logic [ENTRY_BITS-1:0] fill_grant_entry;
@@ -183,8 +185,8 @@ module rottnest_mshr
     .sticky_line(sticky_line),
     .transfer_fill(transfer_fill),
     .transfer_entry(transfer_entry),
-    .transfer_line(slc_fill_addr),
-    .transfer_level(slc_fill_level),
+    .transfer_line(transfer_line),
+    .transfer_level(transfer_level),
     .transfer_replay(transfer_replay),
     .transfer_register(transfer_entry[2:0]),
     .replay_grant_valid(fill_grant_valid && fill_grant_replay),
@@ -402,7 +404,7 @@ module rottnest_mshr
     .complete(mshr_complete),
     .park_ready(park_ready),
     .replay_valid(replay_valid),
-    .fill_transfer(slc_fill_valid && slc_fill_ready),
+    .fill_transfer(transfer_fill || transfer_replay),
     .fill_grant_valid(fill_grant_valid),
     .fill_grant_replay(fill_grant_replay),
     .fill_grant_entry(fill_grant_entry),
@@ -585,6 +587,8 @@ module rottnest_mshr
     .transfer_fill(transfer_fill),
     .transfer_replay(transfer_replay),
     .transfer_entry(transfer_entry),
+    .transfer_line(transfer_line),
+    .transfer_level(transfer_level),
     .holder_valid(fill_holder_valid),
     .holder_level(fill_holder_level)
   );

@@ -63,7 +63,8 @@ module victim_table
   localparam logic [2:0] FAILED = 3'd4;
 
   logic [ENTRIES-1:0] taking;
-  logic [ENTRIES-1:0] free_next;
+  logic [ENTRIES-1:0] free_now;
+  logic [ENTRIES-1:0] freeing;
   logic [ENTRIES-1:0] issued;
   logic [ENTRIES-1:0] held;
   logic [ENTRIES-1:0] b_hit;
@@ -71,6 +72,9 @@ module victim_table
   logic [ENTRIES-1:0] bresp_failed;
   logic [ENTRIES-1:0][3:0] requester;
   logic [LEVELS-1:0][ENTRY_BITS-1:0] offered;
+  logic [LEVELS-1:0][ENTRIES_PER_LEVEL-1:0] offered_onehot;
+  logic [LEVELS-1:0] offer_valid;
+  logic [LEVELS-1:0] take_level;
   logic b_accept;
   logic b_failing;
   logic report_held;
@@ -80,6 +84,16 @@ module victim_table
 
   logic [LEVELS-2:0][ENTRIES-1:0] mshr_at_level;
 
+  function automatic logic [ENTRY_BITS-1:0] encode_offer(input logic [ENTRIES_PER_LEVEL-1:0] onehot,
+                                                        input int level);
+    logic [ENTRY_BITS-1:0] value;
+    value = '0;
+    for (int index = 0; index < ENTRIES_PER_LEVEL; index++) begin
+      value = value | ({ENTRY_BITS{onehot[index]}} & ENTRY_BITS'(level * ENTRIES_PER_LEVEL + index));
+    end
+    return value;
+  endfunction
+
   for (genvar level = 0; level < LEVELS - 1; level++) begin : mshr_levels
     for (genvar mshr = 0; mshr < ENTRIES; mshr++) begin : mshrs
       assign mshr_at_level[level][mshr] = mshr_effective_level[mshr] == 2'(level);
@@ -87,7 +101,11 @@ module victim_table
   end
 
   // transfer at the port into the entry offered for its level
-  assign capture_take = slc_victim_valid && slc_victim_ready[slc_victim_level];
+  for (genvar level = 0; level < LEVELS; level++) begin : takes
+    assign take_level[level] = slc_victim_valid && slc_victim_level == 2'(level) && offer_valid[level];
+  end
+
+  assign capture_take = |take_level;
   assign capture_take_entry = offered[slc_victim_level];
 
   // capture register, written to its entry one cycle later
@@ -142,13 +160,12 @@ module victim_table
     logic lane_error;
     logic bresp_error;
     logic b_here;
-    logic freeing;
 
-    assign taking[entry] = capture_take && capture_take_entry == ENTRY_BITS'(entry);
+    assign taking[entry] = take_level[entry/ENTRIES_PER_LEVEL] && offered_onehot[entry/ENTRIES_PER_LEVEL][entry%ENTRIES_PER_LEVEL];
     assign written = capture_valid && capture_entry == ENTRY_BITS'(entry);
     assign b_hit[entry] = b_id == ENTRY_BITS'(entry);
     assign b_here = b_accept && b_hit[entry];
-    assign freeing = (b_here && (!b_failing || report_response)) || (report_held && held_first[entry]);
+    assign freeing[entry] = (b_here && (!b_failing || report_response)) || (report_held && held_first[entry]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -159,7 +176,7 @@ module victim_table
         status <= READY;
       end else if (drain_grant[entry]) begin
         status <= ISSUED;
-      end else if (freeing) begin
+      end else if (freeing[entry]) begin
         status <= FREE;
       end else if (b_here) begin
         status <= FAILED;
@@ -213,7 +230,7 @@ module victim_table
       effective <= (inherited < level_next) ? inherited : level_next;
     end
 
-    assign free_next[entry] = (status == FREE && !taking[entry]) || freeing;
+    assign free_now[entry] = status == FREE;
     assign issued[entry] = status == ISSUED;
     assign held[entry] = status == FAILED;
     assign lane_failed[entry] = lane_error;
@@ -227,32 +244,38 @@ module victim_table
     assign failed_match[entry] = status == FAILED || (b_here && b_failing);
   end
 
-  // entry offered to each level, from the next state
+  // entry offered to each level, from the next state; both outcomes of the
+  // port are prepared so that the late inputs only pick one
   for (genvar level = 0; level < LEVELS; level++) begin : offers
-    logic [ENTRIES_PER_LEVEL-1:0] free;
-    logic [ENTRY_BITS-1:0] first;
+    logic [ENTRIES_PER_LEVEL-1:0] owned_free;
+    logic [ENTRIES_PER_LEVEL-1:0] owned_freeing;
+    logic [ENTRIES_PER_LEVEL-1:0] free_if_taken;
+    logic [ENTRIES_PER_LEVEL-1:0] free_if_idle;
+    logic [ENTRIES_PER_LEVEL-1:0] first_if_taken;
+    logic [ENTRIES_PER_LEVEL-1:0] first_if_idle;
+    logic [ENTRIES_PER_LEVEL-1:0] first;
 
-    assign free = free_next[level*ENTRIES_PER_LEVEL+:ENTRIES_PER_LEVEL];
-
-    always_comb begin
-      first = '0;
-      for (int index = ENTRIES_PER_LEVEL - 1; index >= 0; index--) begin
-        if (free[index]) begin
-          first = ENTRY_BITS'(level * ENTRIES_PER_LEVEL + index);
-        end
-      end
-    end
+    assign owned_free = free_now[level*ENTRIES_PER_LEVEL+:ENTRIES_PER_LEVEL];
+    assign owned_freeing = freeing[level*ENTRIES_PER_LEVEL+:ENTRIES_PER_LEVEL];
+    assign free_if_taken = (owned_free & ~offered_onehot[level]) | owned_freeing;
+    assign free_if_idle = owned_free | owned_freeing;
+    assign first_if_taken = free_if_taken & ~(free_if_taken - 1'b1);
+    assign first_if_idle = free_if_idle & ~(free_if_idle - 1'b1);
+    assign first = take_level[level] ? first_if_taken : first_if_idle;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         slc_victim_ready[level] <= 1'b0;
+        offer_valid[level] <= 1'b0;
       end else begin
-        slc_victim_ready[level] <= |free;
+        slc_victim_ready[level] <= first != '0;
+        offer_valid[level] <= first != '0;
       end
     end
 
     always_ff @(posedge clk) begin
-      offered[level] <= first;
+      offered_onehot[level] <= first;
+      offered[level] <= encode_offer(first, level);
     end
   end
 
