@@ -16,6 +16,13 @@ dict for {layer resistance} $top_layer_rc {
 }
 set_dont_use $dont_use_cells
 
+# Synthesis leaves one tie cell of each kind for the unused data and mask pins of all
+# 32 macros. Every such pin gets a tie cell of its own beside it, to avoid nets that run
+# the length of the strip and the buffers that repair would put behind them.
+dict for {cell pin} $tie_cells {
+  repair_tie_fanout -separation $tie_separation [get_lib_pins */$cell/$pin]
+}
+
 # global placement
 global_placement -timing_driven -density $place_density
 

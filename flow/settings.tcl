@@ -110,5 +110,7 @@ set scan_twins {
 # placement
 set place_density 0.70
 set port_buffer BUFx2_ASAP7_75t_R
+set tie_separation 0.5
+set tie_cells {TIEHIx1_ASAP7_75t_R H TIEHIx1_ASAP7_75t_L H TIEHIx1_ASAP7_75t_SL H TIELOx1_ASAP7_75t_R L TIELOx1_ASAP7_75t_L L TIELOx1_ASAP7_75t_SL L}
 set report_paths 5
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
