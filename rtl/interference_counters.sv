@@ -10,8 +10,28 @@ module interference_counters (
     output logic [31:0]     rd_value
 );
 
+    logic [3:0][3:0]   waiting_q;
+    logic [3:0]        holder_valid_q;
+    logic [3:0][1:0]   holder_level_q;
     logic [15:0][2:0]  increment;
     logic [15:0][31:0] counter_value;
+
+    // charge inputs
+    // The charges are registered before they are counted, because the holder level is the
+    // outcome of arbitration late in the cycle. Every count lags its cycle by one clock.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            waiting_q <= '0;
+            holder_valid_q <= '0;
+        end else begin
+            waiting_q <= waiting;
+            holder_valid_q <= holder_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        holder_level_q <= holder_level;
+    end
 
     // charges per waiting and holding level
     always_comb begin
@@ -19,7 +39,7 @@ module interference_counters (
             for (int holder = 0; holder < 4; holder++) begin
                 increment[4 * waiter + holder] = 3'd0;
                 for (int resource = 0; resource < 4; resource++) begin
-                    if (waiting[resource][waiter] && holder_valid[resource] && holder_level[resource] == 2'(holder)) begin
+                    if (waiting_q[resource][waiter] && holder_valid_q[resource] && holder_level_q[resource] == 2'(holder)) begin
                         increment[4 * waiter + holder] = increment[4 * waiter + holder] + 3'd1;
                     end
                 end
