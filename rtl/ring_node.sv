@@ -30,6 +30,7 @@ module ring_node #(
         IDLE,
         EXECUTE,
         WAIT_ACK,
+        RELEASE,
         RESPOND_HEADER,
         RESPOND_DATA
     } state_t;
@@ -161,15 +162,20 @@ module ring_node #(
                 end
                 WAIT_ACK: begin
                     if (core_in_reset) begin
-                        state <= RESPOND_HEADER;
+                        state <= RELEASE;
                         req <= 1'b0;
                         response_status <= STATUS_IN_RESET;
                         response_data <= 16'd0;
                     end else if (ack_sync) begin
-                        state <= RESPOND_HEADER;
+                        state <= RELEASE;
                         req <= 1'b0;
                         response_status <= ack_status;
                         response_data <= ack_rdata;
+                    end
+                end
+                RELEASE: begin
+                    if (!ack_sync) begin
+                        state <= RESPOND_HEADER;
                     end
                 end
                 RESPOND_HEADER: begin
