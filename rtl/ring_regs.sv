@@ -241,6 +241,10 @@ module ring_regs #(
             error_kind <= error_report_kind;
             error_level <= error_report_level;
             sticky_addr <= error_report_addr;
+        end else if (write_strobe && select_err_status) begin
+            error_kind <= 2'd0;
+            error_level <= 2'd0;
+            sticky_addr <= '0;
         end
     end
 
