@@ -57,8 +57,8 @@ module interference_counters (
         logic        saturate;
 
         // The increment is at most 4, so only the low three bits take an adder. The upper
-        // bits choose between their value and a precomputed +1, which keeps the late charge
-        // inputs off the long carry and saturation paths.
+        // bits select a +1 computed from the count alone on the low carry, and saturation
+        // needs no compare of the whole count.
         assign low_sum = {1'b0, count[2:0]} + {1'b0, increment[index]};
         assign high_plus_one = count[31:3] + 29'd1;
         assign high_all_ones = &count[31:3];
