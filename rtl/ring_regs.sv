@@ -68,6 +68,8 @@ module ring_regs #(
     assign start = req_sync && !req_prev;
 
     // synchronizer settling after reset
+    // The synchronizer shows the real request level from the second cycle after reset, and
+    // a stale request is recognized only from then on.
     logic settle_first;
     logic settled;
 
