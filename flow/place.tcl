@@ -34,7 +34,11 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_design
 
-# legalization
+# legalization and setup repair
+# Repair of design rules leaves weak drivers on long nets, such as full adders that feed
+# macro pins, so setup is repaired here as well as after the clock tree.
+detailed_placement
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -80,10 +80,11 @@ proc first_stage {inst} {
 
 # Chains of equal length take the core flops in horizontal bands. Each chain runs east
 # along its lower band and back west along the upper one, so both of its ends lie at the
-# west edge with the scan ports. Chain 0 starts with the ring domain at the west end.
+# west edge with the scan ports. Chain 0 starts with the ring domain, east to west, so
+# that its lockup latch and the first core flop meet at the west end.
 set total [expr {[llength $core_flops] + [llength $ring_flops]}]
 set core_flops [lsort -real -index 2 $core_flops]
-set ring_flops [lsort -real -index 1 $ring_flops]
+set ring_flops [lsort -real -decreasing -index 1 $ring_flops]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
