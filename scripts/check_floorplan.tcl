@@ -266,8 +266,10 @@ foreach net [$block getNets] {
   }
 }
 
-# scan chains from each scan input to its scan output
+# scan chains from each scan input to its scan output, through the buffers and
+# inverters that repair puts on them
 proc scan_successors {net} {
+  global scan_out_port
   set found {}
   set pending [list $net]
   set seen [dict create]
@@ -279,7 +281,7 @@ proc scan_successors {net} {
     }
     dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[string match "$scan_out_port\\\[*" [$bterm getName]]} {
         lappend found [list port [$bterm getName]]
       }
     }
@@ -294,7 +296,7 @@ proc scan_successors {net} {
         lappend found [list cell $inst]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list cell $inst]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
