@@ -43,6 +43,20 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# supplies of the cells that repair and stitching added
+global_connect
+set unpowered 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+}
+if {$unpowered > 0} {
+  error "$unpowered supply pins are not connected"
+}
+
 # reports
 estimate_parasitics -placement
 set report $build_dir/4_place
