@@ -1,0 +1,63 @@
+TOP := rottnest_mshr
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv sim model signoff signoff-sources early ci FORCE
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME PLATFORM_DIR
+MACRO_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+BENCH := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+MACRO_MODEL := model/fakeregfile_32x46.v
+
+comma := ,
+space := $(subst ,, )
+
+# A stamp is rewritten only when the content of its inputs changes, so a stage reruns on a
+# changed file and not on a newer date.
+stamp = sha256sum $(1) | cmp -s - $@ || sha256sum $(1) > $@
+
+all: synth
+
+include tools/tools.mk
+-include tools/layout.mk
+-include model/model.mk
+
+synth: $(SYNTH_NETLIST)
+
+equiv: $(EQUIV_DIR)/verdict
+
+# sign-off
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+signoff: $(SYNTH_NETLIST) $(LAYOUT_FINAL_TARGET)
+	signoff run $(SIGNOFF_CONFIG)
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+signoff-sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# continuous integration
+CI_STEPS := signoff-sources synth $(LAYOUT_PLACED_TARGET) early equiv $(FLOORPLAN_CHECK_TARGET)
+CI_DIR := build/ci
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); tail -n 3 $(CI_DIR)/$$step.log; \
+	    else \
+	        failed=$$((failed + 1)); tail -n 40 $(CI_DIR)/$$step.log; echo "FAILED: $$step"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
+	test $$failed -eq 0
