@@ -5,15 +5,13 @@ package mshr_pkg;
   localparam int LINE_BITS = 38;
   localparam int TARGETS = 4;
 
-  // target: requester, tag, kind, offset
+  // target of requester, tag, kind and offset
   localparam int TARGET_BITS = 22;
 
-  // miss record: line, level, way, target
+  // miss record of line, level, way and target
   localparam int MISS_BITS = LINE_BITS + 2 + 4 + TARGET_BITS;
 
-  localparam int MISS_TARGET_LSB = 0;
-  localparam int MISS_WAY_LSB = TARGET_BITS;
-  localparam int MISS_LEVEL_LSB = MISS_WAY_LSB + 4;
+  localparam int MISS_LEVEL_LSB = TARGET_BITS + 4;
   localparam int MISS_LINE_LSB = MISS_LEVEL_LSB + 2;
 
 endpackage

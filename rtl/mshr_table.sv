@@ -8,22 +8,22 @@ module mshr_table
   input  logic                                  rst,
   input  logic                                  test_enable,
 
+  input  logic [MISS_BITS-1:0]                  stage_miss,
   input  logic                                  alloc_valid,
-  input  logic [ENTRY_BITS-1:0]                 alloc_entry,
-  input  logic [MISS_BITS-1:0]                  alloc_miss,
+  input  logic [ENTRIES-1:0]                    alloc_select,
   input  logic                                  alloc_dependency_valid,
   input  logic [ENTRY_BITS-1:0]                 alloc_dependency,
   input  logic                                  alloc_writeback_error,
   input  logic                                  merge_valid,
   input  logic                                  raise_valid,
-  input  logic [ENTRY_BITS-1:0]                 hit_entry,
-  input  logic [MISS_BITS-1:0]                  hit_miss,
+  input  logic [ENTRIES-1:0]                    hit_select,
 
   input  logic                                  release_valid,
   input  logic [ENTRY_BITS-1:0]                 release_entry,
   input  logic                                  release_error,
 
   input  logic [ENTRIES-1:0]                    ar_grant,
+  input  logic [ENTRIES-1:0]                    ar_issue,
   output logic [LINE_BITS-1:0]                  ar_line,
   output logic [3:0]                            ar_user,
 
@@ -71,14 +71,12 @@ module mshr_table
   logic [ENTRIES-1:0][TARGETS-1:0] target_valid;
   logic [ENTRIES-1:0][TARGETS*TARGET_BITS-1:0] targets;
   logic [ENTRIES-1:0][1:0] errors;
-  logic [LINE_BITS-1:0] unused_hit_line;
-  logic [1:0] hit_level;
-  logic [3:0] unused_hit_way;
-  logic [TARGET_BITS-1:0] hit_target;
-  logic [1:0] alloc_level;
+  logic [LINE_BITS-1:0] stage_line;
+  logic [1:0] stage_level;
+  logic [3:0] stage_way;
+  logic [TARGET_BITS-1:0] stage_target;
 
-  assign {unused_hit_line, hit_level, unused_hit_way, hit_target} = hit_miss;
-  assign alloc_level = alloc_miss[MISS_LEVEL_LSB+:2];
+  assign {stage_line, stage_level, stage_way, stage_target} = stage_miss;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : entries
     logic alloc_here;
@@ -98,8 +96,8 @@ module mshr_table
     logic [TARGETS-1:0] slot_valid;
     logic [TARGETS-1:0][TARGET_BITS-1:0] slot;
 
-    assign alloc_here = alloc_valid && alloc_entry == ENTRY_BITS'(entry);
-    assign raise_here = raise_valid && hit_entry == ENTRY_BITS'(entry);
+    assign alloc_here = alloc_valid && alloc_select[entry];
+    assign raise_here = raise_valid && hit_select[entry];
     assign r_hit[entry] = r_id == ENTRY_BITS'(entry);
     assign released = release_valid && waiting && victim == release_entry;
 
@@ -145,33 +143,34 @@ module mshr_table
       end
     end
 
-    // line, targets and effective level, clocked only when written
+    // line, targets and effective level. The gate opens on the stage's candidates
+    // ahead of the outcome, which keeps its enable off the match path.
     clock_gate entry_gate (
       .clk(clk),
-      .enable(alloc_here || raise_here),
+      .enable(alloc_select[entry] || hit_select[entry]),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       if (alloc_here) begin
-        line <= alloc_miss[MISS_LINE_LSB+:LINE_BITS];
-        level <= alloc_level;
-        allocating_way <= alloc_miss[MISS_WAY_LSB+:4];
-        slot[0] <= alloc_miss[MISS_TARGET_LSB+:TARGET_BITS];
+        line <= stage_line;
+        level <= stage_level;
+        allocating_way <= stage_way;
+        slot[0] <= stage_target;
         slot_valid <= 4'b0001;
-        effective <= alloc_level;
+        effective <= stage_level;
         victim <= alloc_dependency;
-      end else begin
+      end else if (raise_here) begin
         if (merge_valid) begin
           slot_valid <= {slot_valid[TARGETS-2:0], 1'b1};
         end
-        if (hit_level < effective) begin
-          effective <= hit_level;
+        if (stage_level < effective) begin
+          effective <= stage_level;
         end
         for (int index = 1; index < TARGETS; index++) begin
           if (merge_valid && slot_valid[index-1] && !slot_valid[index]) begin
-            slot[index] <= hit_target;
+            slot[index] <= stage_target;
           end
         end
       end
@@ -204,13 +203,13 @@ module mshr_table
   assign r_accept = r_valid && |(r_hit & issued);
   assign complete_valid = r_accept && r_last;
 
-  // read address fields
+  // read address fields, the cycle after the grant
   always_comb begin
     ar_line = '0;
     ar_user = '0;
     for (int index = 0; index < ENTRIES; index++) begin
-      ar_line = ar_line | ({LINE_BITS{ar_grant[index]}} & entry_line[index]);
-      ar_user = ar_user | ({4{ar_grant[index]}} & targets[index][TARGET_BITS-1-:4]);
+      ar_line = ar_line | ({LINE_BITS{ar_issue[index]}} & entry_line[index]);
+      ar_user = ar_user | ({4{ar_issue[index]}} & targets[index][TARGET_BITS-1-:4]);
     end
   end
 
@@ -235,7 +234,7 @@ module mshr_table
     end
   end
 
-  // allocation order; the bit of a pair is set while the lower-numbered entry is the older
+  // allocation order, set while the lower-numbered entry of a pair is the older
   for (genvar row = 0; row < ENTRIES; row++) begin : age_rows
     assign older[row][row] = 1'b0;
     for (genvar column = row + 1; column < ENTRIES; column++) begin : age_columns

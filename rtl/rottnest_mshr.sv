@@ -144,14 +144,13 @@ module rottnest_mshr
   logic [LEVELS-1:0] park_ready;
   logic [LEVELS-1:0] replay_valid;
   logic alloc_valid;
-  logic [ENTRY_BITS-1:0] alloc_entry;
-  logic [MISS_BITS-1:0] alloc_miss;
+  logic [ENTRIES-1:0] alloc_select;
   logic alloc_dependency_valid;
   logic [ENTRY_BITS-1:0] alloc_dependency;
   logic alloc_writeback_error;
   logic merge_valid;
   logic raise_valid;
-  logic [ENTRY_BITS-1:0] hit_entry;
+  logic [ENTRIES-1:0] hit_select;
   logic [MISS_BITS-1:0] stage_miss;
   logic stage_valid;
   logic [LEVELS-1:0] alloc_waiting;
@@ -196,14 +195,13 @@ module rottnest_mshr
     .park_ready(park_ready),
     .replay_valid(replay_valid),
     .alloc_valid(alloc_valid),
-    .alloc_entry(alloc_entry),
-    .alloc_miss(alloc_miss),
+    .alloc_select(alloc_select),
     .alloc_dependency_valid(alloc_dependency_valid),
     .alloc_dependency(alloc_dependency),
     .alloc_writeback_error(alloc_writeback_error),
     .merge_valid(merge_valid),
     .raise_valid(raise_valid),
-    .hit_entry(hit_entry),
+    .hit_select(hit_select),
     .stage_valid(stage_valid),
     .stage_miss(stage_miss),
     .level_waiting(alloc_waiting)
@@ -215,9 +213,10 @@ module rottnest_mshr
   logic release_error;
   logic [1:0] release_level;
   logic [ENTRIES-1:0] ar_grant;
-  logic ar_grant_valid;
-  logic [ENTRY_BITS-1:0] ar_grant_entry;
-  logic [1:0] ar_grant_level;
+  logic ar_issue_valid;
+  logic [ENTRIES-1:0] ar_issue;
+  logic [ENTRY_BITS-1:0] ar_issue_entry;
+  logic [1:0] ar_issue_level;
   logic [LINE_BITS-1:0] ar_line;
   logic [3:0] ar_user;
   logic r_valid;
@@ -240,20 +239,20 @@ module rottnest_mshr
     .clk(clk),
     .rst(rst),
     .test_enable(scan_en),
+    .stage_miss(stage_miss),
     .alloc_valid(alloc_valid),
-    .alloc_entry(alloc_entry),
-    .alloc_miss(alloc_miss),
+    .alloc_select(alloc_select),
     .alloc_dependency_valid(alloc_dependency_valid),
     .alloc_dependency(alloc_dependency),
     .alloc_writeback_error(alloc_writeback_error),
     .merge_valid(merge_valid),
     .raise_valid(raise_valid),
-    .hit_entry(hit_entry),
-    .hit_miss(stage_miss),
+    .hit_select(hit_select),
     .release_valid(release_valid),
     .release_entry(release_entry),
     .release_error(release_error),
     .ar_grant(ar_grant),
+    .ar_issue(ar_issue),
     .ar_line(ar_line),
     .ar_user(ar_user),
     .r_valid(r_valid),
@@ -295,7 +294,10 @@ module rottnest_mshr
   logic [ENTRIES-1:0] drain_grant;
   logic drain_grant_valid;
   logic [ENTRY_BITS-1:0] drain_grant_entry;
-  logic [1:0] drain_grant_level;
+  logic drain_issue_valid;
+  logic [ENTRIES-1:0] drain_issue;
+  logic [ENTRY_BITS-1:0] drain_issue_entry;
+  logic [1:0] drain_issue_level;
   logic [LINE_BITS-1:0] drain_line;
   logic [3:0] drain_user;
   logic lane_error_valid;
@@ -340,6 +342,7 @@ module rottnest_mshr
     .effective_level(victim_effective_level),
     .older(victim_older),
     .drain_grant(drain_grant),
+    .drain_issue(drain_issue),
     .drain_line(drain_line),
     .drain_user(drain_user),
     .lane_error_valid(lane_error_valid),
@@ -384,9 +387,10 @@ module rottnest_mshr
     .mshr_older(mshr_older),
     .ar_accept(ar_accept),
     .ar_grant(ar_grant),
-    .ar_grant_valid(ar_grant_valid),
-    .ar_grant_entry(ar_grant_entry),
-    .ar_grant_level(ar_grant_level),
+    .ar_issue_valid(ar_issue_valid),
+    .ar_issue(ar_issue),
+    .ar_issue_entry(ar_issue_entry),
+    .ar_issue_level(ar_issue_level),
     .drain_ready(drain_ready),
     .victim_own_level(victim_own_level),
     .victim_effective_level(victim_effective_level),
@@ -398,7 +402,10 @@ module rottnest_mshr
     .drain_grant(drain_grant),
     .drain_grant_valid(drain_grant_valid),
     .drain_grant_entry(drain_grant_entry),
-    .drain_grant_level(drain_grant_level),
+    .drain_issue_valid(drain_issue_valid),
+    .drain_issue(drain_issue),
+    .drain_issue_entry(drain_issue_entry),
+    .drain_issue_level(drain_issue_level),
     .complete_valid(complete_valid),
     .complete_entry(r_id),
     .complete(mshr_complete),
@@ -434,10 +441,10 @@ module rottnest_mshr
     .clk(clk),
     .rst(rst),
     .test_enable(scan_en),
-    .ar_push(ar_grant_valid),
-    .ar_push_entry(ar_grant_entry),
+    .ar_push(ar_issue_valid),
+    .ar_push_entry(ar_issue_entry),
     .ar_push_line(ar_line),
-    .ar_push_level(ar_grant_level),
+    .ar_push_level(ar_issue_level),
     .ar_push_user(ar_user),
     .ar_accept(ar_accept),
     .ar_holder_valid(ar_holder_valid),
@@ -447,10 +454,10 @@ module rottnest_mshr
     .r_data(r_data),
     .r_error(r_error),
     .r_last(r_last),
-    .drain_valid(drain_grant_valid),
-    .drain_entry(drain_grant_entry),
+    .drain_valid(drain_issue_valid),
+    .drain_entry(drain_issue_entry),
     .drain_line(drain_line),
-    .drain_level(drain_grant_level),
+    .drain_level(drain_issue_level),
     .drain_user(drain_user),
     .beat_valid(beat_valid),
     .beat_last(beat_last),
