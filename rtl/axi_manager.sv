@@ -123,7 +123,7 @@ module axi_manager
 
   output_queue #(
     .WIDTH(REQUEST_BITS),
-    .DEPTH(1),
+    .DEPTH(2),
     .CONTROL_BITS(2)
   ) ar_queue (
     .clk(clk),
@@ -173,10 +173,10 @@ module axi_manager
     r_last <= axi_rlast;
   end
 
-  // drain pipeline, aligned with the victim path's beats
-  logic [2:0] drain_stage_valid;
-  logic [2:0][ENTRY_BITS-1:0] drain_stage_entry;
-  logic [2:0][1:0] drain_stage_level;
+  // drain pipeline from the cycle after the grant, aligned with the victim path's beats
+  logic [1:0] drain_stage_valid;
+  logic [1:0][ENTRY_BITS-1:0] drain_stage_entry;
+  logic [1:0][1:0] drain_stage_level;
   logic [ENTRY_BITS-1:0] beat_entry;
   logic [1:0] beat_level;
 
@@ -184,25 +184,35 @@ module axi_manager
     if (rst) begin
       drain_stage_valid <= '0;
     end else begin
-      drain_stage_valid <= {drain_stage_valid[1:0], drain_valid};
+      drain_stage_valid <= {drain_stage_valid[0], drain_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    drain_stage_entry <= {drain_stage_entry[1:0], drain_entry};
-    drain_stage_level <= {drain_stage_level[1:0], drain_level};
+    drain_stage_entry <= {drain_stage_entry[0], drain_entry};
+    drain_stage_level <= {drain_stage_level[0], drain_level};
   end
 
-  assign beat_entry = beat_last ? drain_stage_entry[2] : drain_stage_entry[1];
-  assign beat_level = beat_last ? drain_stage_level[2] : drain_stage_level[1];
-  assign lane_error_valid = beat_valid && beat_error;
-  assign lane_error_entry = beat_entry;
+  assign beat_entry = beat_last ? drain_stage_entry[1] : drain_stage_entry[0];
+  assign beat_level = beat_last ? drain_stage_level[1] : drain_stage_level[0];
+  // the flag is needed only at the response, so the late decode is registered first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_error_valid <= 1'b0;
+    end else begin
+      lane_error_valid <= beat_valid && beat_error;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    assert (rst || !beat_valid || (beat_last ? drain_stage_valid[2] : drain_stage_valid[1]));
+    lane_error_entry <= beat_entry;
   end
 
-  // write address and data; a first beat leaves only together with its address
+  always_ff @(posedge clk) begin
+    assert (rst || !beat_valid || (beat_last ? drain_stage_valid[1] : drain_stage_valid[0]));
+  end
+
+  // write address and data, with a first beat leaving only together with its address
   logic [REQUEST_BITS-1:0] aw_out;
   logic [LINE_BITS-1:0] aw_line;
   logic [1:0] aw_qos;

@@ -12,9 +12,10 @@ module fabric_arbiter
   input  logic [ENTRIES-1:0][ENTRIES-1:0]    mshr_older,
   input  logic                               ar_accept,
   output logic [ENTRIES-1:0]                 ar_grant,
-  output logic                               ar_grant_valid,
-  output logic [ENTRY_BITS-1:0]              ar_grant_entry,
-  output logic [1:0]                         ar_grant_level,
+  output logic                               ar_issue_valid,
+  output logic [ENTRIES-1:0]                 ar_issue,
+  output logic [ENTRY_BITS-1:0]              ar_issue_entry,
+  output logic [1:0]                         ar_issue_level,
 
   input  logic [ENTRIES-1:0]                 drain_ready,
   input  logic [ENTRIES-1:0][1:0]            victim_own_level,
@@ -27,7 +28,10 @@ module fabric_arbiter
   output logic [ENTRIES-1:0]                 drain_grant,
   output logic                               drain_grant_valid,
   output logic [ENTRY_BITS-1:0]              drain_grant_entry,
-  output logic [1:0]                         drain_grant_level,
+  output logic                               drain_issue_valid,
+  output logic [ENTRIES-1:0]                 drain_issue,
+  output logic [ENTRY_BITS-1:0]              drain_issue_entry,
+  output logic [1:0]                         drain_issue_level,
 
   input  logic                               complete_valid,
   input  logic [ENTRY_BITS-1:0]              complete_entry,
@@ -73,10 +77,13 @@ module fabric_arbiter
     return present;
   endfunction
 
-  // read addresses: two places behind the AR output
+  // read addresses. The winner is registered and its fields are read in the
+  // next cycle, so three places behind the AR output keep one issue per cycle.
   logic [1:0] ar_used;
   logic [ENTRIES-1:0] ar_winner;
   logic ar_winner_valid;
+  logic ar_grant_valid;
+  logic [1:0] ar_grant_level;
   logic ar_room;
   logic [LEVELS-1:0] ar_present;
   logic [LEVELS-1:0] ar_others;
@@ -94,31 +101,43 @@ module fabric_arbiter
     .others(ar_others)
   );
 
-  assign ar_room = ar_used != 2'd2;
+  assign ar_room = ar_used != 2'd3;
   assign ar_grant_valid = ar_winner_valid && ar_room;
   assign ar_grant = ar_room ? ar_winner : '0;
-  assign ar_grant_entry = encode(ar_winner);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_used <= '0;
+      ar_issue_valid <= 1'b0;
     end else begin
       ar_used <= ar_used + 2'(ar_grant_valid) - 2'(ar_accept);
+      ar_issue_valid <= ar_grant_valid;
     end
   end
 
-  // writebacks: a victim uses a slot of its own level, and one that inherited a
-  // more critical level goes ahead even when those slots are all taken
+  always_ff @(posedge clk) begin
+    ar_issue <= ar_grant;
+    ar_issue_entry <= encode(ar_winner);
+    ar_issue_level <= ar_grant_level;
+  end
+
+  // writebacks. A victim uses a slot of its own level, and one that inherited a
+  // more critical level goes ahead even when those slots are all taken.
   logic [LEVELS-1:0][3:0] slots_used;
   logic [LEVELS-1:0] slot_free;
   logic [ENTRIES-1:0] drain_eligible;
   logic [ENTRIES-1:0] drain_winner;
   logic drain_winner_valid;
+  logic [1:0] drain_grant_level;
   logic [LEVELS-1:0] drain_present;
   logic [LEVELS-1:0] drain_others;
   logic [2:0] w_used;
   logic w_room;
   logic [1:0] drain_own_level;
+
+  // the count follows the registered issue, which is safe as drains are never
+  // granted in consecutive cycles
+  logic [1:0] issue_own_level;
 
   for (genvar level = 0; level < LEVELS; level++) begin : slots
     assign slot_free[level] = slots_used[level] < write_slots[level];
@@ -128,7 +147,7 @@ module fabric_arbiter
         slots_used[level] <= '0;
       end else begin
         slots_used[level] <= slots_used[level]
-                           + 4'(drain_grant_valid && drain_own_level == 2'(level))
+                           + 4'(drain_issue_valid && issue_own_level == 2'(level))
                            - 4'(slot_release_valid && slot_release_level == 2'(level));
       end
     end
@@ -180,12 +199,21 @@ module fabric_arbiter
   always_ff @(posedge clk) begin
     if (rst) begin
       w_used <= '0;
+      drain_issue_valid <= 1'b0;
     end else begin
       w_used <= w_used + (drain_grant_valid ? 3'd2 : 3'd0) - 3'(w_accept);
+      drain_issue_valid <= drain_grant_valid;
     end
   end
 
-  // fill output: completed fills in arrival order, then replays
+  always_ff @(posedge clk) begin
+    drain_issue <= drain_grant;
+    drain_issue_entry <= drain_grant_entry;
+    drain_issue_level <= drain_grant_level;
+    issue_own_level <= drain_own_level;
+  end
+
+  // fill output, completed fills in arrival order ahead of replays
   logic [ENTRIES-1:0][ENTRY_BITS-1:0] arrivals;
   logic [ENTRY_BITS-1:0] arrival_head;
   logic [ENTRY_BITS-1:0] arrival_tail;
@@ -261,7 +289,7 @@ module fabric_arbiter
     end
   end
 
-  // interference: who waits at each resource, and who holds it
+  // waiting and holding levels per resource
   logic [ENTRIES-1:0] fill_granted;
   logic [LEVELS-1:0] fill_waiting;
   logic [LEVELS-1:0] replay_waiting;

@@ -48,7 +48,7 @@ module fill_output
   localparam int CONTROL_BITS = 7;
   localparam int ITEM_BITS = 512 + TARGETS * TARGET_BITS + LINE_BITS + 2 + 4 + ENTRY_BITS + 2 + CONTROL_BITS;
 
-  // two stages in step with the fill buffer read; a replay's entry field names its register
+  // two stages in step with the fill buffer read, where a replay's entry field names its register
   logic [1:0] stage_valid;
   logic [1:0] stage_replay;
   logic [1:0][ENTRY_BITS-1:0] stage_entry;

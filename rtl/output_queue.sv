@@ -48,7 +48,7 @@ module output_queue #(
   assign store_pop = load && stored;
   assign store_push = push_valid && (stored || !load);
 
-  // pointers and occupancy; the pin register has a twin for internal use
+  // pointers and occupancy, with a twin of the pin register for internal use
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;

@@ -34,6 +34,7 @@ module victim_table
   output logic [ENTRIES-1:0][1:0]               effective_level,
   output logic [ENTRIES-1:0][ENTRIES-1:0]       older,
   input  logic [ENTRIES-1:0]                    drain_grant,
+  input  logic [ENTRIES-1:0]                    drain_issue,
   output logic [LINE_BITS-1:0]                  drain_line,
   output logic [3:0]                            drain_user,
   input  logic                                  lane_error_valid,
@@ -135,7 +136,7 @@ module victim_table
     capture_requester <= slc_victim_req_id;
   end
 
-  // responses; a failed victim is held while the error register is busy
+  // responses, with a failed victim held while the error register is busy
   assign b_accept = b_valid && |(b_hit & issued);
   assign b_failing = b_error || |(b_hit & lane_failed);
   assign report_held = error_register_free && |held;
@@ -244,8 +245,8 @@ module victim_table
     assign failed_match[entry] = status == FAILED || (b_here && b_failing);
   end
 
-  // entry offered to each level, from the next state; both outcomes of the
-  // port are prepared so that the late inputs only pick one
+  // entry offered to each level from the next state. Both outcomes of the port
+  // are prepared, so that the late inputs only pick one.
   for (genvar level = 0; level < LEVELS; level++) begin : offers
     logic [ENTRIES_PER_LEVEL-1:0] owned_free;
     logic [ENTRIES_PER_LEVEL-1:0] owned_freeing;
@@ -279,13 +280,13 @@ module victim_table
     end
   end
 
-  // drain fields
+  // drain fields, the cycle after the grant
   always_comb begin
     drain_line = '0;
     drain_user = '0;
     for (int index = 0; index < ENTRIES; index++) begin
-      drain_line = drain_line | ({LINE_BITS{drain_grant[index]}} & entry_line[index]);
-      drain_user = drain_user | ({4{drain_grant[index]}} & requester[index]);
+      drain_line = drain_line | ({LINE_BITS{drain_issue[index]}} & entry_line[index]);
+      drain_user = drain_user | ({4{drain_issue[index]}} & requester[index]);
     end
   end
 
@@ -335,16 +336,22 @@ module victim_table
     end
   end
 
-  // capture order
+  // capture order, recorded as the capture register is written
+  logic [ENTRIES-1:0] writing;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : writes
+    assign writing[entry] = capture_valid && capture_entry == ENTRY_BITS'(entry);
+  end
+
   for (genvar row = 0; row < ENTRIES; row++) begin : age_rows
     assign older[row][row] = 1'b0;
     for (genvar column = row + 1; column < ENTRIES; column++) begin : age_columns
       logic row_older;
 
       always_ff @(posedge clk) begin
-        if (taking[column]) begin
+        if (writing[column]) begin
           row_older <= 1'b1;
-        end else if (taking[row]) begin
+        end else if (writing[row]) begin
           row_older <= 1'b0;
         end
       end
