@@ -32,7 +32,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # macro grid: M5 straps across the macros' M4 supply stripes
-define_pdn_grid -name macros -macro -cells $macro_master -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+# The grid has no halo, because the halos of two abutted macros would overlap and cut
+# the straps next to their common edge, and core straps may then run beside the block.
+define_pdn_grid -name macros -macro -cells $macro_master -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_strap_m5 width] \
   -spacing [dict get $macro_strap_m5 spacing] -pitch [dict get $macro_strap_m5 pitch] \
   -offset [dict get $macro_strap_m5 offset]
