@@ -25,8 +25,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 both run horizontally, so a few M7 straps join them. Default via arrays
-# from M6 up break the cut spacing rules of the kit, so their cut pitch is set by hand.
+# M6 and M8 both run horizontally, so M7 straps join them. Default via arrays from M6
+# up break the cut spacing rules of the kit, so their cut pitch is set by hand.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
