@@ -37,11 +37,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# outline: whole rows and sites, rounded up
+# outline: whole rows and sites, rounded up, until the outline is frozen
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+if {[llength $frozen_outline] == 2} {
+  lassign $frozen_outline rows sites
+  set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
