@@ -209,7 +209,7 @@ module axi_manager
   end
 
   always_ff @(posedge clk) begin
-    assert (rst || !beat_valid || (beat_last ? drain_stage_valid[1] : drain_stage_valid[0]));
+    assert (rst !== 1'b0 || !beat_valid || (beat_last ? drain_stage_valid[1] : drain_stage_valid[0]));
   end
 
   // write address and data, with a first beat leaving only together with its address
@@ -275,7 +275,7 @@ module axi_manager
   );
 
   always_ff @(posedge clk) begin
-    assert (rst || !w_next_valid || !w_next_first || aw_next_valid);
+    assert (rst !== 1'b0 || !w_next_valid || !w_next_first || aw_next_valid);
   end
 
   assign {aw_line, axi_awid, axi_awuser, aw_qos} = aw_out;

@@ -134,7 +134,7 @@ module miss_alloc
   assign free_found = ~&owned_valid[stage_level];
 
   always_ff @(posedge clk) begin
-    assert (rst || !stage_valid || (mshr_hit & (mshr_hit - 1'b1)) == '0);
+    assert (rst !== 1'b0 || !stage_valid || (mshr_hit & (mshr_hit - 1'b1)) == '0);
   end
 
   // outcome, with the park and replay registers free only if empty at the start of the cycle

@@ -195,8 +195,8 @@ module mshr_table
   end
 
   always_ff @(posedge clk) begin
-    assert (rst || !alloc_valid || !merge_valid);
-    assert (rst || !merge_valid || raise_valid);
+    assert (rst !== 1'b0 || !alloc_valid || !merge_valid);
+    assert (rst !== 1'b0 || !merge_valid || raise_valid);
   end
 
   // R beats for entries not waiting for data are dropped

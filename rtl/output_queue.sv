@@ -70,7 +70,7 @@ module output_queue #(
   end
 
   always_ff @(posedge clk) begin
-    assert (rst || !store_push || store_pop || count != COUNT_BITS'(DEPTH));
+    assert (rst !== 1'b0 || !store_push || store_pop || count != COUNT_BITS'(DEPTH));
   end
 
   // skid slots
