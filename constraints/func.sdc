@@ -55,11 +55,18 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 2500 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# scan ports, 30% of the core period
-set scan_inputs [get_ports {scan_en scan_in*}]
+# scan ports, 30% of the period of the clock that takes them
+# Chain 0 starts with the ring flops, so its input is timed against the ring clock.
+set core_scan_inputs [get_ports scan_en]
+foreach chain {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+    set core_scan_inputs [concat $core_scan_inputs [get_ports "scan_in\[$chain\]"]]
+}
+set ring_scan_inputs [get_ports {scan_in[0]}]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core -max 270 $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
+set_input_delay {*}$core -max 270 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_input_delay {*}$ring -max 1500 $ring_scan_inputs
+set_input_delay {*}$ring -min 0 $ring_scan_inputs
 set_output_delay {*}$core -max 270 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 

@@ -32,7 +32,11 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # core clock ports
-set core_inputs [get_ports {slc_* axi_* scan_en scan_in*} -filter "direction == input"]
+# Chain 0 starts with the ring flops, so its input goes with the ring clock ports.
+set core_inputs [get_ports {slc_* axi_* scan_en} -filter "direction == input"]
+foreach chain {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+    set core_inputs [concat $core_inputs [get_ports "scan_in\[$chain\]"]]
+}
 set core_outputs [get_ports {slc_* axi_* scan_out*} -filter "direction == output"]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -40,7 +44,7 @@ set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # ring clock ports
-set ring_inputs [get_ports ring_in_*]
+set ring_inputs [get_ports {ring_in_* scan_in[0]}]
 set ring_outputs [get_ports ring_out_*]
 set_input_delay {*}$ring -max 3000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
