@@ -84,3 +84,8 @@ puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $c
 
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def
+
+set unconstrained [read [open $report.unconstrained.rpt]]
+if {[regexp {unconstrained endpoint} $unconstrained]} {
+  error "unconstrained endpoints, listed in $report.unconstrained.rpt"
+}
