@@ -1,3 +1,6 @@
+# a stage that stops on a failed check leaves no database behind
+.DELETE_ON_ERROR:
+
 LAYOUT_DIR := build/layout
 LAYOUT_THREADS ?= 4
 LAYOUT_NETLIST ?= build/synth/rottnest_mshr.v
@@ -20,7 +23,7 @@ $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
 $(LAYOUT_DIR)/3_scan.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb
 	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/3_scan.log flow/scan_swap.tcl
 
-$(LAYOUT_DIR)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/3_scan.odb
+$(LAYOUT_DIR)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/3_scan.odb
 	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/4_place.log flow/place.tcl
 
 $(LAYOUT_DIR)/4_place.def: $(LAYOUT_DIR)/4_place.odb ;
