@@ -29,11 +29,6 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
-proc layer_number {name} {
-  global tech
-  return [[$tech findLayer $name] getRoutingLevel]
-}
-
 # outline and utilization
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
@@ -161,7 +156,7 @@ if {$intruders > 0} {
 # pins: side, lane above its group, layers
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set top [layer_number $top_signal_layer]
+set top [[$tech findLayer $top_signal_layer] getRoutingLevel]
 proc nearest_group {x} {
   global centres
   set best 0
@@ -304,6 +299,42 @@ proc scan_successors {net} {
   return $found
 }
 
+# clock port behind a flop or latch, and the driver behind buffers
+proc driver_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return [list cell $driver]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+proc clock_port {inst} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    lassign [driver_of [[$inst findITerm CLK] getNet]] kind item
+    if {$kind ne "cell"} {
+      return $item
+    }
+    set inst $item
+  }
+  return ""
+}
+
 set scan_flops 0
 foreach inst $cells {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -321,6 +352,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [$port getNet]
   set length 0
   set end ""
+  set latches 0
+  set last ""
   while {1} {
     set next [scan_successors $net]
     if {[llength $next] != 1} {
@@ -333,11 +366,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     set master [[$item getMaster] getName]
+    set clock [clock_port $item]
     if {[string match SDF* $master]} {
       incr length
       set net [[$item findITerm QN] getNet]
+      set last $item
+      if {$clock eq $ring_clock_port && ($chain != 0 || $latches > 0)} {
+        fail "ring flop [$item getName] is not at the head of chain 0"
+      }
     } else {
+      incr latches
       set net [[$item findITerm Q] getNet]
+      if {$chain != 0 || $clock ne $ring_clock_port} {
+        fail "lockup latch [$item getName] stands in chain $chain on clock '$clock'"
+      }
     }
     if {$length > $scan_flops} {
       fail "chain $chain loops"
@@ -346,6 +388,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   if {$end ne "" && $end ne "$scan_out_port\[$chain\]"} {
     fail "chain $chain ends at $end"
+  }
+
+  # no chain ends on the first stage of a synchronizer
+  if {$last ne ""} {
+    lassign [driver_of [[$last findITerm D] getNet]] kind item
+    if {($kind eq "port" && [lsearch -exact $async_inputs $item] >= 0)
+        || ($kind eq "cell" && [string match SDF* [[$item getMaster] getName]] && [clock_port $item] ne [clock_port $last])} {
+      fail "chain $chain ends on [$last getName], the first stage of a synchronizer"
+    }
   }
   lappend lengths $length
   incr stitched $length
