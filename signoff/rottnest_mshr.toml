@@ -31,12 +31,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each taken through the reset synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "the reset inputs are held inactive by the tester while the chains shift"
-
 # ring handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -48,14 +42,7 @@ scheme = "qualified"
 from = ["node.req_write", "node.req_addr", "node.req_wdata", "registers.ack_rdata", "registers.ack_status"]
 reason = "request and answer words are held stable from before their level rises until the other side has answered, and are sampled only after the synchronized level"
 
-# shift path between the domains
-[[crossing]]
-scheme = "other"
-from = ["node.*", "ring_reset.*"]
-modes = ["shift"]
-reason = "the ring flops head one scan chain and reach the core flops of that chain through a lockup latch"
-
-# constant outputs
+# constant AXI outputs
 [[allow]]
 what = "constant_output"
 names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot"]
@@ -68,5 +55,17 @@ reason = "every writeback is an INCR burst of two 256-bit beats with normal, non
 
 [[allow]]
 what = "constant_output"
-names = ["scan_out"]
-reason = "scan_out is tied low until the chains are stitched in the layout"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every burst starts at a 64-byte line address"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arqos[2]", "axi_arqos[3]", "axi_awqos[2]", "axi_awqos[3]"]
+reason = "QoS carries 3 minus a two-bit level, so its upper two bits are always zero"
+
+# scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_ring"]
+reason = "the lockup latch between the ring flops and the core flops of scan chain 0"
