@@ -40,3 +40,20 @@ sim:
 	poppy sim $(RTL) $(MACRO_MODEL) $(BENCH) -v $(CELL_MODELS) -I tests/cases --top $(BENCH_TOP) \
 	    --seed $(or $(SEED),1) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) 2>&1 | tee $(SIM_DIR)/$(TEST).log
 	tail -n 1 $(SIM_DIR)/$(TEST).log | grep -q '^BENCH PASS'
+
+# worst setup slack after placement, held to signoff/pending
+# A negative slack passes only while the pending list has a placed_setup_slack row, and the
+# row must go once the slack is met.
+ifdef LAYOUT_DIR
+PLACED_SLACK_TARGET := placed-slack
+
+placed-slack: $(LAYOUT_DIR)/4_place.odb
+	slack=$$(sed -n 's/^worst slack max //p' $(LAYOUT_DIR)/4_place.log | tail -n 1); \
+	test -n "$$slack"; \
+	echo "worst setup slack after placement: $$slack ps"; \
+	if awk "BEGIN { exit !($$slack < 0) }"; then \
+	    grep -q '^placed_setup_slack ' signoff/pending || { echo "not listed in signoff/pending"; exit 1; }; \
+	else \
+	    ! grep -q '^placed_setup_slack ' signoff/pending || { echo "met, so its signoff/pending row must go"; exit 1; }; \
+	fi
+endif
