@@ -2,7 +2,7 @@ TOP := rottnest_mshr
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv sim model signoff signoff-sources early ci FORCE
+.PHONY: all synth equiv sim model signoff signoff-sources early ci placed-slack FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -23,8 +23,8 @@ stamp = sha256sum $(1) | cmp -s - $@ || sha256sum $(1) > $@
 
 all: synth
 
-include tools/tools.mk
 -include tools/layout.mk
+include tools/tools.mk
 -include model/model.mk
 
 synth: $(SYNTH_NETLIST)
@@ -45,7 +45,7 @@ signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # continuous integration
-CI_STEPS := signoff-sources synth $(LAYOUT_PLACED_TARGET) early equiv $(FLOORPLAN_CHECK_TARGET)
+CI_STEPS := signoff-sources synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) early equiv $(FLOORPLAN_CHECK_TARGET)
 CI_DIR := build/ci
 
 ci:
