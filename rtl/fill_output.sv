@@ -36,11 +36,13 @@ module fill_output
   output logic [7:0]                      slc_fill_target_kind,
   output logic [23:0]                     slc_fill_target_offset,
 
-  output logic                            transfer_fill,
+  output logic                            transfer,
   output logic                            transfer_replay,
-  output logic [ENTRY_BITS-1:0]           transfer_entry,
-  output logic [LINE_BITS-1:0]            transfer_line,
-  output logic [1:0]                      transfer_level,
+  output logic [2:0]                      transfer_register,
+  output logic                            fill_transferred,
+  output logic [ENTRY_BITS-1:0]           transferred_entry,
+  output logic [LINE_BITS-1:0]            transferred_line,
+  output logic [1:0]                      transferred_level,
   output logic                            holder_valid,
   output logic [1:0]                      holder_level
 );
@@ -138,6 +140,9 @@ module fill_output
   // twin of the fields that the tables read, so the pin registers drive only the pins
   logic held_replay;
   logic held_clk;
+  logic [LINE_BITS-1:0] held_line;
+  logic [1:0] held_level;
+  logic [ENTRY_BITS-1:0] held_entry;
 
   clock_gate held_gate (
     .clk(clk),
@@ -147,15 +152,41 @@ module fill_output
   );
 
   always_ff @(posedge held_clk) begin
-    transfer_line <= next_item[CONTROL_BITS+2+ENTRY_BITS+4+2+:LINE_BITS];
-    transfer_level <= next_item[CONTROL_BITS+2+ENTRY_BITS+4+:2];
-    transfer_entry <= next_item[CONTROL_BITS+2+:ENTRY_BITS];
+    held_line <= next_item[CONTROL_BITS+2+ENTRY_BITS+4+2+:LINE_BITS];
+    held_level <= next_item[CONTROL_BITS+2+ENTRY_BITS+4+:2];
+    held_entry <= next_item[CONTROL_BITS+2+:ENTRY_BITS];
     holder_level <= next_item[CONTROL_BITS+:2];
     held_replay <= next_item[CONTROL_BITS-1];
   end
 
-  assign transfer_fill = held && slc_fill_ready && !held_replay;
+  assign transfer = held && slc_fill_ready;
   assign transfer_replay = held && slc_fill_ready && held_replay;
+  assign transfer_register = held_entry[2:0];
   assign holder_valid = held;
+
+  // The fill transfer is registered before the tables see it, because slc_fill_ready
+  // arrives too late to reach the match stage. Its MSHR frees a cycle later.
+  logic transferred_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_transferred <= 1'b0;
+    end else begin
+      fill_transferred <= held && slc_fill_ready && !held_replay;
+    end
+  end
+
+  clock_gate transferred_gate (
+    .clk(clk),
+    .enable(held && !held_replay),
+    .test_enable(test_enable),
+    .gated_clk(transferred_clk)
+  );
+
+  always_ff @(posedge transferred_clk) begin
+    transferred_entry <= held_entry;
+    transferred_line <= held_line;
+    transferred_level <= held_level;
+  end
 
 endmodule

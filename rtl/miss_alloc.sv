@@ -31,10 +31,10 @@ module miss_alloc
   input  logic                                  sticky_valid,
   input  logic [LINE_BITS-1:0]                  sticky_line,
 
-  input  logic                                  transfer_fill,
-  input  logic [ENTRY_BITS-1:0]                 transfer_entry,
-  input  logic [LINE_BITS-1:0]                  transfer_line,
-  input  logic [1:0]                            transfer_level,
+  input  logic                                  fill_transferred,
+  input  logic [ENTRY_BITS-1:0]                 transferred_entry,
+  input  logic [LINE_BITS-1:0]                  transferred_line,
+  input  logic [1:0]                            transferred_level,
   input  logic                                  transfer_replay,
   input  logic [2:0]                            transfer_register,
   input  logic                                  replay_grant_valid,
@@ -72,7 +72,6 @@ module miss_alloc
   endfunction
 
   logic [MISS_BITS-1:0] port_miss;
-  logic port_marked;
   logic [LINE_BITS-1:0] stage_line;
   logic [1:0] stage_level;
   logic stage_marked;
@@ -99,14 +98,11 @@ module miss_alloc
   assign stage_line = stage_miss[MISS_LINE_LSB+:LINE_BITS];
   assign stage_level = stage_miss[MISS_LEVEL_LSB+:2];
 
-  // a miss that arrives while its line's fill transfers is replayed
-  assign port_marked = transfer_fill && slc_miss_addr == transfer_line;
-
   // match against every table entry, the victim in capture and the error address
   logic [ENTRIES-1:0] mshr_hit;
   logic [ENTRIES-1:0] pending_hit;
   logic [ENTRIES-1:0] failed_hit;
-  logic [ENTRIES-1:0] transfer_select;
+  logic [ENTRIES-1:0] transferred_select;
   logic [ENTRIES-1:0] free_select;
   logic hit;
   logic hit_open;
@@ -118,13 +114,13 @@ module miss_alloc
     assign mshr_hit[entry] = mshr_valid[entry] && mshr_line[entry] == stage_line;
     assign pending_hit[entry] = victim_pending[entry] && victim_line[entry] == stage_line;
     assign failed_hit[entry] = victim_failed[entry] && victim_line[entry] == stage_line;
-    assign transfer_select[entry] = transfer_fill && transfer_entry == ENTRY_BITS'(entry);
+    assign transferred_select[entry] = fill_transferred && transferred_entry == ENTRY_BITS'(entry);
   end
 
   assign hit = |mshr_hit;
   assign hit_open = |(mshr_hit & mshr_open);
   assign hit_full = |(mshr_hit & mshr_full);
-  assign hit_transferring = |(mshr_hit & transfer_select);
+  assign hit_transferring = |(mshr_hit & transferred_select);
 
   for (genvar level = 0; level < LEVELS; level++) begin : owned
     assign owned_valid[level] = mshr_valid[level*ENTRIES_PER_LEVEL+:ENTRIES_PER_LEVEL];
@@ -194,6 +190,7 @@ module miss_alloc
     logic head;
     logic [1:0] slot_valid;
     logic [1:0] slot_marked;
+    logic [1:0] slot_filled;
     logic [1:0][MISS_BITS-1:0] slot_miss;
     logic [1:0] count;
     logic write_slot;
@@ -254,11 +251,13 @@ module miss_alloc
       end
 
       assign slot_miss[index] = data;
+      assign slot_filled[index] = fill_transferred && data[MISS_LINE_LSB+:LINE_BITS] == transferred_line;
 
+      // a miss written in the cycle of its line's fill transfer is marked one cycle later
       always_ff @(posedge clk) begin
         if (write) begin
-          slot_marked[index] <= port_marked;
-        end else if (transfer_fill && slot_miss[index][MISS_LINE_LSB+:LINE_BITS] == transfer_line) begin
+          slot_marked[index] <= 1'b0;
+        end else if (slot_filled[index]) begin
           slot_marked[index] <= 1'b1;
         end
       end
@@ -277,18 +276,18 @@ module miss_alloc
     assign second_valid = slot_valid[!head];
     assign head_miss = slot_miss[head];
     assign second_miss = slot_miss[!head];
-    assign head_marked = slot_marked[head] || (transfer_fill && head_miss[MISS_LINE_LSB+:LINE_BITS] == transfer_line);
-    assign second_marked = slot_marked[!head] || (transfer_fill && second_miss[MISS_LINE_LSB+:LINE_BITS] == transfer_line);
+    assign head_marked = slot_marked[head] || slot_filled[head];
+    assign second_marked = slot_marked[!head] || slot_filled[!head];
     assign from_slot = at_stage ? second_valid : head_valid;
     assign candidate_early[level] = !at_stage && (head_valid || push);
     assign candidate_late[level] = at_stage && (second_valid || push);
     assign candidate[level] = !from_slot ? port_miss : at_stage ? second_miss : head_miss;
-    assign candidate_marked[level] = !from_slot ? port_marked : at_stage ? second_marked : head_marked;
+    assign candidate_marked[level] = from_slot && (at_stage ? second_marked : head_marked);
 
     // blocked levels wait for an MSHR of their own, or for their replay register to empty
     logic replay_leaving;
 
-    assign transfers_here = transfer_fill && transfer_level == 2'(level);
+    assign transfers_here = fill_transferred && transferred_level == 2'(level);
     assign replay_leaving = transfer_replay && transfer_register == {1'b0, 2'(level)};
 
     always_ff @(posedge clk) begin
@@ -310,10 +309,12 @@ module miss_alloc
     logic park_clk;
     logic park_done;
     logic park_granted;
+    logic park_released;
     logic [ENTRY_BITS-1:0] park_entry;
     logic [MISS_BITS-1:0] park_data;
 
     assign park_filled = at_stage && to_park;
+    assign park_released = fill_transferred && transferred_entry == park_entry;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -330,7 +331,7 @@ module miss_alloc
         park_done <= 1'b0;
         park_granted <= 1'b0;
       end else begin
-        if (transfer_fill && transfer_entry == park_entry) begin
+        if (park_released) begin
           park_done <= 1'b1;
         end
         if (replay_grant_valid && replay_grant_register == {1'b1, 2'(level)}) begin
@@ -353,7 +354,7 @@ module miss_alloc
 
     assign park_miss[level] = park_data;
 
-    assign park_ready[level] = park_taken[level] && park_done && !park_granted;
+    assign park_ready[level] = park_taken[level] && (park_done || park_released) && !park_granted;
 
     // replay register, replayed at once
     logic replay_filled;
@@ -414,10 +415,11 @@ module miss_alloc
     logic stays_blocked_for_entry;
     logic stays_blocked_for_replay;
 
-    assign stays_blocked_for_entry = blocked_for_entry[level] && !(transfer_fill && transfer_level == 2'(level))
+    assign stays_blocked_for_entry = blocked_for_entry[level] && !(fill_transferred && transferred_level == 2'(level))
                                   && &owned_valid[level];
-    assign stays_blocked_for_replay = blocked_for_replay[level]
-                                   && !(transfer_replay && transfer_register == {1'b0, 2'(level)});
+    // A replay transfer is left out here to keep slc_fill_ready off the stage, so a level
+    // unblocked by it is chosen again one cycle later.
+    assign stays_blocked_for_replay = blocked_for_replay[level];
     assign open_level[level] = !stays_blocked_for_entry && !stays_blocked_for_replay;
   end
 

@@ -130,15 +130,17 @@ module rottnest_mshr
   logic [LINE_BITS-1:0] capture_line;
   logic sticky_valid;
   logic [LINE_BITS-1:0] sticky_line;
-  logic transfer_fill;
-  logic [ENTRY_BITS-1:0] transfer_entry;
-  logic [LINE_BITS-1:0] transfer_line;
-  logic [1:0] transfer_level;
+  logic fill_transferred;
+  logic [ENTRY_BITS-1:0] transferred_entry;
+  logic [LINE_BITS-1:0] transferred_line;
+  logic [1:0] transferred_level;
   logic fill_grant_valid;
   logic fill_grant_replay;
   logic [ENTRY_BITS-1:0] fill_grant_entry;
   logic [1:0] fill_grant_level;
+  logic transfer;
   logic transfer_replay;
+  logic [2:0] transfer_register;
   logic [ENTRY_BITS-1:0] read_entry;
   logic [MISS_BITS-1:0] replay_read_miss;
   logic [LEVELS-1:0] park_ready;
@@ -182,12 +184,12 @@ module rottnest_mshr
     .capture_line(capture_line),
     .sticky_valid(sticky_valid),
     .sticky_line(sticky_line),
-    .transfer_fill(transfer_fill),
-    .transfer_entry(transfer_entry),
-    .transfer_line(transfer_line),
-    .transfer_level(transfer_level),
+    .fill_transferred(fill_transferred),
+    .transferred_entry(transferred_entry),
+    .transferred_line(transferred_line),
+    .transferred_level(transferred_level),
     .transfer_replay(transfer_replay),
-    .transfer_register(transfer_entry[2:0]),
+    .transfer_register(transfer_register),
     .replay_grant_valid(fill_grant_valid && fill_grant_replay),
     .replay_grant_register(fill_grant_entry[2:0]),
     .replay_read_register(read_entry[2:0]),
@@ -270,8 +272,8 @@ module rottnest_mshr
     .read_target_valid(read_target_valid),
     .read_targets(read_targets),
     .read_error(read_error),
-    .transfer_fill(transfer_fill),
-    .transfer_entry(transfer_entry),
+    .fill_transferred(fill_transferred),
+    .transferred_entry(transferred_entry),
     .entry_valid(mshr_valid),
     .entry_open(mshr_open),
     .entry_full(mshr_full),
@@ -411,7 +413,7 @@ module rottnest_mshr
     .complete(mshr_complete),
     .park_ready(park_ready),
     .replay_valid(replay_valid),
-    .fill_transfer(transfer_fill || transfer_replay),
+    .fill_transfer(transfer),
     .fill_grant_valid(fill_grant_valid),
     .fill_grant_replay(fill_grant_replay),
     .fill_grant_entry(fill_grant_entry),
@@ -591,11 +593,13 @@ module rottnest_mshr
     .slc_fill_target_tag(slc_fill_target_tag),
     .slc_fill_target_kind(slc_fill_target_kind),
     .slc_fill_target_offset(slc_fill_target_offset),
-    .transfer_fill(transfer_fill),
+    .transfer(transfer),
     .transfer_replay(transfer_replay),
-    .transfer_entry(transfer_entry),
-    .transfer_line(transfer_line),
-    .transfer_level(transfer_level),
+    .transfer_register(transfer_register),
+    .fill_transferred(fill_transferred),
+    .transferred_entry(transferred_entry),
+    .transferred_line(transferred_line),
+    .transferred_level(transferred_level),
     .holder_valid(fill_holder_valid),
     .holder_level(fill_holder_level)
   );
