@@ -47,8 +47,8 @@ module fill_output
   output logic [1:0]                      holder_level
 );
 
-  localparam int CONTROL_BITS = 7;
-  localparam int ITEM_BITS = 512 + TARGETS * TARGET_BITS + LINE_BITS + 2 + 4 + ENTRY_BITS + 2 + CONTROL_BITS;
+  localparam int CONTROL_BITS = 5;
+  localparam int ITEM_BITS = 512 + 2 + TARGETS * TARGET_BITS + LINE_BITS + 2 + 4 + ENTRY_BITS + 2 + CONTROL_BITS;
 
   // two stages in step with the fill buffer read, where a replay's entry field names its register
   logic [1:0] stage_valid;
@@ -96,8 +96,10 @@ module fill_output
   assign item_way = replay ? miss_way : read_way;
   assign item_error = replay ? 2'b00 : {read_error[1], read_error[0] || line_error};
   assign item_target_valid = replay ? 4'b0001 : read_target_valid;
-  assign item = {item_data, item_targets, item_line, item_level, item_way, stage_entry[1], stage_level[1],
-                 replay, item_error, item_target_valid};
+  // The error bits travel with the data, outside the reset control bits, because the
+  // uncorrectable flag settles late in the read cycle.
+  assign item = {item_data, item_error, item_targets, item_line, item_level, item_way, stage_entry[1],
+                 stage_level[1], replay, item_target_valid};
 
   // output register and three skid slots, enough for a grant every cycle
   logic [ITEM_BITS-1:0] out_item;
@@ -128,8 +130,8 @@ module fill_output
     .out_data(out_item)
   );
 
-  assign {slc_fill_data, out_targets, slc_fill_addr, slc_fill_level, slc_fill_way, unused_out_fields,
-          slc_fill_replay, slc_fill_error, slc_fill_target_valid} = out_item;
+  assign {slc_fill_data, slc_fill_error, out_targets, slc_fill_addr, slc_fill_level, slc_fill_way,
+          unused_out_fields, slc_fill_replay, slc_fill_target_valid} = out_item;
 
   for (genvar target = 0; target < TARGETS; target++) begin : targets
     assign {slc_fill_target_req_id[4*target+:4], slc_fill_target_tag[10*target+:10],
