@@ -48,7 +48,7 @@ ifdef LAYOUT_DIR
 PLACED_SLACK_TARGET := placed-slack
 
 placed-slack: $(LAYOUT_DIR)/4_place.odb
-	slack=$$(sed -n 's/^worst slack max //p' $(LAYOUT_DIR)/4_place.log | tail -n 1); \
+	@slack=$$(sed -n 's/^worst slack max //p' $(LAYOUT_DIR)/4_place.log | tail -n 1); \
 	test -n "$$slack"; \
 	echo "worst setup slack after placement: $$slack ps"; \
 	if awk "BEGIN { exit !($$slack < 0) }"; then \
