@@ -135,20 +135,25 @@ module fabric_arbiter
   logic w_room;
   logic [1:0] drain_own_level;
 
-  // the count follows the registered issue, which is safe as drains are never
-  // granted in consecutive cycles
+  // The count follows the registered issue, which is safe as drains are never
+  // granted in consecutive cycles. The free flag is registered from the next count,
+  // so the eligibility of a drain starts from a flop.
   logic [1:0] issue_own_level;
 
   for (genvar level = 0; level < LEVELS; level++) begin : slots
-    assign slot_free[level] = slots_used[level] < write_slots[level];
+    logic [3:0] used_next;
+
+    assign used_next = slots_used[level]
+                     + 4'(drain_issue_valid && issue_own_level == 2'(level))
+                     - 4'(slot_release_valid && slot_release_level == 2'(level));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         slots_used[level] <= '0;
+        slot_free[level] <= 1'b1;
       end else begin
-        slots_used[level] <= slots_used[level]
-                           + 4'(drain_issue_valid && issue_own_level == 2'(level))
-                           - 4'(slot_release_valid && slot_release_level == 2'(level));
+        slots_used[level] <= used_next;
+        slot_free[level] <= used_next < write_slots[level];
       end
     end
   end
