@@ -12,7 +12,9 @@ foreach vt {R L SL} {
 read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
 
 # DFFHQx4 has no scan twin, so every flop stays a DFFHQN that layout can swap for SDFH.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+# FAx1 comes in one weak size that repair cannot raise, and its sum output took up to
+# 360 ps into the buffer macros' pins, so the code trees are built from XOR cells instead.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* FAx1* DFFL* DFFASRHQN* DHL* DLL*}
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
