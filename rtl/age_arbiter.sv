@@ -13,7 +13,6 @@ module age_arbiter #(
 
   // most critical level first, then the oldest request of that level
   logic [3:0][COUNT-1:0] at_level;
-  logic [COUNT-1:0] contenders;
 
   for (genvar value = 0; value < 4; value++) begin : levels
     for (genvar index = 0; index < COUNT; index++) begin : requests
@@ -31,17 +30,26 @@ module age_arbiter #(
   end
 
   assign grant_level = present[0] ? 2'd0 : present[1] ? 2'd1 : present[2] ? 2'd2 : 2'd3;
-  assign contenders = at_level[grant_level];
   assign grant_valid = |request;
 
+  // A request wins when no more critical level is present and no older request of its
+  // own level is. The rivals of each request depend on levels and ages alone, so they
+  // settle before the requests do and the pick is two short trees deep.
+  logic [3:0] outranked;
+
+  assign outranked[0] = 1'b0;
+  assign outranked[1] = present[0];
+  assign outranked[2] = present[0] || present[1];
+  assign outranked[3] = present[0] || present[1] || present[2];
+
   for (genvar index = 0; index < COUNT; index++) begin : oldest
-    logic [COUNT-1:0] ahead;
+    logic [COUNT-1:0] rivals;
 
     for (genvar other = 0; other < COUNT; other++) begin : others
-      assign ahead[other] = older[other][index];
+      assign rivals[other] = older[other][index] && level[other] == level[index];
     end
 
-    assign grant[index] = contenders[index] && !(|(contenders & ahead));
+    assign grant[index] = request[index] && !outranked[level[index]] && !(|(request & rivals));
   end
 
 endmodule
