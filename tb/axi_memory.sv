@@ -159,7 +159,9 @@ module axi_memory
       void'(write_beats.pop_front());
       response.id = address.id;
       response.line = address.line;
-      response.resp = write_error.exists(address.line) ? write_error[address.line] : RESP_OKAY;
+      response.resp = RESP_OKAY;
+      if (write_error.exists(address.line))
+        response.resp = write_error[address.line];
       response.due = cycle + latency(write_latency_min, write_latency_max);
       if (response.resp == RESP_OKAY) begin
         image[address.line] = merge_line(line_data(address.line), data, mask);

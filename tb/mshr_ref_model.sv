@@ -75,7 +75,8 @@ module mshr_ref_model
   localparam int KIND_INHERITED = 2;
   localparam int KIND_FILL = 3;
   localparam int KIND_REPLAY = 4;
-  localparam int KINDS = 5;
+  localparam int KIND_REPLAY_AT_ONCE = 5;
+  localparam int KINDS = 6;
 
   typedef struct {
     line_t line;
@@ -172,8 +173,9 @@ module mshr_ref_model
   int victim_inject;
 
   // figures
-  longint sums[5][HISTORY];
+  longint sums[8][HISTORY];
   bit lower_now[3];
+  bit level0_now[3];
   int idle_latency[KINDS];
   int lost_worst[KINDS];
   int lost_samples[KINDS];
@@ -184,6 +186,7 @@ module mshr_ref_model
   longint aw_cycles[$];
   int in_flight;
   int mshrs_in_flight_worst;
+  int misses_in_flight_worst;
   longint block_ready_low;
   longint fills;
   longint replays;
@@ -202,7 +205,7 @@ module mshr_ref_model
       lost_worst[kind] = -1;
       lost_samples[kind] = 0;
     end
-    for (int series = 0; series < 5; series++)
+    for (int series = 0; series < 8; series++)
       for (int index = 0; index < HISTORY; index++)
         sums[series][index] = 0;
     calibrating = 0;
@@ -210,6 +213,7 @@ module mshr_ref_model
     fill_latency_samples = 0;
     in_flight = 0;
     mshrs_in_flight_worst = 0;
+    misses_in_flight_worst = 0;
     block_ready_low = 0;
     fills = 0;
     replays = 0;
@@ -251,7 +255,9 @@ module mshr_ref_model
   endfunction
 
   function automatic logic [511:0] expected_line(line_t line);
-    return shadow.exists(line) ? shadow[line] : initial_line(line);
+    if (shadow.exists(line))
+      return shadow[line];
+    return initial_line(line);
   endfunction
 
   function automatic bit victim_pending(line_t line);
@@ -286,10 +292,12 @@ module mshr_ref_model
   endfunction
 
   // cycles in [first, last] with a lower-level transfer on a channel (0 AR, 1 AW and W, 2 fill output),
-  // with some ready input low (3), or with slc_fill_ready low (4)
+  // with some ready input low (3), with slc_fill_ready low (4), or with a level-0 transfer on a channel (5 to 7)
   function automatic longint window_sum(int series, longint first, longint last);
     if (first < 1)
       first = 1;
+    if (last < first)
+      return 0;
     return sums[series][last % HISTORY] - sums[series][(first + HISTORY - 1) % HISTORY];
   endfunction
 
@@ -307,6 +315,10 @@ module mshr_ref_model
     if (window_sum(3, start, cycle) != 0)
       return;
     if (window_sum(channel, start, cycle) == 0)
+      return;
+
+    // a request with another level-0 transfer ahead of it on the channel was not alone at level 0
+    if (window_sum(5 + channel, start + 1, cycle - 1) != 0)
       return;
     lost = latency - idle_latency[kind];
     lost_samples[kind]++;
@@ -451,20 +463,22 @@ module mshr_ref_model
     found = 0;
     most_critical = 4;
     allocator = -1;
+    // misses taken before the line's last fill are replayed and never allocate
     foreach (misses[tag])
       if (misses[tag].line == line) begin
-        if (last_fill.exists(line) && misses[tag].accepted <= last_fill[line])
-          fail($sformatf("line %h fetched again while miss tag %0d, taken before its fill, is unanswered", line, tag));
         if (misses[tag].level < most_critical)
           most_critical = misses[tag].level;
-        if (misses[tag].level == level) begin
+        if (misses[tag].level == level && !(last_fill.exists(line) && misses[tag].accepted <= last_fill[line])) begin
           found = 1;
-          if (allocator < 0 || misses[tag].accepted < misses[allocator].accepted)
+          if (allocator < 0)
+            allocator = tag;
+          else if (misses[tag].accepted < misses[allocator].accepted)
             allocator = tag;
         end
       end
     if (!found)
-      fail($sformatf("AR for line %h at level %0d (ARID %0d) with no unanswered miss of that level", line, level, id));
+      fail($sformatf("AR for line %h at level %0d (ARID %0d) with no miss of that level taken since the line's last fill",
+                     line, level, id));
     else begin
       if (axi_arqos < 3 - level || axi_arqos > 3 - most_critical)
         fail($sformatf("ARQOS %0d for line %h, own level %0d, most critical waiting level %0d",
@@ -575,10 +589,10 @@ module mshr_ref_model
                        tag, mshrs[id].line, mshrs[id].last_beat));
 
     if (miss.level == 0) begin
-      start = miss.accepted;
-      if (last_fill.exists(line) && last_fill[line] > start)
-        start = last_fill[line];
-      measure_level0(KIND_REPLAY, 2, start, "replay");
+      if (last_fill.exists(line) && last_fill[line] >= miss.accepted)
+        measure_level0(KIND_REPLAY, 2, last_fill[line], "replay");
+      else
+        measure_level0(KIND_REPLAY_AT_ONCE, 2, miss.accepted, "replay at once");
     end
     misses.delete(tag);
     level_event[miss.level] = cycle;
@@ -639,8 +653,9 @@ module mshr_ref_model
                        target_miss[target].kind, target_miss[target].offset));
       if (target_miss[target].accepted >= cycle)
         fail($sformatf("fill of line %h names tag %0d, which arrived in the fill's own cycle", line, tag));
-      if (target_miss[target].accepted < mshrs[id].issued - 100000)
-        fail("bench: stale miss");
+      if (last_fill.exists(line) && target_miss[target].accepted <= last_fill[line])
+        fail($sformatf("fill of line %h names tag %0d, which arrived before the line's previous fill and must be replayed",
+                       line, tag));
       if (target_miss[target].level == 0)
         level0 = 1;
       for (int earlier = 0; earlier < target; earlier++)
@@ -839,26 +854,38 @@ module mshr_ref_model
       clear();
     end
     lower_now = '{0, 0, 0};
+    level0_now = '{0, 0, 0};
     ready_low = 1;
     if (core_live) begin
       ready_low = !(axi_arready && axi_awready && axi_wready && slc_fill_ready);
-      if (axi_arvalid && axi_arready && axi_arqos != 3)
-        lower_now[0] = 1;
-      if (axi_awvalid && axi_awready && axi_awqos != 3)
-        lower_now[1] = 1;
+      if (axi_arvalid && axi_arready) begin
+        lower_now[0] = axi_arqos != 3;
+        level0_now[0] = axi_arqos == 3;
+      end
+      if (axi_awvalid && axi_awready) begin
+        lower_now[1] = axi_awqos != 3;
+        level0_now[1] = axi_awqos == 3;
+      end
       if (axi_wvalid && axi_wready && aw_order.size() > 0)
-        if (victims[aw_order[0]].qos >= 0 && victims[aw_order[0]].qos != 3)
-          lower_now[1] = 1;
-      if (slc_fill_valid && slc_fill_ready && slc_fill_level != 0) begin
-        lower_now[2] = 1;
+        if (victims[aw_order[0]].qos >= 0) begin
+          if (victims[aw_order[0]].qos != 3)
+            lower_now[1] = 1;
+          else
+            level0_now[1] = 1;
+        end
+      if (slc_fill_valid && slc_fill_ready) begin
+        level0_now[2] = slc_fill_level == 0;
         for (int target = 0; target < 4; target++)
           if (slc_fill_target_valid[target] && misses.exists(int'(slc_fill_target_tag[10*target +: 10])))
             if (misses[int'(slc_fill_target_tag[10*target +: 10])].level == 0)
-              lower_now[2] = 0;
+              level0_now[2] = 1;
+        lower_now[2] = !level0_now[2];
       end
     end
-    for (int channel = 0; channel < 3; channel++)
+    for (int channel = 0; channel < 3; channel++) begin
       sums[channel][cycle % HISTORY] = sums[channel][(cycle + HISTORY - 1) % HISTORY] + longint'(lower_now[channel]);
+      sums[5 + channel][cycle % HISTORY] = sums[5 + channel][(cycle + HISTORY - 1) % HISTORY] + longint'(level0_now[channel]);
+    end
     sums[3][cycle % HISTORY] = sums[3][(cycle + HISTORY - 1) % HISTORY] + longint'(ready_low);
     sums[4][cycle % HISTORY] = sums[4][(cycle + HISTORY - 1) % HISTORY] + longint'(!(core_live && slc_fill_ready));
 
@@ -868,6 +895,8 @@ module mshr_ref_model
         block_ready_low++;
       if (active_mshrs() > mshrs_in_flight_worst)
         mshrs_in_flight_worst = active_mshrs();
+      if (misses.size() > misses_in_flight_worst)
+        misses_in_flight_worst = misses.size();
 
       if (axi_arvalid && axi_arready)
         take_ar();

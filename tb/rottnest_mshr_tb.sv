@@ -473,14 +473,20 @@ module rottnest_mshr_tb;
       fail(message);
   endfunction
 
-  // waiting
+  // waiting ends just after a falling edge, once the driver has chosen the cycle's requests
+  task automatic step();
+    @(negedge clk);
+    #10ps;
+  endtask
+
   task automatic wait_cycles(int count);
-    repeat (count) @(negedge clk);
+    repeat (count)
+      step();
   endtask
 
   task automatic wait_core_live();
     while (!core_live)
-      @(negedge clk);
+      step();
   endtask
 
   task automatic wait_ring_live();
@@ -496,7 +502,7 @@ module rottnest_mshr_tb;
     int waited;
     waited = 0;
     while (in_flight() != 0 && waited < limit) begin
-      @(negedge clk);
+      step();
       waited++;
     end
     if (waited >= limit)
@@ -507,7 +513,7 @@ module rottnest_mshr_tb;
     int waited;
     waited = 0;
     while (u_slice.misses[serial].accepted < 0 && waited < limit) begin
-      @(negedge clk);
+      step();
       waited++;
     end
     if (waited >= limit)
@@ -518,7 +524,7 @@ module rottnest_mshr_tb;
     int waited;
     waited = 0;
     while (u_slice.misses[serial].answered < 0 && waited < limit) begin
-      @(negedge clk);
+      step();
       waited++;
     end
     if (waited >= limit)
@@ -529,7 +535,7 @@ module rottnest_mshr_tb;
     int waited;
     waited = 0;
     while (u_slice.victims[serial].accepted < 0 && waited < limit) begin
-      @(negedge clk);
+      step();
       waited++;
     end
     if (waited >= limit)
@@ -540,7 +546,7 @@ module rottnest_mshr_tb;
     int waited;
     waited = 0;
     while (!u_model.line_mshr.exists(line) && waited < limit) begin
-      @(negedge clk);
+      step();
       waited++;
     end
     if (waited >= limit)
@@ -551,7 +557,7 @@ module rottnest_mshr_tb;
     int waited;
     waited = 0;
     while (!(slc_fill_valid === 1'b1 && slc_fill_replay === 1'b0 && slc_fill_addr === line) && waited < limit) begin
-      @(negedge clk);
+      step();
       waited++;
     end
     if (waited >= limit)
@@ -560,7 +566,7 @@ module rottnest_mshr_tb;
 
   // lines of a test group, scrambled so that high address bits differ too
   function automatic line_t test_line(int group, int index);
-    return line_t'({6'(group), 32'(index)}) ^ 38'h15_A5C3_3C5A;
+    return line_t'({8'(group), 30'(index)}) ^ 38'h15_A5C3_3C5A;
   endfunction
 
   // a pool with near neighbours: every fourth line differs from another in one address bit
@@ -718,9 +724,22 @@ module rottnest_mshr_tb;
     wait_answered(second, 100, "calibration replay");
     check(u_slice.misses[second].replayed, "calibration: a miss taken after the fill was shown was not replayed");
     wait_quiet(200, "calibration replay");
+
+    // a miss that finds the MSHR full and the park register taken is replayed at once
+    line = test_line(60, 3);
+    hold_reads(line);
+    for (int index = 0; index < 5; index++)
+      first = u_slice.send_miss(line, 0);
+    wait_accepted(first, 50, "calibration replay at once");
+    wait_cycles(5);
+    second = u_slice.send_miss(line, 0);
+    wait_answered(second, 50, "calibration replay at once");
+    release_reads(line);
+    wait_quiet(200, "calibration replay at once");
     u_model.calibrating = 0;
-    $display("INFO idle latencies: read %0d, write %0d, fill %0d, replay %0d",
-             u_model.idle_latency[0], u_model.idle_latency[1], u_model.idle_latency[3], u_model.idle_latency[4]);
+    $display("INFO idle latencies: read %0d, write %0d, fill %0d, replay %0d, replay at once %0d",
+             u_model.idle_latency[0], u_model.idle_latency[1], u_model.idle_latency[3], u_model.idle_latency[4],
+             u_model.idle_latency[5]);
   endtask
 
   `include "r1_victim_race.svh"
@@ -753,25 +772,27 @@ module rottnest_mshr_tb;
     int fills_before;
     int writebacks_before;
     longint start;
-    u_memory.read_latency_min = 40;
-    u_memory.read_latency_max = 40;
+    // the longest read latency at which 4 x N misses in flight still sustain one fill every two cycles
+    u_memory.read_latency_min = 55;
+    u_memory.read_latency_max = 55;
     u_memory.write_latency_min = 20;
     u_memory.write_latency_max = 20;
     fills_before = u_model.fill_cycles.size();
     writebacks_before = u_model.aw_cycles.size();
     start = cycle + 4;
     for (int index = 0; index < 1400; index++) begin
+      while (cycle + 40 < start + 2 * index)
+        step();
       void'(u_slice.send_miss(test_line(1, index), 2'(index % 4), start + 2 * index));
-      void'(u_slice.send_victim(test_line(2, index), 2'((index + 1) % 4), 0,
-                                start + 2 * index));
+      void'(u_slice.send_victim(test_line(2, index), 2'((index + 1) % 4), 0, start + 2 * index));
     end
     wait_quiet(6000, "workload");
     fill_interval = interval(u_model.fill_cycles, fills_before + 200, 1100);
     writeback_interval = interval(u_model.aw_cycles, writebacks_before + 200, 1100);
     workload_measured = fill_interval > 0 && writeback_interval > 0;
     check(workload_measured, "workload: fewer than 1,300 fills or writebacks");
-    $display("INFO workload: most MSHRs in flight %0d, block ready low in %0d cycles",
-             u_model.mshrs_in_flight_worst, u_model.block_ready_low);
+    $display("INFO workload: at most %0d misses in flight, %0d reads between AR and fill, a ready output low in %0d cycles",
+             u_model.misses_in_flight_worst, u_model.mshrs_in_flight_worst, u_model.block_ready_low);
   endtask
 
   task automatic run_merge();
@@ -786,8 +807,8 @@ module rottnest_mshr_tb;
 
   task automatic run_dependency();
     r1_victim_race();
-    r3_inheritance();
     s5_inherited_slot();
+    r3_inheritance();
     protocol_error();
     wait_quiet(2000, "dependency");
   endtask
@@ -1014,7 +1035,7 @@ module rottnest_mshr_tb;
     u_memory.ar_hold = 1;
     serial[0] = u_slice.send_miss(test_line(group, 0), 0);
     while (axi_arvalid !== 1'b1)
-      @(negedge clk);
+      step();
     for (int level = 1; level < 4; level++)
       serial[level] = u_slice.send_miss(test_line(group, level), 2'(level));
     wait_accepted(serial[3], 50, "counter contention");
@@ -1136,6 +1157,7 @@ module rottnest_mshr_tb;
       check(counters[k] == 0, $sformatf("counter %0d reads %0d after a clear in an idle block", k, counters[k]));
     counter_contention(92, 100, held);
     read_counters(counters);
+    $display("INFO counters after %0d cycles of AR contention: %p", held, counters);
     for (int k = 0; k < 16; k++) begin
       int waiting;
       int holder;
@@ -1166,7 +1188,7 @@ module rottnest_mshr_tb;
     ring_write(8'h10, 16'h0000);
     counter_contention(94, 30, held);
     read_counters(counters);
-    check(counters[4] >= held, $sformatf("C[1][0] reads %0d after counting resumed, at least %0d expected", counters[4], held));
+    check(counters[12] >= held, $sformatf("C[3][0] reads %0d after counting resumed, at least %0d expected", counters[12], held));
   endtask
 
   task automatic run_latency();
@@ -1277,11 +1299,11 @@ module rottnest_mshr_tb;
     if (u_model.fill_latency_samples > 0)
       $display("FIGURE fill_latency_cycles %0d", u_model.fill_latency_worst);
     samples = 0;
-    for (int kind = 0; kind < 5; kind++)
+    for (int kind = 0; kind < 6; kind++)
       samples += u_model.lost_samples[kind];
-    $display("INFO level-0 requests measured against lower-level traffic: read %0d, write %0d, inherited write %0d, fill %0d, replay %0d",
+    $display("INFO level-0 requests measured against lower-level traffic: read %0d, write %0d, inherited write %0d, fill %0d, replay %0d, replay at once %0d",
              u_model.lost_samples[0], u_model.lost_samples[1], u_model.lost_samples[2], u_model.lost_samples[3],
-             u_model.lost_samples[4]);
+             u_model.lost_samples[4], u_model.lost_samples[5]);
     if (samples > 0)
       $display("FIGURE level0_lost_cycles %0d", u_model.level0_lost());
   endfunction

@@ -136,11 +136,15 @@ module slice_driver
   endfunction
 
   function automatic line_state_t state_of(line_t line);
-    return line_state.exists(line) ? line_state[line] : ABSENT;
+    if (line_state.exists(line))
+      return line_state[line];
+    return ABSENT;
   endfunction
 
   function automatic int pending_misses(line_t line);
-    return unanswered.exists(line) ? unanswered[line] : 0;
+    if (unanswered.exists(line))
+      return unanswered[line];
+    return 0;
   endfunction
 
   // a miss goes to its level's queue with a tag that no unanswered miss holds
@@ -347,7 +351,7 @@ module slice_driver
       for (int level = 0; level < 4; level++)
         while (miss_queue[level].size() > 0) begin
           serial = miss_queue[level][0];
-          if (misses[serial].forced || state_of(misses[serial].item.line) == ABSENT)
+          if (misses[serial].forced || state_of(misses[serial].item.line) != HELD)
             break;
           misses[serial].withdrawn = 1;
           mark_answered(serial, 0, 0, -1);

@@ -17,15 +17,18 @@ task automatic r2_fifth_miss();
   check(u_slice.misses[serial[4]].replayed && u_slice.misses[serial[4]].answered > u_slice.misses[serial[0]].answered,
         "r2_fifth_miss: the fifth miss was not replayed after the fill");
 
+  // the AR waits for a victim of its line, so the parked miss's level reaches ARQOS
   line = test_line(121, 1);
-  u_memory.ar_hold = 1;
+  hold_writes(line);
+  void'(u_slice.send_victim(line, 3));
+  wait_cycles(5);
   for (int index = 0; index < 4; index++)
     serial[index] = u_slice.send_miss(line, 3);
   wait_accepted(serial[3], 50, "r2_fifth_miss");
   serial[4] = u_slice.send_miss(line, 0);
   wait_accepted(serial[4], 50, "r2_fifth_miss");
   wait_cycles(6);
-  u_memory.ar_hold = 0;
+  release_writes(line);
   wait_quiet(300, "r2_fifth_miss");
   check(u_model.last_ar_qos[line] == 3,
         $sformatf("r2_fifth_miss: ARQOS %0d with a level-0 miss parked on the MSHR", u_model.last_ar_qos[line]));

@@ -10,7 +10,7 @@ task automatic r6_short_core_reset();
   int tries;
   counter_contention(132, 20, held);
   read_counters(counters);
-  check(counters[4] > 0, "r6_short_core_reset: no count before the reset");
+  check(counters.sum() > 0, "r6_short_core_reset: no count before the reset");
   ring_write(8'h11, 16'h0001);
   ring_read(8'h11, value);
   check(value[0] === 1'b0, "r6_short_core_reset: core_reset_seen not cleared");

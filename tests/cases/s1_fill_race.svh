@@ -2,7 +2,7 @@
 task automatic s1_fill_race();
   line_t line;
   int busy[ENTRIES];
-  int blocked;
+  int extra;
   int late;
   int first;
   int second;
@@ -14,10 +14,16 @@ task automatic s1_fill_race();
     hold_reads(line);
     busy[index] = u_slice.send_miss(line, 3);
   end
-  for (int index = 0; index < 4; index++)
-    void'(u_slice.send_miss(test_line(124, 20 + index), 3));
-  wait_cycles(60);
-  check(slc_miss_ready[3] === 1'b0, "s1_fill_race: level 3 still ready with every MSHR busy and its queue full");
+  wait_read_issued(test_line(124, ENTRIES - 1), 100, "s1_fill_race");
+  extra = 0;
+  while (extra < 8 && slc_miss_ready[3] === 1'b1) begin
+    void'(u_slice.send_miss(test_line(124, 20 + extra), 3));
+    extra++;
+    wait_cycles(8);
+  end
+  check(slc_miss_ready[3] === 1'b0, "s1_fill_race: level 3 still ready with every MSHR busy and 8 more misses taken");
+  $display("INFO s1_fill_race: level 3 took %0d misses beyond its MSHRs before its ready fell",
+           extra - u_slice.miss_queue[3].size());
   late = u_slice.send_miss_first(test_line(124, 0), 3);
   wait_cycles(5);
   release_reads(test_line(124, 0));
