@@ -137,23 +137,27 @@ module fabric_arbiter
 
   // The count follows the registered issue, which is safe as drains are never
   // granted in consecutive cycles. The free flag is registered from the next count,
-  // so the eligibility of a drain starts from a flop.
+  // so the eligibility of a drain starts from a flop. Both outcomes of the late B
+  // response are prepared, and the response only picks one.
   logic [1:0] issue_own_level;
 
   for (genvar level = 0; level < LEVELS; level++) begin : slots
-    logic [3:0] used_next;
+    logic [3:0] used_issued;
+    logic released;
 
-    assign used_next = slots_used[level]
-                     + 4'(drain_issue_valid && issue_own_level == 2'(level))
-                     - 4'(slot_release_valid && slot_release_level == 2'(level));
+    assign used_issued = slots_used[level] + 4'(drain_issue_valid && issue_own_level == 2'(level));
+    assign released = slot_release_valid && slot_release_level == 2'(level);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         slots_used[level] <= '0;
         slot_free[level] <= 1'b1;
+      end else if (released) begin
+        slots_used[level] <= used_issued - 1'b1;
+        slot_free[level] <= used_issued <= write_slots[level];
       end else begin
-        slots_used[level] <= used_next;
-        slot_free[level] <= used_next < write_slots[level];
+        slots_used[level] <= used_issued;
+        slot_free[level] <= used_issued < write_slots[level];
       end
     end
   end
