@@ -239,12 +239,14 @@ module fabric_arbiter
   logic replay_park;
   logic arrival_push;
   logic arrival_pop;
+  logic [ENTRY_BITS-1:0] arrival_next;
+  logic [ENTRY_BITS-1:0] head_entry;
 
   assign arrivals_waiting = arrival_count != '0;
   assign fill_candidate = arrivals_waiting || complete_valid;
   assign fill_room = fill_used != 3'd4;
   assign grant_fill = fill_candidate && fill_room;
-  assign fill_candidate_entry = arrivals_waiting ? arrivals[arrival_head] : complete_entry;
+  assign fill_candidate_entry = arrivals_waiting ? head_entry : complete_entry;
   assign fill_grant_entry = fill_candidate ? fill_candidate_entry : ENTRY_BITS'({replay_park, replay_level});
   assign arrival_pop = grant_fill && arrivals_waiting;
   assign arrival_push = complete_valid && !(grant_fill && !arrivals_waiting);
@@ -256,7 +258,7 @@ module fabric_arbiter
       arrival_count <= '0;
     end else begin
       if (arrival_pop) begin
-        arrival_head <= (arrival_head == ENTRY_BITS'(ENTRIES - 1)) ? '0 : arrival_head + 1'b1;
+        arrival_head <= arrival_next;
       end
       if (arrival_push) begin
         arrival_tail <= (arrival_tail == ENTRY_BITS'(ENTRIES - 1)) ? '0 : arrival_tail + 1'b1;
@@ -268,6 +270,18 @@ module fabric_arbiter
   always_ff @(posedge clk) begin
     if (arrival_push) begin
       arrivals[arrival_tail] <= complete_entry;
+    end
+  end
+
+  // the head of the arrival order has a register of its own, to keep the read of the
+  // list off the grant
+  assign arrival_next = (arrival_head == ENTRY_BITS'(ENTRIES - 1)) ? '0 : arrival_head + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (arrival_push && arrival_count == (ENTRY_BITS+1)'(arrival_pop)) begin
+      head_entry <= complete_entry;
+    end else if (arrival_pop) begin
+      head_entry <= arrivals[arrival_next];
     end
   end
 
