@@ -11,7 +11,6 @@ module fabric_arbiter
   input  logic [ENTRIES-1:0][1:0]            mshr_effective_level,
   input  logic [ENTRIES-1:0][ENTRIES-1:0]    mshr_older,
   input  logic                               ar_accept,
-  output logic [ENTRIES-1:0]                 ar_grant,
   output logic                               ar_issue_valid,
   output logic [ENTRIES-1:0]                 ar_issue,
   output logic [ENTRY_BITS-1:0]              ar_issue_entry,
@@ -80,6 +79,7 @@ module fabric_arbiter
   // read addresses. The winner is registered and its fields are read in the
   // next cycle, so three places behind the AR output keep one issue per cycle.
   logic [1:0] ar_used;
+  logic [ENTRIES-1:0] ar_grant;
   logic [ENTRIES-1:0] ar_winner;
   logic ar_winner_valid;
   logic ar_grant_valid;
@@ -117,9 +117,10 @@ module fabric_arbiter
 
   always_ff @(posedge clk) begin
     ar_issue <= ar_grant;
-    ar_issue_entry <= encode(ar_winner);
     ar_issue_level <= ar_grant_level;
   end
+
+  assign ar_issue_entry = encode(ar_issue);
 
   // writebacks. A victim uses a slot of its own level, and one that inherited a
   // more critical level goes ahead even when those slots are all taken.

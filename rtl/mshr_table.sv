@@ -22,7 +22,6 @@ module mshr_table
   input  logic [ENTRY_BITS-1:0]                 release_entry,
   input  logic                                  release_error,
 
-  input  logic [ENTRIES-1:0]                    ar_grant,
   input  logic [ENTRIES-1:0]                    ar_issue,
   output logic [LINE_BITS-1:0]                  ar_line,
   output logic [3:0]                            ar_user,
@@ -119,7 +118,7 @@ module mshr_table
         status <= GRANTED;
       end else if (r_valid && r_last && r_hit[entry] && issued[entry]) begin
         status <= COMPLETE;
-      end else if (ar_grant[entry]) begin
+      end else if (ar_issue[entry]) begin
         status <= ISSUED;
       end
     end
@@ -183,7 +182,8 @@ module mshr_table
     assign entry_full[entry] = slot_valid[TARGETS-1];
     assign entry_line[entry] = line;
     assign effective_level[entry] = effective;
-    assign ar_eligible[entry] = valid && status == WAITING && !waiting;
+    // the entry issued last cycle is still WAITING, as its status follows the registered issue
+    assign ar_eligible[entry] = valid && status == WAITING && !waiting && !ar_issue[entry];
     assign complete[entry] = valid && status == COMPLETE;
     assign dependency_valid[entry] = valid && waiting;
     assign dependency[entry] = victim;

@@ -214,7 +214,6 @@ module rottnest_mshr
   logic [ENTRY_BITS-1:0] release_entry;
   logic release_error;
   logic [1:0] release_level;
-  logic [ENTRIES-1:0] ar_grant;
   logic ar_issue_valid;
   logic [ENTRIES-1:0] ar_issue;
   logic [ENTRY_BITS-1:0] ar_issue_entry;
@@ -253,7 +252,6 @@ module rottnest_mshr
     .release_valid(release_valid),
     .release_entry(release_entry),
     .release_error(release_error),
-    .ar_grant(ar_grant),
     .ar_issue(ar_issue),
     .ar_line(ar_line),
     .ar_user(ar_user),
@@ -388,7 +386,6 @@ module rottnest_mshr
     .mshr_effective_level(mshr_effective_level),
     .mshr_older(mshr_older),
     .ar_accept(ar_accept),
-    .ar_grant(ar_grant),
     .ar_issue_valid(ar_issue_valid),
     .ar_issue(ar_issue),
     .ar_issue_entry(ar_issue_entry),
