@@ -319,20 +319,31 @@ module victim_table
     end
   end
 
-  // a victim of a line that is still pending breaks the slice protocol
+  // A victim of a line that is still pending breaks the slice protocol. The flag is
+  // status only, so the compares are reduced over two cycles.
+  localparam int CONFLICT_GROUPS = 2 * ENTRIES / 8;
+
   logic [ENTRIES-1:0] mshr_conflict;
   logic [ENTRIES-1:0] victim_conflict;
+  logic [2*ENTRIES-1:0] conflicts;
+  logic [CONFLICT_GROUPS-1:0] conflict_group;
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : conflicts
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : conflicts_at
     assign mshr_conflict[entry] = mshr_valid[entry] && mshr_line[entry] == capture_line;
     assign victim_conflict[entry] = (drain_ready[entry] || issued[entry] || held[entry]) && entry_line[entry] == capture_line;
   end
 
+  assign conflicts = {mshr_conflict, victim_conflict};
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      conflict_group <= '0;
       protocol_error_event <= 1'b0;
     end else begin
-      protocol_error_event <= capture_valid && |{mshr_conflict, victim_conflict};
+      for (int group = 0; group < CONFLICT_GROUPS; group++) begin
+        conflict_group[group] <= capture_valid && |conflicts[8*group+:8];
+      end
+      protocol_error_event <= |conflict_group;
     end
   end
 
