@@ -48,7 +48,18 @@ module output_queue #(
   assign store_pop = load && stored;
   assign store_push = push_valid && (stored || !load);
 
-  // pointers and occupancy, with a twin of the pin register for internal use
+  // Pointers and occupancy, with a twin of the pin register for internal use. The next
+  // values are prepared for both outcomes of the load, which follows the ready input.
+  logic [POINTER_BITS-1:0] tail_if_load;
+  logic [POINTER_BITS-1:0] tail_if_idle;
+  logic [COUNT_BITS-1:0] count_if_load;
+  logic [COUNT_BITS-1:0] count_if_idle;
+
+  assign tail_if_load = (push_valid && stored) ? advance(tail) : tail;
+  assign tail_if_idle = push_valid ? advance(tail) : tail;
+  assign count_if_load = stored ? count + COUNT_BITS'(push_valid) - 1'b1 : count;
+  assign count_if_idle = count + COUNT_BITS'(push_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
@@ -57,13 +68,11 @@ module output_queue #(
       out_valid <= 1'b0;
       out_held <= 1'b0;
     end else begin
-      if (store_push) begin
-        tail <= advance(tail);
-      end
       if (store_pop) begin
         head <= advance(head);
       end
-      count <= count + COUNT_BITS'(store_push) - COUNT_BITS'(store_pop);
+      tail <= load ? tail_if_load : tail_if_idle;
+      count <= load ? count_if_load : count_if_idle;
       out_valid <= load || (out_held && !out_ready);
       out_held <= load || (out_held && !out_ready);
     end
