@@ -11,6 +11,21 @@ module age_arbiter #(
   output logic [3:0]                  others
 );
 
+  // more than one bit set, as a tree rather than the carry chain of x & (x - 1)
+  function automatic logic several_of(input logic [COUNT-1:0] vector);
+    logic [COUNT-1:0] any;
+    logic [COUNT-1:0] many;
+    any = vector;
+    many = '0;
+    for (int span = 1; span < COUNT; span = span * 2) begin
+      for (int index = 0; index + span < COUNT; index = index + 2 * span) begin
+        many[index] = many[index] || many[index+span] || (any[index] && any[index+span]);
+        any[index] = any[index] || any[index+span];
+      end
+    end
+    return many[0];
+  endfunction
+
   // most critical level first, then the oldest request of that level
   logic [3:0][COUNT-1:0] at_level;
 
@@ -25,7 +40,7 @@ module age_arbiter #(
     logic several;
 
     assign present[value] = |at_level[value];
-    assign several = |(at_level[value] & (at_level[value] - 1'b1));
+    assign several = several_of(at_level[value]);
     assign others[value] = present[value] && (grant_level != 2'(value) || several);
   end
 
