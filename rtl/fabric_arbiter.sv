@@ -19,6 +19,7 @@ module fabric_arbiter
   input  logic [ENTRIES-1:0]                 drain_ready,
   input  logic [ENTRIES-1:0][1:0]            victim_own_level,
   input  logic [ENTRIES-1:0][1:0]            victim_effective_level,
+  input  logic [ENTRIES-1:0]                 victim_inheriting,
   input  logic [ENTRIES-1:0][ENTRIES-1:0]    victim_older,
   input  logic [LEVELS-1:0][3:0]             write_slots,
   input  logic                               slot_release_valid,
@@ -166,7 +167,7 @@ module fabric_arbiter
   for (genvar index = 0; index < ENTRIES; index++) begin : victims
     assign drain_eligible[index] = drain_ready[index]
                                 && (slot_free[victim_own_level[index]]
-                                    || victim_effective_level[index] < victim_own_level[index]);
+                                    || victim_inheriting[index]);
   end
 
   age_arbiter #(

@@ -290,6 +290,7 @@ module rottnest_mshr
   logic [ENTRIES-1:0] drain_ready;
   logic [ENTRIES-1:0][1:0] victim_own_level;
   logic [ENTRIES-1:0][1:0] victim_effective_level;
+  logic [ENTRIES-1:0] victim_inheriting;
   logic [ENTRIES-1:0][ENTRIES-1:0] victim_older;
   logic [ENTRIES-1:0] drain_grant;
   logic drain_grant_valid;
@@ -340,6 +341,7 @@ module rottnest_mshr
     .drain_ready(drain_ready),
     .own_level(victim_own_level),
     .effective_level(victim_effective_level),
+    .inheriting(victim_inheriting),
     .older(victim_older),
     .drain_grant(drain_grant),
     .drain_issue(drain_issue),
@@ -393,6 +395,7 @@ module rottnest_mshr
     .drain_ready(drain_ready),
     .victim_own_level(victim_own_level),
     .victim_effective_level(victim_effective_level),
+    .victim_inheriting(victim_inheriting),
     .victim_older(victim_older),
     .write_slots(write_slots),
     .slot_release_valid(release_valid),

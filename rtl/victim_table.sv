@@ -32,6 +32,7 @@ module victim_table
   output logic [ENTRIES-1:0]                    drain_ready,
   output logic [ENTRIES-1:0][1:0]               own_level,
   output logic [ENTRIES-1:0][1:0]               effective_level,
+  output logic [ENTRIES-1:0]                    inheriting,
   output logic [ENTRIES-1:0][ENTRIES-1:0]       older,
   input  logic [ENTRIES-1:0]                    drain_grant,
   input  logic [ENTRIES-1:0]                    drain_issue,
@@ -156,6 +157,7 @@ module victim_table
     logic [1:0] level;
     logic [3:0] user;
     logic [1:0] effective;
+    logic raised;
     logic [1:0] level_next;
     logic [1:0] inherited;
     logic lane_error;
@@ -229,6 +231,7 @@ module victim_table
 
     always_ff @(posedge clk) begin
       effective <= (inherited < level_next) ? inherited : level_next;
+      raised <= inherited < level_next;
     end
 
     assign free_now[entry] = status == FREE;
@@ -239,6 +242,7 @@ module victim_table
     assign entry_line[entry] = line;
     assign own_level[entry] = level;
     assign effective_level[entry] = effective;
+    assign inheriting[entry] = raised;
     assign requester[entry] = user;
     assign drain_ready[entry] = status == READY;
     assign pending_match[entry] = (status == READY || status == ISSUED) && !b_here;
