@@ -27,6 +27,7 @@ module ring_master (
   bit expect_data;
   frame_t partial;
   longint data_taken_at;
+  longint header_sent_at;
   int response_timeout;
 
   initial begin
@@ -89,6 +90,7 @@ module ring_master (
     @(negedge ring_clk);
     ring_in_valid = 1;
     ring_in_data = header;
+    header_sent_at = ring_cycle;
     if (!header_only) begin
       @(negedge ring_clk);
       ring_in_data = data;

@@ -623,7 +623,8 @@ module rottnest_mshr_tb;
     u_ring.done = 0;
     u_ring.request = 1;
     while (!u_ring.done)
-      @(negedge ring_clk);
+      @(posedge ring_clk);
+    step();
   endtask
 
   task automatic ring_access(bit write, logic [7:0] address, logic [15:0] data,
@@ -756,6 +757,11 @@ module rottnest_mshr_tb;
   `include "s4_replay_latency.svh"
   `include "s5_inherited_slot.svh"
   `include "protocol_error.svh"
+  `include "model_victim_with_miss.svh"
+  `include "model_back_to_back_merge.svh"
+  `include "model_merge_in_grant_cycle.svh"
+  `include "model_miss_at_fill_transfer.svh"
+  `include "model_replay_register_full.svh"
 
   // runs
   real fill_interval;
@@ -802,6 +808,10 @@ module rottnest_mshr_tb;
     r4_last_target();
     s1_fill_race();
     s3_park_full();
+    model_back_to_back_merge();
+    model_merge_in_grant_cycle();
+    model_miss_at_fill_transfer();
+    model_replay_register_full();
     wait_quiet(2000, "merge");
   endtask
 
@@ -809,6 +819,7 @@ module rottnest_mshr_tb;
     r1_victim_race();
     s5_inherited_slot();
     r3_inheritance();
+    model_victim_with_miss();
     protocol_error();
     wait_quiet(2000, "dependency");
   endtask
@@ -977,6 +988,7 @@ module rottnest_mshr_tb;
   endtask
 
   task automatic run_ring_reset();
+    longint ring_released;
     logic [15:0] saved[16];
     logic [15:0] value;
     logic [1:0] status;
@@ -996,11 +1008,15 @@ module rottnest_mshr_tb;
     repeat (6) @(negedge ring_clk);
     #10ps;
     ring_rst_n = 1;
+    ring_released = ring_cycle;
 
     // a frame whose header arrives in the cycle that starts at the 4th edge after release
-    while (ring_high_edges < 3)
+    while (ring_high_edges < 2)
       @(negedge ring_clk);
+    #10ps;
     ring_access(0, 8'h00, 16'h0, status, value);
+    check(u_ring.header_sent_at == ring_released + 4,
+          $sformatf("bench: first header after ring reset sent %0d ring cycles after release", u_ring.header_sent_at - ring_released));
     check(status == 0 && value === {8'h4D, 4'h1, 4'(ENTRIES)},
           $sformatf("first frame after ring reset: status %0d, ID %h", status, value));
     ring_read(8'h12, value);
