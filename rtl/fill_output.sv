@@ -37,14 +37,18 @@ module fill_output
   output logic [23:0]                     slc_fill_target_offset,
 
   output logic                            transfer,
+  output logic                            transfer_fill,
   output logic                            transfer_replay,
-  output logic [2:0]                      transfer_register,
+  output logic                            presented_fill,
+  output logic                            presented_replay,
+  output logic [ENTRY_BITS-1:0]           presented_entry,
+  output logic [1:0]                      presented_level,
   output logic                            fill_transferred,
   output logic [ENTRY_BITS-1:0]           transferred_entry,
   output logic [LINE_BITS-1:0]            transferred_line,
-  output logic [1:0]                      transferred_level,
   output logic                            holder_valid,
-  output logic [1:0]                      holder_level
+  output logic [1:0]                      holder_level,
+  output logic [LEVELS-1:0]               queued_levels
 );
 
   localparam int CONTROL_BITS = 5;
@@ -109,6 +113,8 @@ module fill_output
   logic load;
   logic held;
   logic [ENTRY_BITS+2-1:0] unused_out_fields;
+  logic [2:0] stored_valid;
+  logic [2:0][ITEM_BITS-1:0] stored_items;
 
   output_queue #(
     .WIDTH(ITEM_BITS),
@@ -127,8 +133,20 @@ module fill_output
     .out_ready(slc_fill_ready),
     .out_valid(slc_fill_valid),
     .out_held(held),
-    .out_data(out_item)
+    .out_data(out_item),
+    .stored_valid(stored_valid),
+    .stored_data(stored_items)
   );
+
+  // fills and replays held in the skid slots wait for the port at their granted level
+  always_comb begin
+    queued_levels = '0;
+    for (int index = 0; index < 3; index++) begin
+      if (stored_valid[index]) begin
+        queued_levels[stored_items[index][CONTROL_BITS+:2]] = 1'b1;
+      end
+    end
+  end
 
   assign {slc_fill_data, slc_fill_error, out_targets, slc_fill_addr, slc_fill_level, slc_fill_way,
           unused_out_fields, slc_fill_replay, slc_fill_target_valid} = out_item;
@@ -161,26 +179,30 @@ module fill_output
     held_replay <= next_item[CONTROL_BITS-1];
   end
 
+  // The port's ready reaches only registers here and in the tables, never the match
+  // stage, which sees the fill transfer from the registered copy a cycle later.
+  assign presented_fill = held && !held_replay;
+  assign presented_replay = held && held_replay;
+  assign presented_entry = held_entry;
+  assign presented_level = held_level;
   assign transfer = held && slc_fill_ready;
-  assign transfer_replay = held && slc_fill_ready && held_replay;
-  assign transfer_register = held_entry[2:0];
+  assign transfer_fill = presented_fill && slc_fill_ready;
+  assign transfer_replay = presented_replay && slc_fill_ready;
   assign holder_valid = held;
 
-  // The fill transfer is registered before the tables see it, because slc_fill_ready
-  // arrives too late to reach the match stage. Its MSHR frees a cycle later.
   logic transferred_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_transferred <= 1'b0;
     end else begin
-      fill_transferred <= held && slc_fill_ready && !held_replay;
+      fill_transferred <= transfer_fill;
     end
   end
 
   clock_gate transferred_gate (
     .clk(clk),
-    .enable(held && !held_replay),
+    .enable(presented_fill),
     .test_enable(test_enable),
     .gated_clk(transferred_clk)
   );
@@ -188,7 +210,6 @@ module fill_output
   always_ff @(posedge transferred_clk) begin
     transferred_entry <= held_entry;
     transferred_line <= held_line;
-    transferred_level <= held_level;
   end
 
 endmodule

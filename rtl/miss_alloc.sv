@@ -34,9 +34,11 @@ module miss_alloc
   input  logic                                  fill_transferred,
   input  logic [ENTRY_BITS-1:0]                 transferred_entry,
   input  logic [LINE_BITS-1:0]                  transferred_line,
-  input  logic [1:0]                            transferred_level,
   input  logic                                  transfer_replay,
-  input  logic [2:0]                            transfer_register,
+  input  logic                                  presented_fill,
+  input  logic                                  presented_replay,
+  input  logic [ENTRY_BITS-1:0]                 presented_entry,
+  input  logic [1:0]                            presented_level,
   input  logic                                  replay_grant_valid,
   input  logic [2:0]                            replay_grant_register,
   input  logic [2:0]                            replay_read_register,
@@ -102,25 +104,26 @@ module miss_alloc
   logic [ENTRIES-1:0] mshr_hit;
   logic [ENTRIES-1:0] pending_hit;
   logic [ENTRIES-1:0] failed_hit;
-  logic [ENTRIES-1:0] transferred_select;
   logic [ENTRIES-1:0] free_select;
   logic hit;
   logic hit_open;
   logic hit_full;
-  logic hit_transferring;
+  logic hit_sent;
   logic free_found;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : compares
     assign mshr_hit[entry] = mshr_valid[entry] && mshr_line[entry] == stage_line;
     assign pending_hit[entry] = victim_pending[entry] && victim_line[entry] == stage_line;
     assign failed_hit[entry] = victim_failed[entry] && victim_line[entry] == stage_line;
-    assign transferred_select[entry] = fill_transferred && transferred_entry == ENTRY_BITS'(entry);
   end
 
   assign hit = |mshr_hit;
   assign hit_open = |(mshr_hit & mshr_open);
   assign hit_full = |(mshr_hit & mshr_full);
-  assign hit_transferring = |(mshr_hit & transferred_select);
+
+  // The MSHR of a fill that transferred last cycle is already free, so a miss of its line
+  // is caught by the registered line of that transfer.
+  assign hit_sent = fill_transferred && stage_line == transferred_line;
 
   for (genvar level = 0; level < LEVELS; level++) begin : owned
     assign owned_valid[level] = mshr_valid[level*ENTRIES_PER_LEVEL+:ENTRIES_PER_LEVEL];
@@ -149,7 +152,7 @@ module miss_alloc
     stay_for_entry = 1'b0;
     stay_for_replay = 1'b0;
     if (stage_valid) begin
-      if (stage_marked) begin
+      if (stage_marked || hit_sent) begin
         to_replay = replay_free;
         stay_for_replay = !replay_free;
       end else if (hit && hit_open && !hit_full) begin
@@ -157,9 +160,9 @@ module miss_alloc
         raise_valid = 1'b1;
       end else if (hit) begin
         raise_valid = 1'b1;
-        to_park = park_free && !hit_transferring;
-        to_replay = replay_free && (hit_transferring || !park_free);
-        stay_for_replay = !replay_free && (hit_transferring || !park_free);
+        to_park = park_free;
+        to_replay = replay_free && !park_free;
+        stay_for_replay = !replay_free && !park_free;
       end else begin
         alloc_valid = free_found;
         stay_for_entry = !free_found;
@@ -195,7 +198,6 @@ module miss_alloc
     logic [1:0] count;
     logic write_slot;
     logic at_stage;
-    logic transfers_here;
 
     assign push = slc_miss_valid && slc_miss_level == 2'(level) && ready_held;
     assign at_stage = stage_at[level];
@@ -287,8 +289,7 @@ module miss_alloc
     // blocked levels wait for an MSHR of their own, or for their replay register to empty
     logic replay_leaving;
 
-    assign transfers_here = fill_transferred && transferred_level == 2'(level);
-    assign replay_leaving = transfer_replay && transfer_register == {1'b0, 2'(level)};
+    assign replay_leaving = transfer_replay && presented_entry[2:0] == {1'b0, 2'(level)};
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -296,7 +297,7 @@ module miss_alloc
         blocked_for_replay[level] <= 1'b0;
       end else begin
         blocked_for_entry[level] <= (blocked_for_entry[level] || (at_stage && stay_for_entry))
-                                 && !transfers_here && &owned_valid[level];
+                                 && &owned_valid[level];
         blocked_for_replay[level] <= (blocked_for_replay[level] || (at_stage && stay_for_replay))
                                   && replay_taken[level] && !replay_leaving;
       end
@@ -321,7 +322,7 @@ module miss_alloc
         park_taken[level] <= 1'b0;
       end else if (park_filled) begin
         park_taken[level] <= 1'b1;
-      end else if (transfer_replay && transfer_register == {1'b1, 2'(level)}) begin
+      end else if (transfer_replay && presented_entry[2:0] == {1'b1, 2'(level)}) begin
         park_taken[level] <= 1'b0;
       end
     end
@@ -415,11 +416,13 @@ module miss_alloc
     logic stays_blocked_for_entry;
     logic stays_blocked_for_replay;
 
-    assign stays_blocked_for_entry = blocked_for_entry[level] && !(fill_transferred && transferred_level == 2'(level))
-                                  && &owned_valid[level];
-    // A replay transfer is left out here to keep slc_fill_ready off the stage, so a level
-    // unblocked by it is chosen again one cycle later.
-    assign stays_blocked_for_replay = blocked_for_replay[level];
+    // A blocked level is offered again while the port presents what it waits for, a fill
+    // of its own level or its replay, because slc_fill_ready may not reach the stage. If
+    // the slice does not take it, the miss stays and the level is blocked once more.
+    assign stays_blocked_for_entry = blocked_for_entry[level] && &owned_valid[level]
+                                  && !(presented_fill && presented_level == 2'(level));
+    assign stays_blocked_for_replay = blocked_for_replay[level]
+                                   && !(presented_replay && presented_entry[2:0] == {1'b0, 2'(level)});
     assign open_level[level] = !stays_blocked_for_entry && !stays_blocked_for_replay;
   end
 

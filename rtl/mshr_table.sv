@@ -42,8 +42,8 @@ module mshr_table
   output logic [TARGETS-1:0]                    read_target_valid,
   output logic [TARGETS*TARGET_BITS-1:0]        read_targets,
   output logic [1:0]                            read_error,
-  input  logic                                  fill_transferred,
-  input  logic [ENTRY_BITS-1:0]                 transferred_entry,
+  input  logic                                  transfer_fill,
+  input  logic [ENTRY_BITS-1:0]                 transfer_entry,
 
   output logic [ENTRIES-1:0]                    entry_valid,
   output logic [ENTRIES-1:0]                    entry_open,
@@ -106,7 +106,7 @@ module mshr_table
         valid <= 1'b0;
       end else if (alloc_here) begin
         valid <= 1'b1;
-      end else if (fill_transferred && transferred_entry == ENTRY_BITS'(entry)) begin
+      end else if (transfer_fill && transfer_entry == ENTRY_BITS'(entry)) begin
         valid <= 1'b0;
       end
     end

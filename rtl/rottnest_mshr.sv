@@ -133,14 +133,17 @@ module rottnest_mshr
   logic fill_transferred;
   logic [ENTRY_BITS-1:0] transferred_entry;
   logic [LINE_BITS-1:0] transferred_line;
-  logic [1:0] transferred_level;
   logic fill_grant_valid;
   logic fill_grant_replay;
   logic [ENTRY_BITS-1:0] fill_grant_entry;
   logic [1:0] fill_grant_level;
   logic transfer;
+  logic transfer_fill;
   logic transfer_replay;
-  logic [2:0] transfer_register;
+  logic presented_fill;
+  logic presented_replay;
+  logic [ENTRY_BITS-1:0] presented_entry;
+  logic [1:0] presented_level;
   logic [ENTRY_BITS-1:0] read_entry;
   logic [MISS_BITS-1:0] replay_read_miss;
   logic [LEVELS-1:0] park_ready;
@@ -187,9 +190,11 @@ module rottnest_mshr
     .fill_transferred(fill_transferred),
     .transferred_entry(transferred_entry),
     .transferred_line(transferred_line),
-    .transferred_level(transferred_level),
     .transfer_replay(transfer_replay),
-    .transfer_register(transfer_register),
+    .presented_fill(presented_fill),
+    .presented_replay(presented_replay),
+    .presented_entry(presented_entry),
+    .presented_level(presented_level),
     .replay_grant_valid(fill_grant_valid && fill_grant_replay),
     .replay_grant_register(fill_grant_entry[2:0]),
     .replay_read_register(read_entry[2:0]),
@@ -270,8 +275,8 @@ module rottnest_mshr
     .read_target_valid(read_target_valid),
     .read_targets(read_targets),
     .read_error(read_error),
-    .fill_transferred(fill_transferred),
-    .transferred_entry(transferred_entry),
+    .transfer_fill(transfer_fill),
+    .transfer_entry(presented_entry),
     .entry_valid(mshr_valid),
     .entry_open(mshr_open),
     .entry_full(mshr_full),
@@ -375,6 +380,9 @@ module rottnest_mshr
   logic [1:0] w_holder_level;
   logic fill_holder_valid;
   logic [1:0] fill_holder_level;
+  logic [LEVELS-1:0] ar_queued_levels;
+  logic [LEVELS-1:0] w_queued_levels;
+  logic [LEVELS-1:0] fill_queued_levels;
   logic [3:0][LEVELS-1:0] waiting;
   logic [3:0] holder_valid;
   logic [3:0][1:0] holder_level;
@@ -427,6 +435,9 @@ module rottnest_mshr
     .w_holder_level(w_holder_level),
     .fill_holder_valid(fill_holder_valid),
     .fill_holder_level(fill_holder_level),
+    .ar_queued(ar_queued_levels),
+    .w_queued(w_queued_levels),
+    .fill_queued(fill_queued_levels),
     .waiting(waiting),
     .holder_valid(holder_valid),
     .holder_level(holder_level)
@@ -451,6 +462,7 @@ module rottnest_mshr
     .ar_accept(ar_accept),
     .ar_holder_valid(ar_holder_valid),
     .ar_holder_level(ar_holder_level),
+    .ar_queued_levels(ar_queued_levels),
     .r_valid(r_valid),
     .r_id(r_id),
     .r_data(r_data),
@@ -471,6 +483,7 @@ module rottnest_mshr
     .w_accept(w_accept),
     .w_holder_valid(w_holder_valid),
     .w_holder_level(w_holder_level),
+    .w_queued_levels(w_queued_levels),
     .b_valid(b_valid),
     .b_id(b_id),
     .b_error(b_error),
@@ -594,14 +607,18 @@ module rottnest_mshr
     .slc_fill_target_kind(slc_fill_target_kind),
     .slc_fill_target_offset(slc_fill_target_offset),
     .transfer(transfer),
+    .transfer_fill(transfer_fill),
     .transfer_replay(transfer_replay),
-    .transfer_register(transfer_register),
+    .presented_fill(presented_fill),
+    .presented_replay(presented_replay),
+    .presented_entry(presented_entry),
+    .presented_level(presented_level),
     .fill_transferred(fill_transferred),
     .transferred_entry(transferred_entry),
     .transferred_line(transferred_line),
-    .transferred_level(transferred_level),
     .holder_valid(fill_holder_valid),
-    .holder_level(fill_holder_level)
+    .holder_level(fill_holder_level),
+    .queued_levels(fill_queued_levels)
   );
 
   // interference counters and the register ring
