@@ -13,6 +13,7 @@ module axi_manager
   output logic                  ar_accept,
   output logic                  ar_holder_valid,
   output logic [1:0]            ar_holder_level,
+  output logic [LEVELS-1:0]     ar_queued_levels,
 
   output logic                  r_valid,
   output logic [ENTRY_BITS-1:0] r_id,
@@ -35,6 +36,7 @@ module axi_manager
   output logic                  w_accept,
   output logic                  w_holder_valid,
   output logic [1:0]            w_holder_level,
+  output logic [LEVELS-1:0]     w_queued_levels,
 
   output logic                  b_valid,
   output logic [ENTRY_BITS-1:0] b_id,
@@ -120,6 +122,8 @@ module axi_manager
   logic [REQUEST_BITS-1:0] unused_ar_next_data;
   logic unused_ar_load;
   logic ar_held;
+  logic [1:0] ar_stored_valid;
+  logic [1:0][REQUEST_BITS-1:0] ar_stored;
 
   output_queue #(
     .WIDTH(REQUEST_BITS),
@@ -138,7 +142,9 @@ module axi_manager
     .out_ready(axi_arready),
     .out_valid(axi_arvalid),
     .out_held(ar_held),
-    .out_data(ar_out)
+    .out_data(ar_out),
+    .stored_valid(ar_stored_valid),
+    .stored_data(ar_stored)
   );
 
   assign {ar_line, axi_arid, axi_aruser, ar_qos} = ar_out;
@@ -147,6 +153,16 @@ module axi_manager
   assign ar_accept = ar_held && axi_arready;
   assign ar_holder_valid = ar_held;
   assign ar_holder_level = ~ar_qos;
+
+  // requests held in the queue behind the one at the port still wait for the channel
+  always_comb begin
+    ar_queued_levels = '0;
+    for (int index = 0; index < 2; index++) begin
+      if (ar_stored_valid[index]) begin
+        ar_queued_levels[~ar_stored[index][1:0]] = 1'b1;
+      end
+    end
+  end
 
   // read data register
   logic r_clk;
@@ -229,6 +245,10 @@ module axi_manager
   logic aw_free;
   logic aw_held;
   logic w_held;
+  logic [1:0] aw_stored_valid;
+  logic [1:0][REQUEST_BITS-1:0] aw_stored;
+  logic [3:0] w_stored_valid;
+  logic [3:0][BEAT_BITS-1:0] w_stored;
 
   assign {unused_w_next_beat, w_next_last} = w_next_data;
   assign w_next_first = !w_next_last;
@@ -251,7 +271,9 @@ module axi_manager
     .out_ready(axi_awready),
     .out_valid(axi_awvalid),
     .out_held(aw_held),
-    .out_data(aw_out)
+    .out_data(aw_out),
+    .stored_valid(aw_stored_valid),
+    .stored_data(aw_stored)
   );
 
   output_queue #(
@@ -271,7 +293,9 @@ module axi_manager
     .out_ready(axi_wready),
     .out_valid(axi_wvalid),
     .out_held(w_held),
-    .out_data(w_out)
+    .out_data(w_out),
+    .stored_valid(w_stored_valid),
+    .stored_data(w_stored)
   );
 
   always_ff @(posedge clk) begin
@@ -284,6 +308,20 @@ module axi_manager
   assign {axi_wdata, axi_wstrb, w_holder_level, axi_wlast} = w_out;
   assign w_accept = w_held && axi_wready;
   assign w_holder_valid = w_held;
+
+  always_comb begin
+    w_queued_levels = '0;
+    for (int index = 0; index < 2; index++) begin
+      if (aw_stored_valid[index]) begin
+        w_queued_levels[~aw_stored[index][1:0]] = 1'b1;
+      end
+    end
+    for (int index = 0; index < 4; index++) begin
+      if (w_stored_valid[index]) begin
+        w_queued_levels[w_stored[index][2:1]] = 1'b1;
+      end
+    end
+  end
 
   // write response register
   always_ff @(posedge clk) begin

@@ -53,6 +53,9 @@ module fabric_arbiter
   input  logic [1:0]                         w_holder_level,
   input  logic                               fill_holder_valid,
   input  logic [1:0]                         fill_holder_level,
+  input  logic [LEVELS-1:0]                  ar_queued,
+  input  logic [LEVELS-1:0]                  w_queued,
+  input  logic [LEVELS-1:0]                  fill_queued,
   output logic [3:0][LEVELS-1:0]             waiting,
   output logic [3:0]                         holder_valid,
   output logic [3:0][1:0]                    holder_level
@@ -344,9 +347,9 @@ module fabric_arbiter
     for (int level = 0; level < LEVELS; level++) begin
       waiting[0][level] = alloc_waiting[level] && !(stage_valid && stage_level == 2'(level));
     end
-    waiting[1] = ar_room ? ar_others : ar_present;
-    waiting[2] = w_room ? drain_others : drain_present;
-    waiting[3] = fill_waiting;
+    waiting[1] = (ar_room ? ar_others : ar_present) | ar_queued;
+    waiting[2] = (w_room ? drain_others : drain_present) | w_queued;
+    waiting[3] = fill_waiting | fill_queued;
   end
 
   assign holder_valid[0] = stage_valid;

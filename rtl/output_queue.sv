@@ -15,7 +15,9 @@ module output_queue #(
   input  logic             out_ready,
   output logic             out_valid,
   output logic             out_held,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic [DEPTH-1:0] stored_valid,
+  output logic [DEPTH-1:0][WIDTH-1:0] stored_data
 );
 
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -81,6 +83,18 @@ module output_queue #(
   always_ff @(posedge clk) begin
     assert (rst !== 1'b0 || !store_push || store_pop || count != COUNT_BITS'(DEPTH));
   end
+
+  // occupied skid slots, whose requests wait behind the output register
+  for (genvar index = 0; index < DEPTH; index++) begin : occupied
+    logic [POINTER_BITS:0] distance;
+    logic [POINTER_BITS:0] position;
+
+    assign distance = (POINTER_BITS+1)'(index + DEPTH) - (POINTER_BITS+1)'(head);
+    assign position = (distance >= (POINTER_BITS+1)'(DEPTH)) ? distance - (POINTER_BITS+1)'(DEPTH) : distance;
+    assign stored_valid[index] = position < (POINTER_BITS+1)'(count);
+  end
+
+  assign stored_data = slot_data;
 
   // skid slots
   for (genvar index = 0; index < DEPTH; index++) begin : slots
