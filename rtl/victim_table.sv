@@ -249,8 +249,8 @@ module victim_table
     assign failed_match[entry] = status == FAILED || (b_here && b_failing);
   end
 
-  // entry offered to each level from the next state. Both outcomes of the port
-  // are prepared, so that the late inputs only pick one.
+  // Entry offered to each level from the next state. Both outcomes of the port are
+  // prepared down to the registers, so that the late inputs only pick one.
   for (genvar level = 0; level < LEVELS; level++) begin : offers
     logic [ENTRIES_PER_LEVEL-1:0] owned_free;
     logic [ENTRIES_PER_LEVEL-1:0] owned_freeing;
@@ -272,15 +272,18 @@ module victim_table
       if (rst) begin
         slc_victim_ready[level] <= 1'b0;
         offer_valid[level] <= 1'b0;
+      end else if (take_level[level]) begin
+        slc_victim_ready[level] <= free_if_taken != '0;
+        offer_valid[level] <= free_if_taken != '0;
       end else begin
-        slc_victim_ready[level] <= first != '0;
-        offer_valid[level] <= first != '0;
+        slc_victim_ready[level] <= free_if_idle != '0;
+        offer_valid[level] <= free_if_idle != '0;
       end
     end
 
     always_ff @(posedge clk) begin
       offered_onehot[level] <= first;
-      offered[level] <= encode_offer(first, level);
+      offered[level] <= take_level[level] ? encode_offer(first_if_taken, level) : encode_offer(first_if_idle, level);
     end
   end
 
