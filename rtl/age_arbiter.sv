@@ -47,7 +47,7 @@ module age_arbiter #(
   assign grant_level = present[0] ? 2'd0 : present[1] ? 2'd1 : present[2] ? 2'd2 : 2'd3;
   assign grant_valid = |request;
 
-  // A request wins when no more critical level is present and no older request of its
+  // a request wins when no more critical level is present and no older request of its
   // own level is. The rivals of each request depend on levels and ages alone, so they
   // settle before the requests do and the pick is two short trees deep.
   logic [3:0] outranked;

@@ -140,7 +140,7 @@ module fabric_arbiter
   logic w_room;
   logic [1:0] drain_own_level;
 
-  // The count follows the registered issue, which is safe as drains are never
+  // the count follows the registered issue, which is safe as drains are never
   // granted in consecutive cycles. The free flag is registered from the next count,
   // so the eligibility of a drain starts from a flop. Both outcomes of the late B
   // response are prepared, and the response only picks one.

@@ -100,7 +100,7 @@ module fill_output
   assign item_way = replay ? miss_way : read_way;
   assign item_error = replay ? 2'b00 : {read_error[1], read_error[0] || line_error};
   assign item_target_valid = replay ? 4'b0001 : read_target_valid;
-  // The error bits travel with the data, outside the reset control bits, because the
+  // the error bits travel with the data, outside the reset control bits, because the
   // uncorrectable flag settles late in the read cycle.
   assign item = {item_data, item_error, item_targets, item_line, item_level, item_way, stage_entry[1],
                  stage_level[1], replay, item_target_valid};
@@ -179,7 +179,7 @@ module fill_output
     held_replay <= next_item[CONTROL_BITS-1];
   end
 
-  // The port's ready reaches only registers here and in the tables, never the match
+  // the port's ready reaches only registers here and in the tables, never the match
   // stage, which sees the fill transfer from the registered copy a cycle later.
   assign presented_fill = held && !held_replay;
   assign presented_replay = held && held_replay;

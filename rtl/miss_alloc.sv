@@ -121,7 +121,7 @@ module miss_alloc
   assign hit_open = |(mshr_hit & mshr_open);
   assign hit_full = |(mshr_hit & mshr_full);
 
-  // The MSHR of a fill that transferred last cycle is already free, so a miss of its line
+  // the MSHR of a fill that transferred last cycle is already free, so a miss of its line
   // is caught by the registered line of that transfer.
   assign hit_sent = fill_transferred && stage_line == transferred_line;
 
@@ -416,7 +416,7 @@ module miss_alloc
     logic stays_blocked_for_entry;
     logic stays_blocked_for_replay;
 
-    // A blocked level is offered again while the port presents what it waits for, a fill
+    // a blocked level is offered again while the port presents what it waits for, a fill
     // of its own level or its replay, because slc_fill_ready may not reach the stage. If
     // the slice does not take it, the miss stays and the level is blocked once more.
     assign stays_blocked_for_entry = blocked_for_entry[level] && &owned_valid[level]

@@ -50,7 +50,7 @@ module output_queue #(
   assign store_pop = load && stored;
   assign store_push = push_valid && (stored || !load);
 
-  // Pointers and occupancy, with a twin of the pin register for internal use. The next
+  // pointers and occupancy, with a twin of the pin register for internal use. The next
   // values are prepared for both outcomes of the load, which follows the ready input.
   logic [POINTER_BITS-1:0] tail_if_load;
   logic [POINTER_BITS-1:0] tail_if_idle;

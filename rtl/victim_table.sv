@@ -249,7 +249,7 @@ module victim_table
     assign failed_match[entry] = status == FAILED || (b_here && b_failing);
   end
 
-  // Entry offered to each level from the next state. Both outcomes of the port are
+  // entry offered to each level from the next state. Both outcomes of the port are
   // prepared down to the registers, so that the late inputs only pick one.
   for (genvar level = 0; level < LEVELS; level++) begin : offers
     logic [ENTRIES_PER_LEVEL-1:0] owned_free;
@@ -326,7 +326,7 @@ module victim_table
     end
   end
 
-  // A victim of a line that is still pending breaks the slice protocol. The flag is
+  // a victim of a line that is still pending breaks the slice protocol. The flag is
   // status only, so the compares are reduced over two cycles.
   localparam int CONFLICT_GROUPS = 2 * ENTRIES / 8;
 
