@@ -86,6 +86,7 @@ module mshr_ref_model
     logic [1:0] kind;
     logic [5:0] offset;
     longint accepted;
+    bit alone;
   } miss_t;
 
   typedef struct {
@@ -173,9 +174,10 @@ module mshr_ref_model
   int victim_inject;
 
   // figures
-  longint sums[8][HISTORY];
+  longint sums[9][HISTORY];
   bit lower_now[3];
   bit level0_now[3];
+  bit level0_freed;
   int idle_latency[KINDS];
   int lost_worst[KINDS];
   int lost_samples[KINDS];
@@ -205,7 +207,7 @@ module mshr_ref_model
       lost_worst[kind] = -1;
       lost_samples[kind] = 0;
     end
-    for (int series = 0; series < 8; series++)
+    for (int series = 0; series < 9; series++)
       for (int index = 0; index < HISTORY; index++)
         sums[series][index] = 0;
     calibrating = 0;
@@ -292,7 +294,8 @@ module mshr_ref_model
   endfunction
 
   // cycles in [first, last] with a lower-level transfer on a channel (0 AR, 1 AW and W, 2 fill output),
-  // with some ready input low (3), with slc_fill_ready low (4), or with a level-0 transfer on a channel (5 to 7)
+  // with some ready input low (3), with slc_fill_ready low (4), with a level-0 transfer on a channel (5 to 7),
+  // or with a fill or B that frees a level-0 entry (8)
   function automatic longint window_sum(int series, longint first, longint last);
     if (first < 1)
       first = 1;
@@ -317,8 +320,11 @@ module mshr_ref_model
     if (window_sum(channel, start, cycle) == 0)
       return;
 
-    // a request with another level-0 transfer ahead of it on the channel was not alone at level 0
+    // a request with another level-0 transfer ahead of it on the channel was not alone at level 0,
+    // and a read or write may have waited for an entry or slot of its own level
     if (window_sum(5 + channel, start + 1, cycle - 1) != 0)
+      return;
+    if ((kind == KIND_AR || kind == KIND_AW) && window_sum(8, start + 1, cycle - 1) != 0)
       return;
     lost = latency - idle_latency[kind];
     lost_samples[kind]++;
@@ -374,6 +380,18 @@ module mshr_ref_model
     end
   endfunction
 
+  // a level-0 miss is alone when every other level-0 miss in the block waits on an MSHR whose AR is out
+  function automatic bit level0_alone();
+    foreach (misses[tag])
+      if (misses[tag].level == 0) begin
+        if (!line_mshr.exists(misses[tag].line) || misses[tag].accepted >= cycle - 2)
+          return 0;
+        if (last_fill.exists(misses[tag].line) && misses[tag].accepted <= last_fill[misses[tag].line])
+          return 0;
+      end
+    return 1;
+  endfunction
+
   // miss transfer
   function automatic void take_miss();
     miss_t miss;
@@ -388,6 +406,7 @@ module mshr_ref_model
     miss.kind = slc_miss_kind;
     miss.offset = slc_miss_offset;
     miss.accepted = cycle;
+    miss.alone = level0_alone();
     misses[tag] = miss;
     level_event[miss.level] = cycle;
     misses_accepted++;
@@ -503,7 +522,7 @@ module mshr_ref_model
     last_ar_id[line] = id;
 
     // level-0 read from its miss, or from the B that released it
-    if (level == 0 && allocator >= 0) begin
+    if (level == 0 && allocator >= 0 && misses[allocator].alone) begin
       longint start;
       start = misses[allocator].accepted;
       if (victim_retired.exists(line) && victim_accepted[line] <= start && victim_retired[line] > start)
@@ -591,7 +610,7 @@ module mshr_ref_model
     if (miss.level == 0) begin
       if (last_fill.exists(line) && last_fill[line] >= miss.accepted)
         measure_level0(KIND_REPLAY, 2, last_fill[line], "replay");
-      else
+      else if (miss.alone)
         measure_level0(KIND_REPLAY_AT_ONCE, 2, miss.accepted, "replay at once");
     end
     misses.delete(tag);
@@ -855,6 +874,7 @@ module mshr_ref_model
     end
     lower_now = '{0, 0, 0};
     level0_now = '{0, 0, 0};
+    level0_freed = 0;
     ready_low = 1;
     if (core_live) begin
       ready_low = !(axi_arready && axi_awready && axi_wready && slc_fill_ready);
@@ -880,13 +900,17 @@ module mshr_ref_model
             if (misses[int'(slc_fill_target_tag[10*target +: 10])].level == 0)
               level0_now[2] = 1;
         lower_now[2] = !level0_now[2];
+        level0_freed = !slc_fill_replay && slc_fill_level == 0;
       end
+      if (axi_bvalid && axi_bready && int'(axi_bid) < ENTRIES)
+        level0_freed = 1;
     end
     for (int channel = 0; channel < 3; channel++) begin
       sums[channel][cycle % HISTORY] = sums[channel][(cycle + HISTORY - 1) % HISTORY] + longint'(lower_now[channel]);
       sums[5 + channel][cycle % HISTORY] = sums[5 + channel][(cycle + HISTORY - 1) % HISTORY] + longint'(level0_now[channel]);
     end
     sums[3][cycle % HISTORY] = sums[3][(cycle + HISTORY - 1) % HISTORY] + longint'(ready_low);
+    sums[8][cycle % HISTORY] = sums[8][(cycle + HISTORY - 1) % HISTORY] + longint'(level0_freed);
     sums[4][cycle % HISTORY] = sums[4][(cycle + HISTORY - 1) % HISTORY] + longint'(!(core_live && slc_fill_ready));
 
     if (rst_n && core_live) begin

@@ -778,9 +778,10 @@ module rottnest_mshr_tb;
     int fills_before;
     int writebacks_before;
     longint start;
-    // the longest read latency at which 4 x N misses in flight still sustain one fill every two cycles
-    u_memory.read_latency_min = 55;
-    u_memory.read_latency_max = 55;
+    // the read latency at which the idle pipeline holds exactly 4 x N misses at one fill every two cycles
+    u_memory.read_latency_min = 2 * MSHRS - (u_model.idle_latency[0] + 1 + u_model.idle_latency[3]);
+    u_memory.read_latency_max = u_memory.read_latency_min;
+    $display("INFO workload read latency %0d cycles", u_memory.read_latency_min);
     u_memory.write_latency_min = 20;
     u_memory.write_latency_max = 20;
     fills_before = u_model.fill_cycles.size();
