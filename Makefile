@@ -34,6 +34,7 @@ equiv: $(EQUIV_DIR)/verdict
 # sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 EARLY_INPUT ?= $(SYNTH_NETLIST)
+LAYOUT_FINAL_TARGET ?= $(if $(LAYOUT_DIR),final)
 
 signoff: $(SYNTH_NETLIST) $(LAYOUT_FINAL_TARGET)
 	signoff run $(SIGNOFF_CONFIG)
