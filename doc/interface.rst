@@ -200,9 +200,10 @@ Fill output
      - offset of target ``i`` in ``[6i+5:6i]``
 
 Once ``slc_fill_valid`` is high, it and the whole payload hold until the
-cycle in which ``slc_fill_ready`` is high. The slice must accept fills
-whatever the state of its miss and victim ports, and ``slc_fill_ready`` must
-not wait for a miss or victim transfer.
+cycle in which ``slc_fill_ready`` is high. While ``slc_fill_valid`` is low,
+every other fill output is undefined, ``slc_fill_error`` included. The slice
+must accept fills whatever the state of its miss and victim ports, and
+``slc_fill_ready`` must not wait for a miss or victim transfer.
 
 A fill carries 1 to 4 targets in merge order, packed from target 0, and
 target 0 is the miss that allocated the MSHR. A replay carries exactly one
@@ -473,15 +474,24 @@ words together.
 A request whose hop field is not zero is forwarded with the hop field less
 one and its data word unchanged. A request with hop zero is taken by this
 node and not forwarded. When the access has completed, the node sends a
-response frame with the response bit set, the same address and write bit,
-the status, and a data word that holds the read data, or for a write the
-data written. The data word is 0 when the status is not 0. Responses are
-forwarded unchanged. The four instances of a slice are reached with hop
-values 0 to 3 in ring order and need no strap pins.
+response frame. Its header has hop 0, the response bit set, the same address
+and write bit, and the status. Its data word holds the read data, or for a
+write the data word of the request, whichever register it named. The data
+word is 0 when the status is not 0. Responses are forwarded unchanged. The
+four instances of a slice are reached with hop values 0 to 3 in ring order
+and need no strap pins.
 
-The controller keeps one request outstanding on the ring. While a node sends
-a response, words that arrive at it are dropped. A response starts at most
-16 ``ring_clk`` cycles after the node takes the request's data word.
+The controller keeps one request outstanding on the ring. A request with hop
+zero that arrives while the node is still busy with an earlier one is
+dropped without a response. While a node sends a response, words that arrive
+at it are dropped. A response never splits a frame that the node forwards.
+If the data word of a forwarded frame leaves in the cycle in which the
+response header would, the header waits one cycle.
+
+A response starts at most 16 ``ring_clk`` cycles after the node takes the
+request's data word. With ``clk`` at 901 ps, the longest response seen in
+simulation of the node with the core registers started 9 ``ring_clk`` cycles
+after the data word.
 
 A write to a read-only register has no effect and completes with status 0.
 An address that is not in the table below completes with status 2.
@@ -577,7 +587,11 @@ between the two clock domains, in which address and data are held stable.
 While the ring node sees the core domain in reset, it answers a core
 register access with status 1 at once. An access that meets the start of a
 core reset is answered with status 1, and whether its write took effect is
-undefined. The ring registers answer normally during a core reset.
+undefined. A request that the node raised before it saw a core reset, and
+that is still raised when the core domain is released, is answered with
+status 1 and not acted on. The core side answers it after two ``clk`` cycles
+out of reset. This covers a core reset too short for the node to see. The
+ring registers answer normally during a core reset.
 
 Allocation and match
 --------------------
@@ -598,10 +612,13 @@ taken:
 
    * - the miss
      - outcome
+   * - is marked for replay, or its line is that of a fill that transferred
+       in the previous cycle
+     - moves to its level's replay register, or, while that register is
+       taken, stays at the queue head marked for replay, and its level is
+       blocked until the register empties
    * - hits an open MSHR with a free target
      - merges as the next target
-   * - hits an MSHR whose fill transfers in this cycle
-     - moves to its level's replay register
    * - hits a closed MSHR, or an open one with four targets, and its level's
        park register is free
      - parks, waiting for that MSHR's fill to transfer
@@ -617,38 +634,55 @@ taken:
        that level frees
 
 An MSHR is open from its allocation until its fill is granted, and closed
-from the cycle after the grant until its fill transfers. A miss compared in
-the grant cycle itself still merges and is delivered with that fill. A miss
-that hits an MSHR whose fill transfers in this cycle, while the replay
-register is taken, stays at the queue head marked for replay (see below), and
-its level is blocked until the register empties.
+from the cycle after the grant up to and including the cycle in which its
+fill transfers. A miss compared in the grant cycle itself still merges and
+is delivered with that fill. A miss compared in the cycle in which the fill
+transfers is an ordinary closed hit. Park and replay registers count as free
+only when they are empty at the start of the cycle.
+
+A blocked level is skipped when the stage takes its next miss, with one
+exception. In every cycle in which the fill output presents what the level
+waits for, its head miss is offered to the stage again. For a level blocked
+for want of an MSHR this is a fill of an MSHR of that level, and for a level
+blocked on its replay register it is that register's replay. If the slice
+does not take the transfer, the miss stays and the level is blocked again.
 
 An allocating miss also compares with the victims. On a hit on a pending
 victim (being captured, waiting to drain, draining, or waiting for its B
 response) the new MSHR records a dependency, and its AR waits for that
 victim's B response. On a hit on a failed victim that is held (see `Errors`_)
 or on the sticky error address, the MSHR is allocated with the writeback
-error set and no dependency.
+error set, and it still records a dependency if a pending victim of the line
+exists as well. Where a line has more than one pending victim, which only a
+slice protocol violation can cause, the MSHR depends on the lowest-numbered
+one in the victim table, or on the victim in capture if none is in the
+table.
 
 A miss never takes an entry, a buffer line or a write slot of another level.
-A miss of level ``L`` that merges into, or parks on, an MSHR of another level
-only raises that MSHR's effective level.
+A miss of level ``L`` that hits an MSHR of another level only raises that
+MSHR's effective level.
 
 Merge window, parking and replay
 --------------------------------
 
-When a fill transfers, its MSHR and fill-buffer line are free from the next
-cycle. In the same cycle every park register waiting on that MSHR becomes
-ready to replay, and every queued miss of the line is marked for replay. A
-miss of the line that transfers at the port in that same cycle is marked as
-well. A marked miss is not compared when it reaches the queue head, and goes
-straight to its level's replay register (or waits there, blocked, while the
-register is taken). A line never has two MSHRs, and a line is never fetched
-again while a miss of it is queued or parked.
+A fill transfers in cycle ``T``. Its MSHR and fill-buffer line are free from
+cycle ``T+1``, when the MSHR can be allocated again. The block registers the
+transfer and applies the rest of it in cycle ``T+1``:
 
-A miss of the line that transfers after the fill is taken as a new miss and
-allocates a new MSHR. A legal slice never presents one, because it withdraws
-such misses (see `Miss request`_).
+* every park register waiting on that MSHR becomes ready to replay,
+* every queued miss of the line is marked for replay, including a miss that
+  transferred at the port in cycle ``T``,
+* a miss of the line that is at the allocation stage in cycle ``T+1`` goes to
+  the replay register, as the first row of the table above states.
+
+A marked miss is not compared when it reaches the stage, and goes straight to
+its level's replay register (or waits, blocked, while the register is
+taken). A line never has two MSHRs, and a line is never fetched again while a
+miss of it is queued or parked.
+
+A miss of the line that transfers after cycle ``T`` is taken as a new miss
+and allocates a new MSHR. A legal slice never presents one, because it
+withdraws such misses (see `Miss request`_).
 
 A parked miss or a miss in the replay register leaves the block as a replay
 on the fill output. Its park or replay register is free again from the cycle
@@ -657,12 +691,13 @@ after the replay transfers.
 Effective levels
 ----------------
 
-The effective level of an MSHR is the most critical of its own level, its
-targets' levels, the levels of park registers waiting on it, and the levels
-of misses that hit it and were sent to a replay register. The last are kept
-until the MSHR frees, so that a replayed miss keeps raising the MSHR that
-holds it up. The effective level sets the order of AR issue, ``axi_arqos``
-and the counter charges.
+The effective level of an MSHR is the most critical of its own level and
+the levels of every miss that has hit it at the allocation stage, whether
+the miss merged, parked, went to a replay register or stayed at its queue
+head. A marked miss does not count. The level is only ever raised and is
+kept until the MSHR frees, so that a replayed miss keeps raising the MSHR
+that holds it up. The effective level sets the order of AR issue,
+``axi_arqos`` and the counter charges.
 
 The effective level of a victim is the most critical of its own level and
 the effective levels of the MSHRs that wait on it. It follows them one cycle
@@ -682,11 +717,13 @@ channels, and the fill output.
      - eligible
      - order
    * - AR
-     - MSHR allocated, AR not issued, no dependency outstanding
+     - MSHR allocated, AR not issued, no dependency outstanding, and fewer
+       than three ARs granted and not yet transferred
      - most critical effective level first, oldest allocation first within it
    * - AW and W
      - victim captured and not issued, with a free write slot of its own
-       level or an effective level more critical than its own
+       level or an effective level more critical than its own, and no drain
+       granted in the previous cycle
      - most critical effective level first, oldest first within it
    * - fill output
      - fill from the cycle after its last R beat transfers, or a replay
@@ -694,12 +731,13 @@ channels, and the fill output.
        critical level first and park register before replay register
 
 Each level owns a number of write slots, set in ``WRITE_SLOTS`` from 1 to
-``N``. A write holds a slot of its own level from its AW issue to its B
+``N``. A write holds a slot of its own level from its grant to its B
 response, whatever its effective level. A victim of its own level that finds
-every slot of that level in use waits. A victim whose effective level is
-more critical than its own has inherited that level and issues even when its
-own level's slots are all in use, so the writes in flight of a level can
-exceed its setting. A write never takes a slot of another level.
+every slot of that level in use waits, and can be granted from the second
+cycle after a B response of its level transfers. A victim whose effective
+level is more critical than its own has inherited that level and issues even
+when its own level's slots are all in use, so the writes in flight of a
+level can exceed its setting. A write never takes a slot of another level.
 
 With the fabric and the slice ready, a level-0 request loses at most 4
 cycles to lower-level traffic on any resource.
@@ -710,7 +748,9 @@ Fill timing
 The last R beat of a line transfers in cycle 0. With ``slc_fill_ready`` high
 and no older completed fill waiting, the fill transfers in cycle 4. The fill
 output has a skid buffer, so one fill or replay can be granted each cycle
-while ``slc_fill_ready`` is high and nothing is lost when it falls.
+while ``slc_fill_ready`` is high and nothing is lost when it falls. The
+allocation stage sees a fill transfer one cycle late (see `Merge window,
+parking and replay`_).
 
 Collisions at one address or resource
 -------------------------------------
@@ -726,20 +766,29 @@ Collisions at one address or resource
      - the MSHR depends on the victim (a miss is compared at the earliest in
        the cycle after it transfers, when the victim is being captured)
    * - a miss is compared in the cycle in which the victim's B response
+       transfers
+     - the MSHR depends on the victim, and the dependency is released in the
+       next cycle
+   * - a miss is compared in the cycle after the victim's B response
        transfers with OKAY
      - the victim does not count as a hit, and the miss allocates with no
        dependency
-   * - a miss is compared in the cycle in which the victim's B response
-       transfers with an error, or the victim fails at drain and its B
-       transfers
+   * - a miss is compared in the cycle after the victim's B response
+       transfers with an error, or after the B of a victim that failed at
+       drain
      - the victim counts as a failed victim: the miss allocates with the
        writeback error and no dependency
    * - a miss is compared in the cycle in which the fill of its line
        transfers
-     - replay register (never a free entry)
+     - an ordinary closed hit: park register, else replay register, else it
+       stays with its level blocked (never a free entry)
+   * - a miss is compared in the cycle after the fill of its line transfers
+     - replay register, or it stays marked with its level blocked while that
+       register is taken
    * - a miss transfers at the port in the cycle in which the fill of its
        line transfers
-     - marked for replay
+     - replayed, because it is marked in the next cycle or, if it is at the
+       stage then, sent to the replay register
    * - two misses of one level and different lines compared in consecutive
        cycles, one MSHR of that level free
      - the first allocates it, and the second waits with its level blocked
@@ -753,6 +802,10 @@ Collisions at one address or resource
        or waits, as above
    * - a miss hits an MSHR and a pending victim of the same line
      - the MSHR hit decides the outcome
+   * - a miss allocates while its line has a pending victim and also equals
+       the sticky error address or a held failed victim's
+     - the MSHR depends on the pending victim and carries the writeback
+       error
    * - a victim whose line equals a pending victim's or an MSHR's
      - accepted and written back as usual, with no dependency, and
        ``STATUS.protocol_error`` is set. What a fill of that line then
@@ -763,12 +816,14 @@ Collisions at one address or resource
      - the older issues, and the other waits for a B response of that level
        unless it has inherited a more critical level
 
-An MSHR freed by its fill, a victim entry freed by its B response and a
-queue place freed by its head can be used again from the next cycle. The
-exact cycle at which ``slc_miss_ready`` or ``slc_victim_ready`` rises again
-is not specified. ``STATUS.protocol_error``
-is checked only for a victim whose line has been in the tables for at least
-two cycles when it transfers.
+An MSHR freed by its fill and a queue place freed by its head can be used
+again from the next cycle, and a victim entry from the second cycle after its
+B response transfers. The exact cycle at which ``slc_miss_ready`` or
+``slc_victim_ready`` rises again is not specified.
+
+For a victim that transfers in cycle ``t``, ``STATUS.protocol_error`` is set
+at the end of cycle ``t+3``. It is checked only for a victim whose line has
+been in the tables for at least two cycles when it transfers.
 
 Errors
 ------
@@ -798,7 +853,8 @@ Errors
        register is taken
    * - a miss allocates while its line equals the sticky error address, or
        hits a held failed victim
-     - the MSHR is allocated with ``slc_fill_error[1]`` and no dependency
+     - the MSHR is allocated with ``slc_fill_error[1]``, and with a
+       dependency only if a pending victim of the line exists too
 
 The sticky error register is ``ERR_STATUS`` with ``ERR_ADDR0`` to
 ``ERR_ADDR2``. When a victim fails and the register is free, the register
@@ -806,8 +862,8 @@ records the kind of failure, the victim's own level and its line address, and
 the victim entry frees. When the register is taken, the victim entry is
 held. A held entry is still matched by misses, still counts as a busy entry
 of its level, and sets ``ERR_STATUS[5]``. A write to ``ERR_STATUS`` clears
-the register, and the lowest-numbered held entry then moves into it and
-frees. A victim that fails in the cycle in which the register is cleared may
+the register, whose fields then read 0, and the lowest-numbered held entry
+then moves into it and frees. A victim that fails in the cycle in which the register is cleared may
 be recorded before or after the held entries, and none is lost. While the
 register is valid, misses of its line are flagged as above. After software
 clears it, they are not.
@@ -825,19 +881,50 @@ Interference counters
 ---------------------
 
 Sixteen 32-bit counters ``C[w][h]`` (``k = 4*w + h``) saturate at
-``2**32 - 1``. In each cycle, at each of the four resources (allocation
-stage, AR, AW and W, fill output), every level ``w`` that has a request
-waiting there adds one to ``C[w][h]``. A request is waiting when it is
-eligible and not granted in that cycle, and its level is its effective level
-(a miss's own level at the allocation stage). ``h`` is the effective level
-of the request that holds the resource, which is the one presented at the
-port and waiting for its ready, or if there is none, the one granted in that
-cycle. With neither, nothing is charged. A level can be charged against
-itself, and one counter can gain up to 4 in a cycle. A blocked level is not
-eligible at the allocation stage.
+``2**32 - 1``. In each cycle, at each of the four resources, every level
+``w`` that has a request waiting there adds one to ``C[w][h]``, where ``h``
+is the level of the request that holds the resource. With no holder, nothing
+is charged. A level can be charged against itself, and one counter can gain
+up to 4 in a cycle.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - resource
+     - waiting requests
+     - holder
+   * - allocation stage
+     - the head miss of every level that is not blocked, except the level of
+       the miss in the stage register
+     - the miss in the stage register, whatever its outcome
+   * - AR
+     - MSHRs eligible for AR and not granted, and granted ARs held behind
+       the port register
+     - the AR in the port register, whether ``axi_arready`` is high or not,
+       or else the AR granted in that cycle
+   * - AW and W
+     - victims eligible and not granted, and granted AWs and W beats held
+       behind the port registers
+     - the W beat in the port register, or else the drain granted in that
+       cycle
+   * - fill output
+     - completed fills and replays not granted, and granted fills and
+       replays held behind the port register
+     - the fill or replay in the port register, or else the one granted in
+       that cycle
+
+The level of a miss at the allocation stage and of a replay is the miss's
+own level. The level of an MSHR or a victim is its effective level, taken at
+the grant for a request that has been granted. A granted request held behind
+the port register waits in a skid place of its channel's output queue. It is
+counted from the second cycle after its grant on AR and AW, and from the
+third for W beats and on the fill output. When a channel has no room for a
+grant, nothing is granted there and every eligible request waits.
+
+The charges of each cycle are added to the counters one cycle later.
 ``CTRL.counters_freeze`` stops every counter. ``CTRL.counters_clear`` zeroes
-every counter, and the increments of that cycle are lost.
+every counter, and the charges of the cycle before it takes effect are lost.
 
 Resets
 ------
@@ -881,15 +968,17 @@ synchronized reset, not ``rst_n`` itself, and answers core register accesses
 with status 1 while it sees that reset. It sees the release at most 4
 ``ring_clk`` cycles after the 4th ``clk`` edge after release. An access taken
 after that is served normally, and one taken earlier may be answered either
-way.
-``STATUS.core_reset_seen`` is set by every core reset, however short, and
+way. A request that the node raised before it saw the reset is answered as
+`Register ring`_ states. ``STATUS.core_reset_seen`` is set by every core reset, however short, and
 cleared only by a ring write.
 
 While the ring node is held, ``ring_out_valid`` is low. At most the ring
 access in flight is lost, and whether a write in flight took effect is
 undefined. After release the node takes the next valid word as a header, so
 the controller starts a fresh frame and does not wait for a response to a
-request sent before the reset. A frame whose header arrives in the cycle
+request sent before the reset. A data word whose header was lost to the
+reset is read as a header with no data word behind it, and causes no
+access. A frame whose header arrives in the cycle
 that starts at the 4th edge after release is taken.
 
 Measured figures
@@ -921,18 +1010,53 @@ The testbench prints these figures, one per line, as ``FIGURE name value``.
        last beat transferred
    * - ``level0_lost_cycles``
      - every run with level-0 traffic
-     - the worst number of cycles by which a level-0 request exceeds its
-       idle-block latency, over requests during which a lower-level transfer
-       took the same channel and every fabric ready and ``slc_fill_ready``
-       were high
+     - the worst number of cycles by which a level-0 request exceeds the
+       idle-block latency of its kind, over the requests that qualify as
+       below
 
-The intervals of ``level0_lost_cycles`` are taken at the ports: for AR from
-the miss transfer (or from the B response that clears its dependency) to
-the AR transfer, for AW from the victim transfer (or from the transfer of the
-level-0 miss whose MSHR waits on the victim, if later) to the AW transfer, for a fill from
-the last R beat to the fill transfer, and for a replay from the fill transfer
-or miss transfer that causes it to the replay transfer. The idle-block
-latency of each kind is measured by the same testbench with a single request
-in an idle block. The workload run keeps about ``4*N`` misses in flight, with
-a fabric read latency of 40 cycles from AR to the first R beat. The limits
-are 2.0, 2.0, 6 and 4 cycles.
+A level-0 request qualifies when, over its interval, every AXI ready input
+and ``slc_fill_ready`` stayed high, at least one lower-level transfer took
+the same channel (AR, AW and W, or the fill output), and no other level-0
+transfer took that channel, so that the request was alone at level 0 there.
+A read or a write is also left out if a fill of level 0 or a B response
+transferred inside its interval, because it may then have waited for an
+entry or a write slot of its own level. A read and a replay at once qualify
+only if their miss arrived while every other level-0 miss in the block had
+been accepted at least two cycles before, had its read issued and was not
+waiting for a replay. Each kind has its own interval and idle-block latency,
+which the testbench measures with a single request in an idle block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - kind
+     - interval at the ports
+     - idle latency
+   * - read
+     - from the miss transfer, or from the B response that clears its
+       dependency, to the AR transfer
+     - 4
+   * - write
+     - from the transfer of a level-0 victim to its AW transfer
+     - 5
+   * - fill
+     - from the last R beat to the transfer of a fill of level 0 or with a
+       level-0 target
+     - 4
+   * - replay after a fill
+     - from the transfer of the fill of its line to the replay transfer
+     - 4
+   * - replay at once
+     - from the miss transfer to the replay transfer, for a miss replayed
+       with no fill of its line in between
+     - 5
+
+A write of a lower-level victim that has inherited level 0 is not measured.
+
+The workload run sets the fabric read latency, from AR to the first R beat,
+to 55 cycles. A miss then takes 64 cycles from its transfer to its fill (4
+to its AR, 55, one for the second beat and 4 to the fill), so that at one
+fill every two cycles all ``4*N`` = 32 MSHRs are in flight. A longer latency makes the miss ready
+bits fall and the fill interval grow. The limits are 2.0, 2.0, 6 and 4
+cycles.
