@@ -859,14 +859,14 @@ Errors
 The sticky error register is ``ERR_STATUS`` with ``ERR_ADDR0`` to
 ``ERR_ADDR2``. When a victim fails and the register is free, the register
 records the kind of failure, the victim's own level and its line address, and
-the victim entry frees. When the register is taken, the victim entry is
-held. A held entry is still matched by misses, still counts as a busy entry
-of its level, and sets ``ERR_STATUS[5]``. A write to ``ERR_STATUS`` clears
-the register, whose fields then read 0, and the lowest-numbered held entry
-then moves into it and frees. A victim that fails in the cycle in which the register is cleared may
-be recorded before or after the held entries, and none is lost. While the
-register is valid, misses of its line are flagged as above. After software
-clears it, they are not.
+the victim entry frees. When the register is taken, the victim entry is held.
+A held entry is still matched by misses, still counts as a busy entry of its
+level, and sets ``ERR_STATUS[5]``. A write to ``ERR_STATUS`` clears the
+register, whose fields then read 0, and the lowest-numbered held entry then
+moves into it and frees. A victim that fails in the cycle in which the
+register is cleared may be recorded before or after the held entries, and none
+is lost. While the register is valid, misses of its line are flagged as above.
+After software clears it, they are not.
 
 Both error bits of a fill can be set. A fill flagged with either bit is still
 delivered with all its targets.
@@ -959,17 +959,17 @@ cycles after the input falls are lost with the rest of the state.
 
 While the core domain is held, ``slc_miss_ready``, ``slc_victim_ready``,
 ``slc_fill_valid``, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``,
-``axi_rready`` and ``axi_bready`` are low. Outstanding AXI transactions
-cannot survive a reset of one side, so the slice and the fabric must be
-reset with ``rst_n``. A transfer can be made in the cycle that starts at the
-4th edge after release, and the testbench makes one there. The ring keeps
-running through a core reset. The ring node follows the core domain's
-synchronized reset, not ``rst_n`` itself, and answers core register accesses
-with status 1 while it sees that reset. It sees the release at most 4
-``ring_clk`` cycles after the 4th ``clk`` edge after release. An access taken
-after that is served normally, and one taken earlier may be answered either
-way. A request that the node raised before it saw the reset is answered as
-`Register ring`_ states. ``STATUS.core_reset_seen`` is set by every core reset, however short, and
+``axi_rready`` and ``axi_bready`` are low. Outstanding AXI transactions cannot
+survive a reset of one side, so the slice and the fabric must be reset with
+``rst_n``. A transfer can be made in the cycle that starts at the 4th edge
+after release, and the testbench makes one there. The ring keeps running
+through a core reset. The ring node follows the core domain's synchronized
+reset, not ``rst_n`` itself, and answers core register accesses with status 1
+while it sees that reset. It sees the release at most 4 ``ring_clk`` cycles
+after the 4th ``clk`` edge after release. An access taken after that is served
+normally, and one taken earlier may be answered either way. A request that the
+node raised before it saw the reset is answered as `Register ring`_ states.
+``STATUS.core_reset_seen`` is set by every core reset, however short, and
 cleared only by a ring write.
 
 While the ring node is held, ``ring_out_valid`` is low. At most the ring
@@ -1054,9 +1054,9 @@ which the testbench measures with a single request in an idle block:
 
 A write of a lower-level victim that has inherited level 0 is not measured.
 
-The workload run sets the fabric read latency, from AR to the first R beat,
-to 55 cycles. A miss then takes 64 cycles from its transfer to its fill (4
-to its AR, 55, one for the second beat and 4 to the fill), so that at one
-fill every two cycles all ``4*N`` = 32 MSHRs are in flight. A longer latency makes the miss ready
-bits fall and the fill interval grow. The limits are 2.0, 2.0, 6 and 4
-cycles.
+The workload run sets the fabric read latency, from AR to the first R beat, to
+55 cycles. A miss then takes 64 cycles from its transfer to its fill (4 to its
+AR, 55, one for the second beat and 4 to the fill), so that at one fill every
+two cycles all ``4*N`` = 32 MSHRs are in flight. A longer latency makes the
+miss ready bits fall and the fill interval grow. The limits are 2.0, 2.0, 6
+and 4 cycles.
