@@ -17,10 +17,11 @@ partitioned replacement of the shared cache in ISOLDE D2.2, *Intermediate
 report on foundational IP cores*, section 4.1.2 (Improved L2C-lite), which
 partitions the cache to remove interference between tasks.
 
-The block is one flat level in ASAP7 at 1.11 GHz, about 80,000 cells and 32
-SRAM macros. What is seen at the ports and registers is specified in
-``interface.rst``, and that document wins where the two differ. The review of
-this plan is kept in ``design_review.rst``.
+The block is one flat level in ASAP7 at 1.11 GHz, about 71,000 synthesized
+cells (about 81,000 once placed) and 32 SRAM macros. What is seen at the
+ports and registers is specified in *Rottnest-MSHR interface*, and that
+document wins where the two differ. The review of this plan is kept in
+*Rottnest-MSHR design review*.
 
 Sizes
 -----
@@ -59,6 +60,64 @@ to 8. The buffer macros hold 32 lines, which caps it at 8.
    * - fill-buffer and victim-buffer macros
      - 16 and 16
      -
+
+Synthesis of the RTL of commit 1484804 at N = 8 gives 71,204 cells, 15,330
+of them flip-flops, with 12,812 um2 of area including the macros (the next
+RTL commit changed comments only). The planned size of about 80,000 cells is
+met once the placed design adds its port buffers, tie cells, repair buffers
+and scan lockup latch. The latest placement of that netlist holds 81,199
+cells besides 3,634 tap cells. ``N`` therefore stays 8, and the planned size
+is taken as about 71,000 synthesized cells and about 80,000 placed, well
+within the 110,000 synthesized cells that sign-off fits.
+
+.. list-table:: Synthesized cells by unit, N = 8
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - instance
+     - unit
+     - cells
+   * - ``mshrs``
+     - ``mshr_table``
+     - 17,373
+   * - ``fill_port``
+     - ``fill_output``
+     - 10,924
+   * - top level
+     - logic between the units
+     - 10,476
+   * - ``victims``
+     - ``victim_table``
+     - 10,295
+   * - ``fabric``
+     - ``axi_manager``
+     - 6,889
+   * - ``counters``
+     - ``interference_counters``
+     - 3,854
+   * - ``arbiter``
+     - ``fabric_arbiter``
+     - 3,050
+   * - ``allocation``
+     - ``miss_alloc``
+     - 2,929
+   * - ``victim_buffer``
+     - ``victim_path``, with 16 macros
+     - 2,709
+   * - ``registers``
+     - ``ring_regs``
+     - 1,499
+   * - ``fill_buffer``
+     - ``fill_path``, with 16 macros
+     - 929
+   * - ``node``, ``core_reset``, ``ring_reset``
+     - ``ring_node``, ``reset_sync``
+     - 277
+   * - total
+     -
+     - 71,204
+
+Of the synthesized cells 83.7% are RVT, 8.9% LVT and 7.3% SLVT.
 
 Data flow
 ---------
@@ -118,11 +177,24 @@ Units
        read, correction, W beats with WSTRB
      - 16 macros
    * - ``fill_output``
-     - fill output register and its skid places
+     - fill output queue, the registered fill transfer for the allocation
+       stage
      - flip-flops
    * - ``axi_manager``
-     - AXI channel registers, W buffer, ID and response handling
+     - AR, AW and W output queues, R beat and B registers, ID and response
+       handling
      - flip-flops
+   * - ``output_queue``
+     - port register with a twin of its valid bit and a set of skid places,
+       used by the AR, AW, W and fill output queues
+     - flip-flops
+   * - ``age_arbiter``
+     - pick of the most critical effective level and the oldest request in
+       it, for AR and drains
+     -
+   * - ``secded_encode``, ``secded_decode``
+     - (39,32) and (43,36) SEC-DED codecs
+     -
    * - ``interference_counters``
      - 4 x 4 saturating counters
      - flip-flops
@@ -165,12 +237,21 @@ Fill path
 
 Beat 0 is written in the same way at the end of its own cycle 1. With the
 slice ready and no older fill waiting, the fill transfers four cycles after
-its last beat, against a limit of six. Skid places behind the output register
-cover the grants already in the read pipeline, so one grant per cycle goes on
-while ``slc_fill_ready`` is high and nothing is lost when it falls. Grants
-stop when every place is taken. A line is never read and written in one cycle,
-because a fill line is written only before its fill is granted and read only
-after.
+its last beat, against a limit of six. The fill output queue holds the port
+register and three skid places. A grant is made only while fewer than four
+fills and replays are granted and not yet transferred, which covers the two
+read stages, so one grant per cycle goes on while ``slc_fill_ready`` is high
+and nothing is lost when it falls. A line is never read and written in one
+cycle, because a fill line is written only before its fill is granted and
+read only after.
+
+The uncorrectable-lane flag settles late in cycle 3, so the error bits travel
+with the line data in the queue's payload, which has no reset, and not with
+its reset control bits. For that reason ``slc_fill_error`` is undefined while
+``slc_fill_valid`` is low. The transfer at the port frees the MSHR at its own
+edge, and the entry and line of a transferred fill are registered for the
+allocation stage, which acts on them in the next cycle (see `Allocation
+outcomes`_).
 
 Victim capture
 ~~~~~~~~~~~~~~
@@ -212,10 +293,15 @@ Drain
    * - d+4
      - W beat 1 is on the port
 
-A W buffer absorbs ``axi_wready`` low. A drain is granted only when its AW
-and both beats have room, counting the beats already in the drain pipeline, so AW is presented with its first beat and
-the two beats of a write stay together. With ``axi_awready`` and
-``axi_wready`` high, one writeback leaves every two cycles.
+The W queue holds the port register and four skid places, five beats in
+all, and the AW queue the port register and two skid places. A drain is
+granted only while at most three beats are granted and not yet accepted at
+the port, so that both of its beats have room, and never in the cycle after
+another drain grant, because a drain reads the victim macros for two cycles.
+AW leaves its queue only together with its first W beat, so AW is presented
+with that beat and the two beats of a write stay together. With
+``axi_awready`` and ``axi_wready`` high, one writeback leaves every two
+cycles.
 
 Match and allocation
 ~~~~~~~~~~~~~~~~~~~~
@@ -253,10 +339,53 @@ AR
    * - a
      - the MSHR is allocated (or its dependency clears at a B response)
    * - a+1
-     - the MSHR is eligible, the AR arbiter grants it, and the AR register
-       is loaded at the end of a+1
+     - the MSHR is eligible, the AR arbiter grants it, and the winner is
+       registered at the end of a+1
    * - a+2
+     - the registered winner marks the MSHR issued, its line and requester
+       are read from the table, and the AR port register is loaded at the
+       end of a+2
+   * - a+3
      - AR is on the port until ``axi_arready``
+
+The winner is registered to keep the table read off the arbitration, and the
+MSHR granted in a+1 is masked from the arbiter in a+2 while its state
+catches up. The AR queue holds the port register and two skid places, and
+grants stop while three ARs are granted and not yet accepted at the port.
+With ``axi_arready`` high, one AR leaves every cycle. A miss that transfers
+in cycle ``t`` into an idle block is compared in ``t+1`` and has its AR on
+the port in ``t+4``.
+
+Pin registers and their twins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every output is driven from a register. Where the block's own logic needs
+the value of a pin register, it reads a twin register loaded with the same
+next value, so that the pin register drives only its pin and the output
+budget is not spent on internal load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - pin register
+     - twin, read inside the block
+   * - ``slc_miss_ready[L]``
+     - ``ready_held`` of level ``L`` in ``miss_alloc``
+   * - ``slc_victim_ready[L]``
+     - ``offer_valid`` of level ``L`` in ``victim_table``
+   * - valid bit of each output queue (``axi_arvalid``, ``axi_awvalid``,
+       ``axi_wvalid``, ``slc_fill_valid``)
+     - ``out_held`` in ``output_queue``
+   * - line, level, entry and replay bit of the fill at the port
+     - ``held_line``, ``held_level``, ``held_entry``, ``held_replay`` in
+       ``fill_output``
+
+A twin holds the same value as its pin register in every cycle. Synthesis
+would normally merge the two, so its script keeps every register and merges
+none. That setting is there so that the register-level comparison with the
+RTL at sign-off pairs every flop, and it also keeps each twin apart from its
+pin register.
 
 Ring access
 ~~~~~~~~~~~
@@ -290,33 +419,49 @@ two-flop synchronizer, with address and data held stable.
        falls, and the node waits for the acknowledge to fall before it sends
        the response header and data word
 
-A core register access puts its response header on ``ring_out`` about 12
-``ring_clk`` cycles after the data word, within the 16 that the interface
-allows, because the handshake returns to low before the
-response leaves. While the node sees the core domain in reset, it answers
-with status 1 at once. The node follows the core domain's synchronized reset,
-not ``rst_n`` itself, so that a request is never raised to a core side that
-is still held, and the core side acts only on a request that rises after its
-reset.
+A core register access puts its response header on ``ring_out`` at most 9
+``ring_clk`` cycles after the data word in simulation with ``clk`` at 901 ps,
+within the 16 that the interface allows. The handshake returns to low before
+the response leaves, so the controller never sees a response while the core
+side still holds its acknowledge. While the node sees the core domain in
+reset, it answers with status 1 at once. The node follows the core domain's
+synchronized reset, not ``rst_n`` itself, so that a request is never raised to
+a core side that is still held, and the core side acts only on a request that
+rises after its reset.
 
 Allocation outcomes
 -------------------
 
 Each level has a queue of two misses with a registered ready bit, and one park
-register and one replay register. The stage takes one miss per cycle, the
-most critical level first, and skips a blocked level. The outcomes, first
-match first, are listed in ``interface.rst`` (Allocation and match). In short:
-an open MSHR with a free target takes a merge. A closed or full MSHR sends the
-miss to the park register, else to the replay register, else blocks the
-level. A miss with no MSHR hit allocates in its own level, with a dependency
-on a pending victim of its line. A level with no free MSHR is blocked until
-one frees.
+register and one replay register. The stage takes one miss per cycle, the most
+critical level first, and skips a blocked level. The outcomes, first match
+first, are listed in *Rottnest-MSHR interface* (Allocation and match). In
+short, an open MSHR with a free target takes a merge. A closed or full MSHR
+sends the miss to the park register, else to the replay register, else blocks
+the level. A miss with no MSHR hit allocates in its own level, with a
+dependency on a pending victim of its line. A level with no free MSHR is
+blocked until one frees.
 
 Merges close the cycle after the fill is granted. When a fill transfers, the
 park registers waiting on it and every queued miss of its line, including
 one that transfers at the port in that cycle, are sent for replay, and the
 slice withdraws its unaccepted misses of the line from the next cycle. A line
 never has two MSHRs and is never fetched twice while a miss of it waits.
+
+The fill transfer reaches the allocation stage one cycle late. Deciding the
+replays in the transfer cycle itself took ``slc_fill_ready`` through about
+20 stages into the stage register and missed the clock at placement, so the
+port's ready now reaches only registers, such as those of the fill output
+queue, the registered transfer and the MSHR valid bits. The MSHR still
+frees at the transfer edge. A miss at the stage in the transfer cycle sees
+the MSHR as closed and parks, goes to the replay register or blocks its level. In the
+next cycle the stage compares its miss with the registered line of the
+transfer and sends a match to the replay register, and every queued miss of
+the line is marked from the same registered event. A blocked level is
+offered to the stage again in every cycle in which the port presents the
+fill or replay that it waits for, since the stage cannot see whether the
+slice takes it. If the slice does not, the miss stays and the level blocks
+again.
 
 A victim is allocated on arrival into a free entry that its level's ready bit
 promises. Victims never queue, because a queued victim could be overtaken by
@@ -336,9 +481,9 @@ request for long.
      - effective level, the most critical of
      - used for
    * - MSHR
-     - its own level, its targets' levels, the levels of park registers
-       waiting on it, and the levels of misses that hit it and went to a
-       replay register (kept until it frees)
+     - its own level and the levels of every miss that hit it at the
+       allocation stage, merged, parked, replayed or held at a queue head
+       (kept until it frees)
      - AR order, ARQOS, counter charges
    * - victim
      - its own level and the effective levels of the MSHRs waiting on it,
@@ -354,12 +499,21 @@ Fills go ahead of replays so that replays of a popular line cannot push a
 fill past its latency limit.
 
 Each level owns write slots, from 1 to ``N`` over the ring and ``N`` after
-reset. A write holds a slot of its own level from AW issue to B whatever its
-effective level. A victim is eligible when its own level has a free slot, or
-when its effective level is more critical than its own. An inherited victim
-therefore issues even when its own level's slots are all in use, keeping its
-inherited AWQOS and W priority, and never takes a slot of the level it
-inherited from.
+reset. A write holds a slot of its own level from its drain grant to its B
+response, whatever its effective level. A victim is eligible when its own
+level has a free slot, or when its effective level is more critical than its
+own. An inherited victim therefore issues even when its own level's slots
+are all in use, keeping its inherited AWQOS and W priority, and never takes
+a slot of the level it inherited from.
+
+Each level's slot-free flag is a register loaded from the next slot count,
+so a victim's eligibility starts from a flop rather than from a compare of
+the count with ``WRITE_SLOTS``. The count follows the registered grant,
+which is safe because drains are never granted in consecutive cycles, and
+both outcomes of a B response in the cycle are prepared so that the late
+response only picks one. A victim waiting for a slot can be granted from the
+second cycle after the B response transfers at the port. Whether a victim
+has inherited a more critical level is registered in the same way.
 
 AxQOS carries 3 minus the effective level, so a larger value is more urgent,
 and AxUSER carries the requester ID. In ISOLDE D2.2 the AXI traffic sniffer
@@ -383,7 +537,7 @@ requests behind it. Counter ``C[w][h]`` counts cycles in which a request of
 effective level ``w`` waited at a resource that a request of effective level
 ``h`` held or won. The four resources are the allocation stage, AR, the
 write channel and the fill output, so one counter can gain up to 4 per cycle.
-The rule in full, with freeze and clear, is in ``interface.rst``
+The rule in full, with freeze and clear, is in *Rottnest-MSHR interface*
 (Interference counters).
 
 Errors and error injection
@@ -394,13 +548,13 @@ code over the dirty bits and the data. Fill writes and victim drains use 8
 codecs each, and fill reads and victim captures 16.
 
 An R error response or an uncorrectable fill lane flags the fill as a data
-error. A victim fails on a B error response or an uncorrectable lane at
-drain, whose WSTRB bits are then cleared so that memory keeps its old bytes.
-A failed victim releases its waiting MSHRs with the writeback error, and is
-recorded in the sticky error register (kind, level and line address), or is
-held in its entry until the register is free. Misses of the recorded line, and of
-held failed victims, are flagged as writeback errors until software clears
-the register, so a detected loss never turns into a clean fill. The
+error. A victim fails on a B error response or an uncorrectable lane at drain,
+whose WSTRB bits are then cleared so that memory keeps its old bytes. A failed
+victim releases its waiting MSHRs with the writeback error, and is recorded in
+the sticky error register (kind, level and line address), or is held in its
+entry until the register is free. Misses of the recorded line, and of held
+failed victims, are flagged as writeback errors until software clears the
+register, so a detected loss never turns into a clean fill. The
 error-injection register corrupts one or two bits of the next fill or victim
 code word of lane 0, so that the safety mechanism can be tested in the field
 and by the testbench.
@@ -432,18 +586,20 @@ last at least 4 running clock edges, and the first transfer is accepted at
 the 4th edge after release. A core reset alone clears the whole core domain,
 with the slice and the fabric, and sets ``STATUS.core_reset_seen`` so that a
 reset of any length is seen. A ring reset alone clears only the ring node.
-The exact rules are in ``interface.rst`` (Resets).
+The exact rules are in *Rottnest-MSHR interface* (Resets).
 
 The only crossings are the reset of the core domain into the ring node and
 the request and acknowledge levels of the register handshake, each through
 ``sync_2ff``. The data of the handshake is sampled only after its level has
 been synchronized and is held stable until then.
 
-Scan has 16 chains, balanced by length (about 750 flops each) and stitched by
-location after a first placement. The ring-domain flops lead one chain behind
-a lockup latch. Clock gates are ``clock_gate`` instances, with ``scan_en`` on
-the test enable, on the wide registers: the fill output and skid registers,
-the victim capture register, the W buffer and the table entries.
+Scan has 16 chains, balanced by length (958 or 959 of the 15,330 flops each)
+and stitched by location after a first placement. The ring-domain flops lead
+chain 0 behind a lockup latch. Clock gates are ``clock_gate`` instances, with
+``scan_en`` on the test enable, on the wide registers: the places of the
+output queues and the miss queues, the stage, park and replay registers, the
+R beat register, the victim capture registers, the table entries and the
+registered fill at the port (108 gates in all).
 
 Memories
 --------
@@ -481,10 +637,12 @@ Floorplan
 ---------
 
 The block is a strip of about 6:1 whose long edges face the L2 data array
-(north) and the mesh stop (south). The outline is fixed from the trial
-synthesis at 62% starting utilization, counting macros, and frozen at RTL
-freeze. The estimate below uses about 8,600 um2 of cells (12,000 flip-flops
-and 68,000 other cells) until synthesis gives the real figure.
+(north) and the mesh stop (south). The floorplan script sizes the outline
+from the synthesized netlist at 62% starting utilization, counting the
+macros and each flip-flop at the area of the scan flop that replaces it
+after the floorplan. It rounds to whole rows and sites, and the outline is
+frozen at RTL freeze, when its rows and sites are entered in the flow's
+settings. The figures below come from the netlist of 71,204 cells.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -492,21 +650,27 @@ and 68,000 other cells) until synthesis gives the real figure.
 
    * - item
      - figure
-   * - cell area, estimate
-     - 8,600 um2
-   * - cell area, trial synthesis
-     - not yet synthesized
+   * - cell area, flip-flops as scan flops
+     - 11,292.7 um2
    * - macro area, 32 x 6.08 x 16.8 um
-     - 3,269 um2
-   * - core area at 62%, (8,600 + 3,269) / 0.62
-     - 19,143 um2
-   * - height at 6:1, sqrt(19,143 / 6)
-     - 56.5 um, taken as 210 rows of 0.27 um = 56.70 um
-   * - width, 19,143 / 56.70 = 337.6 um, rounded up on the 0.054 um site
-       grid
-     - 337.66 um (6,253 sites)
+     - 3,268.6 um2
+   * - core area at 62%, (11,292.7 + 3,268.6) / 0.62
+     - 23,486 um2
+   * - height at 6:1, sqrt(23,486 / 6) = 62.56 um, rounded up to rows of
+       0.27 um
+     - 62.64 um (232 rows)
+   * - width, 23,486 / 62.64 = 374.94 um, rounded up to sites of 0.054 um
+     - 374.976 um (6,944 sites)
+   * - die, with a 1.08 um margin on every side
+     - 377.136 x 64.80 um
    * - utilization of that core
-     - 62.0%
+     - 62.0%, 65% after placement
+
+The plan's estimate was 8,600 um2 of cells, with 12,000 flip-flops. The
+flip-flop count came out at 15,330, and the cell area at 9,544 um2 before the
+scan flops. The first placements, on the netlist before the last control
+changes, had 229 rows of 6,817 sites (core 368.12 x 61.83 um, die 370.28 x
+63.99 um).
 
 Macro groups
 ~~~~~~~~~~~~
@@ -515,8 +679,10 @@ Each group is a 2 x 2 block of macros under its bank pair, on the strip's
 centre line. The two fill macros form the west column (R0, pins facing west)
 and the two victim macros the east column (MY, pins facing east), abutted.
 The macros stay unrotated so that their M4 supply stripes run across the M5
-straps and connect. The upper macro is placed 63 rows above the lower, so
-both sit on the row grid.
+straps and connect. Blocks are placed on a grid of 2.16 um, which is 8 rows
+and 45 M4 tracks, so the lower macro's pins lie on M4 tracks. The upper
+macro is abutted to the lower one. Its edge is then off the row grid, but
+16.8 um is 350 M4 tracks, so its pins lie on tracks too.
 
 .. list-table::
    :header-rows: 1
@@ -526,26 +692,26 @@ both sit on the row grid.
      - figure
    * - block width, 2 x 6.08 um
      - 12.16 um
-   * - block height, 63 rows + 16.8 um
-     - 33.81 um
-   * - lower macro at row 42
-     - y = 11.34 um
+   * - block height, 2 x 16.8 um
+     - 33.60 um
+   * - lower macro, centred and rounded to the 2.16 um grid
+     - y = 15.12 um
    * - rows north of the block, less a 2 um halo
-     - 9.55 um (35 rows)
+     - 13.00 um
    * - rows south of the block, less a 2 um halo
-     - 9.34 um (34 rows)
+     - 12.04 um
 
 A group's fill logic (one encoder, two decoders, read-address copies) sits in
 the channel west of its block and its victim logic (two encoders, one
 decoder) in the channel east of it. Its slice-side registers (fill output and
 skid lanes, victim capture lanes) lie in the rows to the north and its AXI
 registers (R beat lanes, W buffer lanes) in the rows to the south. Every
-channel is at least 14 um wide. After the 2 um halo, its rows are 12 um long,
-shorter than the 30 um tap distance, so their end caps tap them. One side of
-a group's datapath is about 80 um2 of cells, which at 62% takes 3.8 um of
-that width. The rest carries the escape of the two macros' pins (about 100
-live pins each, leaving on M4 and turning onto M3 and M5), hold cells and
-overflow of the match cluster.
+block has a channel of at least 14 um on each side, so two neighbouring
+blocks are 28 um apart. No row and no cell lies within the 2 um halo of a
+macro. One side of a group's datapath is about 80 um2 of cells, which at 62%
+takes 3.8 um of its channel. The rest carries the escape of the two macros'
+pins (about 100 live pins each, leaving on M4 and turning onto M3 and M5),
+hold cells and overflow of the match cluster.
 
 .. list-table:: Along the strip
    :header-rows: 1
@@ -553,20 +719,21 @@ overflow of the match cluster.
 
    * - item
      - width
-   * - eight blocks, 8 x 12.16 um
-     - 97.28 um
-   * - sixteen channels at 14 um
-     - 224.00 um
-   * - centre column, 337.66 - 97.28 - 224.00
-     - 16.38 um
+   * - group pitch, 12.16 + 2 x 14 um, rounded up to sites
+     - 40.176 um
+   * - groups 0 to 3 from the west edge and 4 to 7 from the east edge, 8 x
+       40.176 um
+     - 321.41 um
+   * - centre column, 374.976 - 321.41
+     - 53.57 um
 
 The match cluster (``miss_alloc``, both tables, the arbiter and the
-counters) is about 60% of the cells, some 8,300 um2 of placement area at 62%.
-It takes the centre column between groups 3 and 4 and the free rows of
-groups 2 to 5, about half of the strip. The farthest comparator is then about
-90 um from the stage register at the centre. Register copies near each group
-drive its macro controls. The AXI manager's control sits south of the centre,
-and the ring node and scan logic at the west end.
+counters) holds about half of the cells. It takes the centre column between
+groups 3 and 4 and the free rows of groups 2 to 5, about half of the strip.
+The farthest comparator is then about 90 um from the stage register at the
+centre. Register copies near each group drive its macro controls. The AXI
+manager's control sits south of the centre, and the ring node and scan logic
+at the west end.
 
 Pins
 ~~~~
@@ -590,63 +757,90 @@ platform's technology LEF.
      - 1,088 (136 per group)
      - 261
      - 1,349
-     - 194.3 um of 337.66 um
+     - 194.3 um of 374.98 um
    * - south
      - 544 (68 per group)
      - 184
      - 728
-     - 104.8 um of 337.66 um
+     - 104.8 um of 374.98 um
    * - west
      -
      - 69
      - 69
-     - 9.9 um of 56.70 um
+     - 9.9 um of 62.64 um
 
 The north lane pins are fill data, victim data and mask (64 + 64 + 8 per
 group), and the other pins are the miss request (71) and the control of the
 fill output (141) and victim input (49). Each group's 136 lane pins take
-19.6 um of its 42.2 um share of the edge, and the 261 control pins take
-37.6 um at the centre over the match cluster, half in the shares of groups 3
-and 4. Every pin keeps two free M5 tracks to its neighbours.
+19.6 um of the 40.18 um group pitch, centred over its block, and the 261
+control pins take 37.6 um at the middle of the edge, within the centre
+column. Every pin keeps two free M5 tracks to its neighbours.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
-rails on the rows, M5 and M6 straps over the standard cells, M5 straps over
-each macro crossing its M4 supply stripes, and M8 and M9 straps, with the
-block's supply pins on M9.
+Signals are routed on M2 to M7 (clocks on M4 to M7) over the cells' M1
+pins, and M8 and M9 carry only power. The grid below is the one the power
+grid script builds. Each pitch is that of a VDD and VSS pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - straps
+     - width
+     - pitch
+     - joined to
+   * - M1 and M2 rails on the row edges
+     - 0.018 um
+     - 0.54 um
+     - M5 by via stacks
+   * - M5 over the cells
+     - 0.12 um
+     - 5.4 um
+     - M6
+   * - M6 over the cells
+     - 0.16 um
+     - 5.4 um
+     - M7
+   * - M7
+     - 0.544 um
+     - 13.5 um
+     - M8
+   * - M8
+     - 1.6 um
+     - 13.5 um
+     - M9
+   * - M9, with the block's supply pins
+     - 1.6 um
+     - 27.0 um
+     -
+   * - M5 over each macro
+     - 0.12 um
+     - 1.08 um
+     - the macro's M4 stripes and M6
+
+M6 and M8 both run horizontally, so the M7 straps join them. The macro grid
+has no halo, because the halos of two abutted macros overlap and would cut
+the straps next to their common edge. The via arrays from M6 up have their
+cut pitch set by hand, since the default arrays break the kit's cut spacing.
 
 The static drop limit is 2.5% of 0.63 V at SS, 15.75 mV on each rail, with
 1.2 mW for each SRAM (an estimate, because the macros have no power model).
 The block is one level, so the whole 2.5% is the block's share, fed at its M9
-pins.
+pins. Each macro draws 1.2 mW / 0.63 V = 1.9 mA, 61 mA for all 32. With M5
+straps over a macro at 1.08 um pitch (5 per net), each net reaches the 11
+stripes through 55 cuts, about 35 uA per cut.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 24 30
-
-   * - part of the path
-     - current
-     - share of 15.75 mV
-   * - M9 pins through M8, M6 and the via stacks to the M5 straps
-     - about 93 mA in all
-     - 6 mV
-   * - M5 straps over a group and their cuts into the M4 stripes
-     - 7.6 mA per group
-     - 6 mV
-   * - M1 and M2 rails between M5 straps
-     - about 1 uA per um of rail
-     - 1 mV
-   * - margin
-     -
-     - 2.75 mV
-
-Each macro draws 1.2 mW / 0.63 V = 1.9 mA, 61 mA for all 32. The cells are
-taken at about 20 mW (32 mA) until the workload run gives their activity.
-With M5 straps over a macro at 1.08 um pitch (5 per net), each net reaches
-the 11 stripes through 55 cuts, about 35 uA per cut. The drop is judged by
-the sign-off ir check at SS.
+A static drop analysis of the placed block at 75.7 mW, of which 38.4 mW is
+in the macros, gives 8.6 mV on VDD and 10.2 mV on VSS (1.4% and 1.6%). The
+first grid, with M5 and M6 every 10.8 um, M7 every 27 um and a halo around
+the macros, gave 39 mV (6.2%). Its M6 runs between M7 straps were long, the
+rails beside the macro blocks reached their nearest M5 strap up to 9 um away,
+and the halos cut the macro straps next to the edge that two abutted macros
+share. These figures
+are estimates from placement with the macros' assumed power. The drop is
+judged by the sign-off ir check at SS on the routed block.
 
 Clock tree
 ~~~~~~~~~~
@@ -805,7 +999,8 @@ Core paths
 Hold
 ~~~~
 
-Hold buffers must stay under 7% of cell area, about 600 um2 at the estimate.
+Hold buffers must stay under 7% of cell area, about 840 um2 of the
+11,950 um2 of standard cells in the latest placement.
 The budget is split between the macro inputs, the scan shift paths and the
 ports. Hold repair may use the HB1xp67 to HB4xp67 delay cells, which the
 platform's default list bars, because buffers alone would exceed the limit.
@@ -823,9 +1018,9 @@ platform's default list bars, because buffers alone would exceed the limit.
      - HB4xp67 and HB1xp67, 0.160 um2
      - 272 um2
    * - scan shift links
-     - about 2,400 of 12,000
+     - about 3,100 of 15,330
      - HB1xp67, 0.058 um2
-     - 140 um2
+     - 178 um2
    * - input ports
      - 965 bits
      - HB1xp67, 0.058 um2
@@ -833,7 +1028,7 @@ platform's default list bars, because buffers alone would exceed the limit.
    * - total
      -
      -
-     - 468 um2, 5.4%
+     - 506 um2, 4.2%
 
 With BUFx2 alone and the macro clocks on their own branches, the macro inputs
 need about 110 ps each, which brings the total to about 9% of cell area.
@@ -872,7 +1067,7 @@ is held exactly once, and a parked miss waits on a live MSHR) and deadlock
    * - messages
      - 1 entry per level, 3 requesters, data versions 0 to 2
      - 1,483,946
-     - 64 s
+     - 48 s
      - pass
    * - messages
      - 2 entries per level, otherwise as above
@@ -882,12 +1077,16 @@ is held exactly once, and a parked miss waits on a live MSHR) and deadlock
    * - pipeline
      - 1 entry per level, 4 requesters, data versions 0 to 1
      - 572,781
-     - 120 s
+     - 108 s
      - pass, drain within 40 cycles
 
-No counterexample was found against the rules of this specification. Each
-model has switches, off by default, that put back a fault, and ``make
-model-switches`` runs each and expects its named failure.
+No counterexample was found against the rules of this specification. Times
+are those of ``make model`` on 4 threads. The pipeline model also passes with
+a drain limit of 12 cycles and fails at 8, so at this size the block empties
+in 9 to 11 cycles once no new request arrives. Each model has switches, off
+by default, that put back a fault, and ``make model-switches`` runs each and
+expects its named failure. The lengths move by a few steps between runs,
+because four threads share the search.
 
 .. list-table:: Faults put back
    :header-rows: 1
@@ -904,11 +1103,11 @@ model-switches`` runs each and expects its named failure.
    * - messages
      - the slice keeps a miss up after accepting its line's fill (S1)
      - an MSHR for a line that the slice holds
-     - 12 steps
+     - 11 steps
    * - pipeline
      - victims queue and drain only when the stage is idle (R1)
      - AR issued while a victim of the line is pending
-     - 9 cycles
+     - 9 cycles and a store
    * - pipeline
      - free vectors registered from the current state (R4)
      - a target given twice
@@ -916,16 +1115,18 @@ model-switches`` runs each and expects its named failure.
    * - pipeline
      - the target list copied into the fill output at the grant
      - a merged miss lost
-     - 6 cycles
+     - 6 to 9 cycles
 
 The models settled these points, which the interface states:
 
 * A miss merged in the cycle of its MSHR's fill grant belongs to that fill.
   The target list is therefore taken with the line in fill cycle 3, not at
   the grant.
-* A miss that hits an MSHR whose fill transfers in the same cycle, while its
-  level's replay register is taken, stays at the queue head marked for
-  replay, and its level is blocked until the register empties.
+* A miss that meets its line's fill transfer at the stage, while its level's
+  replay register is taken, stays at the queue head marked for replay, and
+  its level is blocked until the register empties. In the model the miss
+  meets the transfer in its own cycle. In the RTL it meets it in the cycle
+  after, because the transfer is registered (see `Allocation outcomes`_).
 * A park or replay register, or an MSHR, counts as free only if it is free
   at the start of the cycle, so one freed in a cycle is not refilled in it.
   A blocked level is released from the next state.
@@ -948,13 +1149,19 @@ level always has its own slot), errors, the sticky compare, resets and
 counters. These parts are covered by the testbench alone. Each fault above
 becomes a directed case (``model_<name>``).
 
+The pipeline model applies a fill transfer to the stage, the queues and the
+park registers in the transfer cycle, as the plan first had it. The RTL
+applies it one cycle later, and that timing has not been model-checked. The
+testbench covers it with ``s1_fill_race``, ``model_miss_at_fill_transfer``
+and ``model_replay_register_full``.
+
 Verification plan
 -----------------
 
-The specification and a reference model come before the RTL. The
-self-checking testbench is written from ``interface.rst`` by someone other
-than the RTL's author, with a scoreboard model of the block. Every run
-prints the figures of ``interface.rst`` (Measured figures) that apply to it.
+The specification and a reference model come before the RTL. The self-checking
+testbench is written from *Rottnest-MSHR interface* by someone other than the
+RTL's author, with a scoreboard model of the block. Every run prints the
+figures of *Rottnest-MSHR interface* (Measured figures) that apply to it.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -988,55 +1195,82 @@ prints the figures of ``interface.rst`` (Measured figures) that apply to it.
 
 .. list-table:: Directed cases (``tests/cases/``)
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 18 52
 
    * - case
+     - run
      - what it drives
    * - ``r1_victim_race``
+     - dependency
      - a miss in the cycle its line's victim transfers, and one and two
        cycles later, at every level pair
    * - ``r2_merge_window``
+     - merge
      - a merge in each cycle from fill grant to fill transfer, with the
        slice not ready
    * - ``r2_fifth_miss``
+     - merge
      - a fifth miss to a line with four targets
    * - ``r3_inheritance``
+     - dependency
      - a level-0 miss merged into a level-3 MSHR that waits on a level-3
        victim, under lower-level writebacks
    * - ``r4_last_entry``, ``r4_last_target``
+     - merge
      - back-to-back allocations and merges with one entry or target left
    * - ``r5_writeback_error``
-     - a B error and an uncorrectable lane on a victim that an MSHR waits on
+     - errors
+     - B and R error responses, and double flips in both buffers
    * - ``r6_short_core_reset``
+     - core_reset
      - the shortest core reset, seen through ``STATUS.core_reset_seen``
    * - ``s1_fill_race``
-     - a miss that transfers in its line's fill transfer cycle, and one
-       held with its level's ready low
+     - merge
+     - a miss that transfers in its line's fill transfer cycle, one held
+       with its level's ready low, and one after the fill
    * - ``s2_stale_after_error``
+     - errors
      - misses to a line after its victim failed and freed, and a second
        failure while the register is taken
    * - ``s3_park_full``
+     - merge
      - a level-0 miss to a full MSHR while the park register is taken, with
        a miss to another line behind it
    * - ``s4_replay_latency``
-     - nine replays eligible as a level-3 fill completes
+     - latency
+     - replays of every level eligible as a fill completes
    * - ``s5_inherited_slot``
+     - dependency
      - two inherited victims with level 0 set to one write slot
+   * - ``protocol_error``
+     - dependency
+     - a victim of a line that has a pending victim or an MSHR
    * - ``model_victim_with_miss``
+     - dependency
      - a victim and a miss of its line in one cycle, and the miss one and two
        cycles later, both level orders
    * - ``model_back_to_back_merge``
+     - merge
      - two misses of one line back to back, and two lines with one entry
        left
    * - ``model_merge_in_grant_cycle``
+     - merge
      - a miss that reaches the stage in the cycle of its line's fill grant
    * - ``model_miss_at_fill_transfer``
+     - merge
      - a miss that transfers in the cycle of its line's fill transfer
    * - ``model_replay_register_full``
-     - four misses of one line at one level, the last at the stage as the
-       fill transfers with the replay register taken
+     - merge
+     - four misses of one line at one level, the last reaching the stage in
+       the fill's transfer cycle with the park and replay registers taken
 
-Own scripts cover scan shift through every chain, a four-state simulation in
-which no control output is unknown after reset, and the targets that sign-off
-does not measure: utilization, skew, insertion delay, SLVT share, hold-buffer
-area and port clock latency.
+Every run passes on the RTL of commit e5b5819. Own scripts cover scan shift
+through every chain, a four-state simulation in which no control output is
+unknown after reset, and the targets that sign-off does not measure:
+utilization, skew, insertion delay, SLVT share, hold-buffer area and port
+clock latency. Of these, the floorplan check (utilization, keep-outs, pin
+sides, macro orientation, chains and routing layers) runs in CI on every
+placed design, and the four-state simulation is a testbench run in the
+four-state simulator, whose port monitor flags unknown control outputs. The
+scan shift simulation and the checks of skew, insertion delay, SLVT share,
+hold-buffer area and port clock latency are not written yet.
