@@ -449,19 +449,18 @@ slice withdraws its unaccepted misses of the line from the next cycle. A line
 never has two MSHRs and is never fetched twice while a miss of it waits.
 
 The fill transfer reaches the allocation stage one cycle late. Deciding the
-replays in the transfer cycle itself took ``slc_fill_ready`` through about
-20 stages into the stage register and missed the clock at placement, so the
+replays in the transfer cycle itself took ``slc_fill_ready`` through about 20
+stages into the stage register and missed the clock at placement, so the
 port's ready now reaches only registers, such as those of the fill output
-queue, the registered transfer and the MSHR valid bits. The MSHR still
-frees at the transfer edge. A miss at the stage in the transfer cycle sees
-the MSHR as closed and parks, goes to the replay register or blocks its level. In the
+queue, the registered transfer and the MSHR valid bits. The MSHR still frees
+at the transfer edge. A miss at the stage in the transfer cycle sees the MSHR
+as closed and parks, goes to the replay register or blocks its level. In the
 next cycle the stage compares its miss with the registered line of the
 transfer and sends a match to the replay register, and every queued miss of
-the line is marked from the same registered event. A blocked level is
-offered to the stage again in every cycle in which the port presents the
-fill or replay that it waits for, since the stage cannot see whether the
-slice takes it. If the slice does not, the miss stays and the level blocks
-again.
+the line is marked from the same registered event. A blocked level is offered
+to the stage again in every cycle in which the port presents the fill or
+replay that it waits for, since the stage cannot see whether the slice takes
+it. If the slice does not, the miss stays and the level blocks again.
 
 A victim is allocated on arrival into a free entry that its level's ready bit
 promises. Victims never queue, because a queued victim could be overtaken by
