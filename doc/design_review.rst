@@ -11,6 +11,11 @@ or flow run that covers it. The table is kept true as cases land. A case
 whose test or run does not exist yet is marked "planned", and a change of
 the architecture is reviewed the same way before it is made.
 
+A bench case is named as ``tests/cases/<case>.svh`` within the run that
+calls it (``+test=<run>``). Every such run passes on the RTL of commit
+e5b5819. The protocol models are run by ``make model``, and ``make
+model-switches`` puts each fault back and expects its failure.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -28,8 +33,9 @@ the architecture is reviewed the same way before it is made.
      - Victims no longer queue. A victim is allocated on arrival into a free
        entry that its level's ready bit promises, and the match stage also
        compares with the victim in capture.
-     - planned: ``r1_victim_race``, ``model_victim_with_miss``
-       (``+test=dependency``). Both protocol models fail when victims queue.
+     - ``r1_victim_race`` and ``model_victim_with_miss`` in
+       ``+test=dependency``. Both protocol models fail when victims queue
+       (``make model-switches``).
    * - R2
      - A fill is read and registered while the slice holds ready low, and a
        miss to the same line merges into the table instead of the held fill.
@@ -40,19 +46,23 @@ the architecture is reviewed the same way before it is made.
        MSHR is parked and replayed after the fill transfers, and every miss
        of the line that is queued or parked then is replayed. A line never
        has two MSHRs.
-     - planned: ``r2_merge_window``, ``r2_fifth_miss``,
-       ``model_merge_in_grant_cycle``, ``model_replay_register_full``
-       (``+test=merge``). Both protocol models pass.
+     - ``r2_merge_window``, ``r2_fifth_miss``,
+       ``model_merge_in_grant_cycle`` and ``model_replay_register_full`` in
+       ``+test=merge``. Both protocol models pass (``make model``), and the
+       pipeline model fails when the target list is copied at the grant.
    * - R3
      - A level-0 miss merges into a level-3 MSHR whose read waits on a
        level-3 victim, while level-1 and level-2 writebacks fill the write
        channel. The victim, and so the read, wait without bound.
      - serious
-     - Effective levels. An MSHR takes the most critical level of its
-       targets and parked misses for AR order, ARQOS, fill order and the
-       counters, and passes it to the victim it waits on.
-     - planned: ``r3_inheritance`` (``+test=dependency``),
-       ``level0_lost_cycles`` of ``+test=level0``
+     - Effective levels. An MSHR takes the most critical level of the
+       misses that hit it for AR order, ARQOS and the counters, and passes
+       it to the victim it waits on.
+     - ``r3_inheritance`` in ``+test=dependency`` (AWQOS and ARQOS 3 after
+       the level-0 merge), and ``level0_lost_cycles`` of ``+test=level0``
+       (1 against 4). Planned: the 4-cycle bound for an inherited
+       writeback, which the testbench does not yet measure, because it
+       calibrates no idle latency for that kind.
    * - R4
      - Free-entry and free-target vectors registered a cycle early give the
        last entry to two back-to-back level-0 misses, or the last target to
@@ -60,9 +70,10 @@ the architecture is reviewed the same way before it is made.
      - serious
      - The vectors are computed from the tables' next state, with this
        cycle's pick included.
-     - planned: ``r4_last_entry``, ``r4_last_target``,
-       ``model_back_to_back_merge`` (``+test=merge``). The pipeline model fails
-       when the vectors are registered early.
+     - ``r4_last_entry``, ``r4_last_target`` and
+       ``model_back_to_back_merge`` in ``+test=merge``. The pipeline model
+       fails when the vectors are registered early
+       (``make model-switches``).
    * - R5
      - A writeback answered with SLVERR frees its victim, and the waiting
        MSHR reads the old line and delivers it unflagged. An uncorrectable
@@ -71,14 +82,14 @@ the architecture is reviewed the same way before it is made.
      - A B error or an uncorrectable lane sets the sticky error register
        and flags the writeback error on every MSHR that the victim releases.
        An uncorrectable lane is written with its strobes cleared.
-     - planned: ``r5_writeback_error`` (``+test=errors``)
+     - ``r5_writeback_error`` in ``+test=errors``
    * - R6
      - A core reset of three cycles is missed by the 200 MHz ring side, and
        software reads cleared counters as if they had accumulated.
      - minor
      - A status bit is set by every core reset and cleared only by a ring
        write, and the specification states the minimum reset length.
-     - planned: ``r6_short_core_reset`` (``+test=core_reset``)
+     - ``r6_short_core_reset`` in ``+test=core_reset``
    * - R7
      - About 1,700 macro inputs need some 50 ps of hold at FF. With BUFx2
        only and scan hold repair, hold buffers reach 8.6 to 10% of cell area
@@ -86,8 +97,9 @@ the architecture is reviewed the same way before it is made.
      - serious
      - Hold repair may use HB1xp67 to HB4xp67, each macro's clock pins join
        the leaf net of the flops that feed it, and the budget is split
-       between macro inputs, scan and ports (5.4% estimated).
-     - planned: hold-area script on every routed run
+       between macro inputs, scan and ports (4.2% estimated).
+     - planned: a hold-area script on every routed run, from the first
+       routed run, since no run has been routed yet
    * - R8
      - The locked ceiling of 160,000 cells lets a netlist of up to 240,000
        cells pass the size check, beyond what sign-off fits on this machine.
@@ -96,7 +108,9 @@ the architecture is reviewed the same way before it is made.
        settings alone move the count by half. The trial synthesis counts the
        cells against the machine's fit of about 110,000 and sets
        ``ENTRIES_PER_LEVEL``.
-     - planned: cell count of the trial synthesis in ``runs/``
+     - synthesis report of ``make synth``: 71,204 cells at
+       ``ENTRIES_PER_LEVEL`` = 8, so the parameter stays 8 (specification,
+       Sizes)
    * - R9
      - Macros turned R90 to face north or south put their M4 supply stripes
        parallel to the M5 straps, which then never connect, and unrotated
@@ -105,20 +119,27 @@ the architecture is reviewed the same way before it is made.
      - Each lane pair is an unrotated 2 x 2 block, fill column R0 with pins
        west and victim column MY with pins east, with the datapath in the
        channels on the pin sides and M5 straps across the M4 stripes.
-     - planned: floorplan check of the first placed run
+     - ``scripts/check_floorplan.tcl`` on every placed design in CI (macro
+       orientation, keep-outs, pin sides), passing. Planned: the supply
+       connection of every macro, by the sign-off power grid and ir checks
+       on the first routed run.
    * - R10
      - The flip-flop estimate left out the victim queues (4,944 flops) and
        understated the area.
      - minor
      - The queues are gone with R1. The estimate of about 12,000 flip-flops
-       stands until the trial synthesis.
-     - planned: flip-flop count of the trial synthesis in ``runs/``
+       stood until the trial synthesis, which gave 15,330. The outline is
+       therefore sized from the synthesized netlist, with each flip-flop at
+       its scan flop's area.
+     - synthesis report of ``make synth`` and the outline printed by the
+       floorplan script (specification, Floorplan)
    * - R11
      - The static drop was to be judged at the typical corner, while the
        targets hold at SS.
      - minor
      - The locked limits judge the drop at SS.
-     - planned: sign-off ir check
+     - planned: the sign-off ir check at SS on the first routed run. A
+       static drop analysis at placement gives 1.6% worst, an estimate.
    * - S1
      - A level-3 miss of line A waits with its queue full while A's fill
        transfers, and transfers a cycle later. It was not queued, so it is
@@ -130,9 +151,9 @@ the architecture is reviewed the same way before it is made.
        cycle after the fill transfer, and may change any unaccepted request.
        A miss that transfers in the fill's transfer cycle is marked for
        replay with the queued ones.
-     - planned: ``s1_fill_race``, ``model_miss_at_fill_transfer``
-       (``+test=merge``). The message model fails when the slice keeps the
-       miss.
+     - ``s1_fill_race`` and ``model_miss_at_fill_transfer`` in
+       ``+test=merge``. The message model fails when the slice keeps the
+       miss (``make model-switches``).
    * - S2
      - A victim with an uncorrectable lane drains with that lane's strobes
        cleared, its B arrives and the entry frees. A level-0 miss to the line
@@ -143,7 +164,7 @@ the architecture is reviewed the same way before it is made.
        flagged on a match until software clears the register. A victim that
        fails while the register is taken is held, still matched and still
        busy, until the register is free.
-     - planned: ``s2_stale_after_error`` (``+test=errors``)
+     - ``s2_stale_after_error`` in ``+test=errors``
    * - S3
      - Three level-3 misses fill the targets of a level-0 MSHR for line A.
        Two more level-0 misses to A take the park register and then the
@@ -154,7 +175,8 @@ the architecture is reviewed the same way before it is made.
        taken goes to the replay register and is replayed at once. The MSHR
        keeps that miss's level in its effective level. The level blocks only
        when the replay register is taken too.
-     - planned: ``s3_park_full`` (``+test=merge``)
+     - ``s3_park_full`` and ``model_replay_register_full`` in
+       ``+test=merge``
    * - S4
      - Nine replays become eligible as a fill transfers, while a level-3
        line completes in the same cycle. Replays of levels 0 to 2 win the
@@ -165,7 +187,8 @@ the architecture is reviewed the same way before it is made.
        The read channel is not throttled, because fills complete at most
        every other cycle, which leaves the fill output free for replays in
        between.
-     - planned: ``s4_replay_latency`` (``+test=latency``)
+     - ``s4_replay_latency`` in ``+test=latency``, and
+       ``fill_latency_cycles`` of 4 in every run
    * - S5
      - With level 0 set to one write slot, a level-3 victim that inherits
        level 0 takes that slot until its B, and a second inherited victim
@@ -175,4 +198,4 @@ the architecture is reviewed the same way before it is made.
      - A write always holds a slot of its own level. A victim with an
        inherited level issues even when its own level's slots are in use,
        keeping its inherited AWQOS and W priority.
-     - planned: ``s5_inherited_slot`` (``+test=dependency``)
+     - ``s5_inherited_slot`` in ``+test=dependency``
