@@ -34,6 +34,7 @@ module ring_master (
     errors = 0;
     expect_data = 0;
     data_taken_at = 0;
+    header_sent_at = 0;
     response_timeout = 40;
     ring_in_valid = 0;
     ring_in_data = 0;

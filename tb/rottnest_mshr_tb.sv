@@ -985,6 +985,31 @@ module rottnest_mshr_tb;
     u_slice.random_traffic = 0;
     wait_quiet(4000, "after core reset");
     u_slice.reissue_replays = 0;
+
+    // a core reset that meets a ring write in its handshake
+    for (int offset = 0; offset < 12; offset += 2) begin
+      fork
+        ring_access(1, 8'h12, 16'h2222, status, value);
+        begin
+          @(negedge ring_in_valid);
+          wait_cycles(offset);
+          rst_n = 0;
+          wait_cycles(6);
+          rst_n = 1;
+        end
+      join
+      check(status == 2'd0 || status == 2'd1,
+            $sformatf("ring write met by a core reset %0d cycles after its data answered with status %0d", offset, status));
+      wait_core_live();
+      tries = 0;
+      do begin
+        ring_access(0, 8'h12, 16'h0, status, value);
+        tries++;
+      end while (status == 2'd1 && tries < 4);
+      check(status == 2'd0 && value === {4{4'(ENTRIES)}},
+            $sformatf("WRITE_SLOTS reads %h with status %0d after a core reset that met its write", value, status));
+    end
+    u_model.shadow = u_memory.image;
     r6_short_core_reset();
   endtask
 
@@ -1266,6 +1291,9 @@ module rottnest_mshr_tb;
     errors = 0;
     finishing = 0;
     watchdog_cycles = 40000;
+    fill_interval = 0.0;
+    writeback_interval = 0.0;
+    workload_measured = 0;
     rst_n = 0;
     ring_rst_n = 0;
     scan_en = 0;
@@ -1327,6 +1355,7 @@ module rottnest_mshr_tb;
 
   task automatic finish_run(bit complete);
     finishing = 1;
+    $display("INFO run ended at cycle %0d", cycle);
     if (complete)
       u_model.final_check();
     report_figures();
