@@ -998,11 +998,12 @@ module mshr_ref_model
     return count;
   endfunction
 
+  // an inherited write is checked by its own case and left out of the figure
   function automatic int level0_lost();
     int worst;
     worst = -1;
     for (int kind = 0; kind < KINDS; kind++)
-      if (lost_worst[kind] > worst)
+      if (kind != KIND_INHERITED && lost_worst[kind] > worst)
         worst = lost_worst[kind];
     return worst;
   endfunction

@@ -1345,7 +1345,8 @@ module rottnest_mshr_tb;
       $display("FIGURE fill_latency_cycles %0d", u_model.fill_latency_worst);
     samples = 0;
     for (int kind = 0; kind < 6; kind++)
-      samples += u_model.lost_samples[kind];
+      if (kind != 2)
+        samples += u_model.lost_samples[kind];
     $display("INFO level-0 requests measured against lower-level traffic: read %0d, write %0d, inherited write %0d, fill %0d, replay %0d, replay at once %0d",
              u_model.lost_samples[0], u_model.lost_samples[1], u_model.lost_samples[2], u_model.lost_samples[3],
              u_model.lost_samples[4], u_model.lost_samples[5]);
