@@ -841,45 +841,53 @@ module rottnest_mshr_tb;
     u_slice.reissue_replays = 0;
   endtask
 
-  task automatic run_level0();
+  // every other level full, with its reads and write responses held, and one level left free
+  task automatic isolation_phase(int free);
     line_t line;
     int serial;
     int victim;
     longint taken;
-
-    // every lower level full, with its reads and write responses held
-    for (int level = 1; level < 4; level++)
-      for (int index = 0; index < ENTRIES + 4; index++) begin
-        line = test_line(30 + level, index);
-        hold_reads(line);
-        void'(u_slice.send_miss(line, 2'(level)));
-        line = test_line(40 + level, index);
-        hold_writes(line);
-        void'(u_slice.send_victim(line, 2'(level), 1));
-      end
+    for (int level = 0; level < 4; level++)
+      if (level != free)
+        for (int index = 0; index < ENTRIES + 4; index++) begin
+          line = test_line(150 + 4 * free + level, index);
+          hold_reads(line);
+          void'(u_slice.send_miss(line, 2'(level)));
+          line = test_line(170 + 4 * free + level, index);
+          hold_writes(line);
+          void'(u_slice.send_victim(line, 2'(level), 1));
+        end
     wait_cycles(100);
-    for (int level = 1; level < 4; level++) begin
-      check(u_slice.miss_queue[level].size() > 0,
-            $sformatf("level %0d took %0d misses with %0d MSHRs busy", level, ENTRIES + 4, ENTRIES));
-      check(u_slice.victim_queue[level].size() == 4,
-            $sformatf("level %0d took %0d victims into %0d entries", level, ENTRIES + 4 - u_slice.victim_queue[level].size(), ENTRIES));
-    end
-    check(slc_miss_ready[0] === 1'b1 && slc_victim_ready[0] === 1'b1, "level 0 not ready while the other levels are full");
-    serial = u_slice.send_miss(test_line(35, 0), 0);
-    victim = u_slice.send_victim(test_line(36, 0), 0, 1);
+    for (int level = 0; level < 4; level++)
+      if (level != free) begin
+        check(u_slice.miss_queue[level].size() > 0,
+              $sformatf("level %0d took %0d misses with %0d MSHRs busy", level, ENTRIES + 4, ENTRIES));
+        check(u_slice.victim_queue[level].size() == 4,
+              $sformatf("level %0d took %0d victims into %0d entries", level, ENTRIES + 4 - u_slice.victim_queue[level].size(), ENTRIES));
+      end
+    check(slc_miss_ready[free] === 1'b1 && slc_victim_ready[free] === 1'b1,
+          $sformatf("level %0d not ready while the other levels are full", free));
+    line = test_line(35, free);
+    serial = u_slice.send_miss(line, 2'(free));
+    victim = u_slice.send_victim(test_line(36, free), 2'(free), 1);
     taken = cycle + 1;
-    wait_answered(serial, 300, "level 0 beside full levels");
-    check(u_slice.misses[serial].accepted == taken, "level-0 miss not taken at once beside full levels");
-    check(u_slice.victims[victim].accepted == taken, "level-0 victim not taken at once beside full levels");
-    check(u_model.last_ar_at[test_line(35, 0)] - taken <= u_model.idle_latency[0] + 4,
-          $sformatf("level-0 read issued %0d cycles after its miss beside full levels",
-                    u_model.last_ar_at[test_line(35, 0)] - taken));
+    wait_answered(serial, 300, "isolation");
+    check(u_slice.misses[serial].accepted == taken, $sformatf("level-%0d miss not taken at once beside full levels", free));
+    check(u_slice.victims[victim].accepted == taken, $sformatf("level-%0d victim not taken at once beside full levels", free));
+    check(u_model.last_ar_at[line] - taken <= u_model.idle_latency[0] + 4,
+          $sformatf("level-%0d read issued %0d cycles after its miss beside full levels", free, u_model.last_ar_at[line] - taken));
     wait_cycles(40);
-    check(u_model.last_aw_at.exists(test_line(36, 0)) && u_model.last_aw_at[test_line(36, 0)] - taken <= u_model.idle_latency[1] + 4,
-          "level-0 write not issued promptly beside full levels");
+    check(u_model.last_aw_at.exists(test_line(36, free)) &&
+          u_model.last_aw_at[test_line(36, free)] - taken <= u_model.idle_latency[1] + 4,
+          $sformatf("level-%0d write not issued promptly beside full levels", free));
     u_memory.read_hold.delete();
     u_memory.write_hold.delete();
-    wait_quiet(2000, "level 0 beside full levels");
+    wait_quiet(2000, "isolation");
+  endtask
+
+  task automatic run_level0();
+    isolation_phase(0);
+    isolation_phase(3);
 
     // sparse level-0 requests under saturating lower-level traffic
     u_slice.pool.delete();
