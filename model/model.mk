@@ -32,7 +32,9 @@ MODEL_SWITCHES := \
   messages:SLICE_KEEPS_MISS:no_MSHR_for_a_line_that_the_slice_holds \
   pipeline:QUEUE_VICTIMS:AR_issued_while_a_victim \
   pipeline:STALE_FREE_VECTORS:given_twice \
-  pipeline:TARGETS_AT_GRANT:every_accepted_miss_is_held_exactly_once
+  pipeline:TARGETS_AT_GRANT:every_accepted_miss_is_held_exactly_once \
+  pipeline:LIVE_PARK_RELEASE:park_waits_on_a_live_MSHR \
+  pipeline:UNMARKED_ARRIVAL:no_MSHR_for_a_line_that_the_slice_holds
 
 model-switches:
 	mkdir -p $(MODEL_BUILD)/switches

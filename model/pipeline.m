@@ -23,6 +23,12 @@ const
   -- loses a miss merged in the grant cycle
   TARGETS_AT_GRANT: false;
 
+  -- set to release park registers from the fill transfer itself instead of
+  -- its registered copy, which misses a miss parked in the transfer cycle,
+  -- or to leave unmarked the miss that arrives in the transfer cycle
+  LIVE_PARK_RELEASE: false;
+  UNMARKED_ARRIVAL: false;
+
 type
   line_t: scalarset(LINES);
   requester_t: scalarset(REQUESTERS);
@@ -37,9 +43,8 @@ type
                        MSHR_CLOSED };
   victim_state_t: enum { VICTIM_FREE, VICTIM_WAITING, VICTIM_CAPTURE, VICTIM_TABLE,
                          VICTIM_ISSUED };
-  blocked_t: enum { UNBLOCKED, ON_REPLAY, ON_MSHR };
-  outcome_t: enum { OUTCOME_NONE, OUTCOME_STAY, OUTCOME_MERGE, OUTCOME_PARK,
-                    OUTCOME_REPLAY, OUTCOME_ALLOCATE };
+  outcome_t: enum { OUTCOME_NONE, OUTCOME_STAY_FOR_ENTRY, OUTCOME_STAY_FOR_REPLAY,
+                    OUTCOME_MERGE, OUTCOME_PARK, OUTCOME_REPLAY, OUTCOME_ALLOCATE };
   output_kind_t: enum { OUT_FILL, OUT_REPLAY };
 
   requester_rec: record
@@ -72,7 +77,8 @@ type
     kind: output_kind_t;
     mshr: mshr_t;
     count: 0..TARGETS;
-    requester: requester_t;
+    level: level_t;
+    from_park: boolean;
   end;
 
 var
@@ -91,7 +97,8 @@ var
   end;
   stage_valid: boolean;
   stage_level: level_t;
-  blocked: array [level_t] of blocked_t;
+  blocked_for_entry: array [level_t] of boolean;
+  blocked_for_replay: array [level_t] of boolean;
   mshr: array [mshr_t] of mshr_rec;
   completed: record
     count: 0..MSHRS;
@@ -101,11 +108,13 @@ var
   park: array [level_t] of record
     valid: boolean;
     ready: boolean;
+    granted: boolean;
     requester: requester_t;
     mshr: mshr_t;
   end;
   replay: array [level_t] of record
     valid: boolean;
+    granted: boolean;
     requester: requester_t;
   end;
   output: record
@@ -114,6 +123,14 @@ var
   end;
   stale_free: array [mshr_t] of boolean;
   stale_count: array [mshr_t] of 0..TARGETS;
+
+  -- fill transfer of the previous cycle, as the stage sees it
+  transferred: record
+    valid: boolean;
+    mshr: mshr_t;
+    line: line_t;
+    arrival: 0..LEVELS;
+  end;
 
   -- drain check
   draining: boolean;
@@ -205,7 +222,7 @@ begin
     end;
   end;
   for lv: level_t do
-    if park[lv].valid then
+    if park[lv].valid & !park[lv].ready then
       if park[lv].mshr = m & lv < e then
         e := lv;
       end;
@@ -244,9 +261,15 @@ var
   transfer: boolean;
   transfer_mshr: mshr_or_none_t;
   transfer_line: line_t;
+  transfer_level: level_t;
+  transfer_from_park: boolean;
+  presented_fill: boolean;
+  presented_replay: boolean;
+  presented_level: level_t;
   head: requester_t;
   head_line: line_t;
   hit: mshr_or_none_t;
+  hit_sent: boolean;
   dependency: mshr_or_none_t;
   outcome: outcome_t;
   chosen: mshr_or_none_t;
@@ -260,18 +283,76 @@ var
   n: 0..QUEUE_DEPTH;
   old_free: array [mshr_t] of boolean;
   old_count: array [mshr_t] of 0..TARGETS;
+  all_taken: array [level_t] of boolean;
+  replay_taken: array [level_t] of boolean;
+  replay_leaving: array [level_t] of boolean;
+  open_level: array [level_t] of boolean;
 begin
   for m: mshr_t do
     old_free[m] := mshr[m].state = MSHR_FREE;
     old_count[m] := (mshr[m].state = MSHR_FREE ? 0 : mshr[m].count);
   end;
+  for lv: level_t do
+    all_taken[lv] := true;
+    for i: 0..ENTRIES-1 do
+      if mshr[lv * ENTRIES + i].state = MSHR_FREE then
+        all_taken[lv] := false;
+      end;
+    end;
+    replay_taken[lv] := replay[lv].valid;
+    replay_leaving[lv] := false;
+  end;
+
+  -- last cycle's fill transfer marks the queued misses of its line and
+  -- releases the park registers that wait on its MSHR
+  hit_sent := false;
+  if transferred.valid then
+    if stage_valid then
+      hit_sent := requester[queue[stage_level].entry[0].requester].line = transferred.line;
+    end;
+    for lv: level_t do
+      for i: 0..QUEUE_DEPTH-1 do
+        if i < queue[lv].count then
+          if requester[queue[lv].entry[i].requester].line = transferred.line &
+             !(UNMARKED_ARRIVAL & transferred.arrival = lv & i + 1 = queue[lv].count) then
+            queue[lv].entry[i].replay := true;
+          end;
+        end;
+      end;
+      if !LIVE_PARK_RELEASE & park[lv].valid then
+        if !park[lv].ready & park[lv].mshr = transferred.mshr then
+          park[lv].ready := true;
+          undefine park[lv].mshr;
+        end;
+      end;
+    end;
+  end;
+  undefine transferred;
+  transferred.valid := false;
 
   -- fill port
+  presented_fill := false;
+  presented_replay := false;
+  undefine presented_level;
+  if output.count > 0 then
+    if output.entry[0].kind = OUT_FILL then
+      presented_fill := true;
+      presented_level := level_of(output.entry[0].mshr);
+    else
+      presented_replay := !output.entry[0].from_park;
+      presented_level := output.entry[0].level;
+    end;
+  end;
   transfer := output.count > 0 & in_fill_ready;
   transfer_mshr := NONE;
-  if transfer & output.entry[0].kind = OUT_FILL then
-    transfer_mshr := output.entry[0].mshr;
-    transfer_line := mshr[transfer_mshr].line;
+  if transfer then
+    if output.entry[0].kind = OUT_FILL then
+      transfer_mshr := output.entry[0].mshr;
+      transfer_line := mshr[transfer_mshr].line;
+    else
+      transfer_level := output.entry[0].level;
+      transfer_from_park := output.entry[0].from_park;
+    end;
   end;
 
   -- match and allocation decision
@@ -282,17 +363,14 @@ begin
     head := queue[stage_level].entry[0].requester;
     head_line := requester[head].line;
     hit := mshr_of_line(head_line);
-    outcome := OUTCOME_STAY;
-    if queue[stage_level].entry[0].replay then
+    if queue[stage_level].entry[0].replay | hit_sent then
       if !replay[stage_level].valid then
         outcome := OUTCOME_REPLAY;
+      else
+        outcome := OUTCOME_STAY_FOR_REPLAY;
       end;
     elsif hit != NONE then
-      if hit = transfer_mshr then
-        if !replay[stage_level].valid then
-          outcome := OUTCOME_REPLAY;
-        end;
-      elsif mshr[hit].state != MSHR_CLOSED & target_count(hit) < TARGETS then
+      if mshr[hit].state != MSHR_CLOSED & target_count(hit) < TARGETS then
         outcome := OUTCOME_MERGE;
         chosen := hit;
       elsif !park[stage_level].valid then
@@ -300,12 +378,16 @@ begin
         chosen := hit;
       elsif !replay[stage_level].valid then
         outcome := OUTCOME_REPLAY;
+      else
+        outcome := OUTCOME_STAY_FOR_REPLAY;
       end;
     else
       chosen := free_mshr(stage_level);
       if chosen != NONE then
         outcome := OUTCOME_ALLOCATE;
         dependency := victim_match(head_line, in_b);
+      else
+        outcome := OUTCOME_STAY_FOR_ENTRY;
       end;
     end;
   end;
@@ -344,10 +426,10 @@ begin
     else
       for lv: level_t do
         if replay_level = LEVELS then
-          if park[lv].valid & park[lv].ready then
+          if park[lv].valid & park[lv].ready & !park[lv].granted then
             replay_level := lv;
             replay_from_park := true;
-          elsif replay[lv].valid then
+          elsif replay[lv].valid & !replay[lv].granted then
             replay_level := lv;
           end;
         end;
@@ -367,17 +449,33 @@ begin
           answer(mshr[transfer_mshr].target[t], transfer_line);
         end;
       end;
-      for lv: level_t do
-        if park[lv].valid then
-          if park[lv].mshr = transfer_mshr then
-            park[lv].ready := true;
+      if LIVE_PARK_RELEASE then
+        for lv: level_t do
+          if park[lv].valid then
+            if !park[lv].ready & park[lv].mshr = transfer_mshr then
+              park[lv].ready := true;
+              undefine park[lv].mshr;
+            end;
           end;
         end;
       end;
       undefine mshr[transfer_mshr];
       mshr[transfer_mshr].state := MSHR_FREE;
+      transferred.valid := true;
+      transferred.mshr := transfer_mshr;
+      transferred.line := transfer_line;
+      if UNMARKED_ARRIVAL then
+        transferred.arrival := LEVELS;
+      end;
+    elsif transfer_from_park then
+      answer(park[transfer_level].requester, requester[park[transfer_level].requester].line);
+      undefine park[transfer_level];
+      park[transfer_level].valid := false;
     else
-      answer(output.entry[0].requester, requester[output.entry[0].requester].line);
+      answer(replay[transfer_level].requester, requester[replay[transfer_level].requester].line);
+      undefine replay[transfer_level];
+      replay[transfer_level].valid := false;
+      replay_leaving[transfer_level] := true;
     end;
     for i: 0..OUTPUT_DEPTH-1 do
       if i + 1 < output.count then
@@ -423,7 +521,8 @@ begin
     victim[aw_grant].state := VICTIM_ISSUED;
   end;
 
-  -- fill output grant closes the MSHR
+  -- fill output grant closes the MSHR, and a replay keeps its register
+  -- until it transfers
   if fill_grant != NONE then
     mshr[fill_grant].state := MSHR_CLOSED;
     for i: 0..MSHRS-1 do
@@ -443,14 +542,12 @@ begin
   elsif replay_level != LEVELS then
     undefine output.entry[output.count];
     output.entry[output.count].kind := OUT_REPLAY;
+    output.entry[output.count].level := replay_level;
+    output.entry[output.count].from_park := replay_from_park;
     if replay_from_park then
-      output.entry[output.count].requester := park[replay_level].requester;
-      undefine park[replay_level];
-      park[replay_level].valid := false;
+      park[replay_level].granted := true;
     else
-      output.entry[output.count].requester := replay[replay_level].requester;
-      undefine replay[replay_level];
-      replay[replay_level].valid := false;
+      replay[replay_level].granted := true;
     end;
     output.count := output.count + 1;
   end;
@@ -489,10 +586,12 @@ begin
   elsif outcome = OUTCOME_PARK then
     park[stage_level].valid := true;
     park[stage_level].ready := false;
+    park[stage_level].granted := false;
     park[stage_level].requester := head;
     park[stage_level].mshr := chosen;
   elsif outcome = OUTCOME_REPLAY then
     replay[stage_level].valid := true;
+    replay[stage_level].granted := false;
     replay[stage_level].requester := head;
   elsif outcome = OUTCOME_ALLOCATE then
     assert mshr[chosen].state = MSHR_FREE "entry given twice";
@@ -506,13 +605,8 @@ begin
       mshr[chosen].state := MSHR_READY;
     end;
   end;
-  if outcome = OUTCOME_STAY then
-    if hit = NONE & !queue[stage_level].entry[0].replay then
-      blocked[stage_level] := ON_MSHR;
-    else
-      blocked[stage_level] := ON_REPLAY;
-    end;
-  elsif outcome != OUTCOME_NONE then
+  if outcome = OUTCOME_MERGE | outcome = OUTCOME_PARK | outcome = OUTCOME_REPLAY |
+     outcome = OUTCOME_ALLOCATE then
     n := queue[stage_level].count;
     for i: 0..QUEUE_DEPTH-1 do
       if i + 1 < n then
@@ -532,39 +626,41 @@ begin
     requester[in_miss_requester].waiting := true;
     requester[in_miss_requester].line := in_miss_line;
     requester[in_miss_requester].level := in_miss_level;
-  end;
-
-  -- queued misses of a transferred line, this cycle's arrival included
-  if transfer_mshr != NONE then
-    for lv: level_t do
-      for i: 0..QUEUE_DEPTH-1 do
-        if i < queue[lv].count then
-          if requester[queue[lv].entry[i].requester].line = transfer_line then
-            queue[lv].entry[i].replay := true;
-          end;
-        end;
-      end;
+    if UNMARKED_ARRIVAL & transfer_mshr != NONE then
+      transferred.arrival := in_miss_level;
     end;
   end;
 
-  -- blocked levels wait for their replay register or an MSHR of their own
+  -- a blocked level is offered again while the port presents what it waits
+  -- for, since the stage cannot see whether the slice takes it
   for lv: level_t do
-    if blocked[lv] = ON_REPLAY & !replay[lv].valid then
-      blocked[lv] := UNBLOCKED;
-    elsif blocked[lv] = ON_MSHR then
-      for i: 0..ENTRIES-1 do
-        if mshr[lv * ENTRIES + i].state = MSHR_FREE then
-          blocked[lv] := UNBLOCKED;
-        end;
-      end;
-    end;
+    open_level[lv] :=
+      !(blocked_for_entry[lv] & all_taken[lv] & !(presented_fill & presented_level = lv)) &
+      !(blocked_for_replay[lv] & !(presented_replay & presented_level = lv));
+  end;
+  for lv: level_t do
+    blocked_for_entry[lv] :=
+      (blocked_for_entry[lv] |
+       (stage_valid & stage_level = lv & outcome = OUTCOME_STAY_FOR_ENTRY)) &
+      all_taken[lv];
+    blocked_for_replay[lv] :=
+      (blocked_for_replay[lv] |
+       (stage_valid & stage_level = lv & outcome = OUTCOME_STAY_FOR_REPLAY)) &
+      replay_taken[lv] & !replay_leaving[lv];
   end;
 
-  -- stage register from the queues' next state
+  -- stage register from the queues' next state, leaving out a level whose
+  -- miss stays at the stage this cycle
+  for lv: level_t do
+    if stage_valid & stage_level = lv &
+       (outcome = OUTCOME_STAY_FOR_ENTRY | outcome = OUTCOME_STAY_FOR_REPLAY) then
+      open_level[lv] := false;
+    end;
+  end;
   stage_valid := false;
   undefine stage_level;
   for lv: level_t do
-    if !stage_valid & queue[lv].count > 0 & blocked[lv] = UNBLOCKED then
+    if !stage_valid & queue[lv].count > 0 & open_level[lv] then
       stage_valid := true;
       stage_level := lv;
     end;
@@ -576,7 +672,6 @@ begin
       stale_count[m] := old_count[m];
     end;
   end;
-
   undefine in_miss_requester;
   undefine in_miss_line;
   undefine in_miss_level;
@@ -626,11 +721,23 @@ begin
          (b = NONE | victim[b].state = VICTIM_ISSUED);
 end;
 
-function miss_legal(r: requester_t; l: line_t; lv: level_t; victim_line_now: boolean): boolean;
+-- idle requesters hold no fields, so any one of them stands for all
+
+function idle_requester(): requester_t;
 begin
-  return !requester[r].waiting &
+  for r: requester_t do
+    if !requester[r].waiting then
+      return r;
+    end;
+  end;
+  error "no idle requester";
+end;
+
+function miss_legal(l: line_t; lv: level_t; victim_line_now: boolean): boolean;
+begin
+  return queue[lv].count < QUEUE_DEPTH &
          (cache[l] = CACHE_INVALID | victim_line_now) &
-         queue[lv].count < QUEUE_DEPTH;
+         (exists r: requester_t do !requester[r].waiting end);
 end;
 
 function victim_legal(l: line_t; lv: level_t): boolean;
@@ -638,6 +745,7 @@ begin
   return cache[l] = CACHE_DIRTY & free_victim(lv) != NONE;
 end;
 
+-- guards test the port inputs of their own ruleset first, as most are off
 ruleset ready: boolean; r: mshr_or_none_t; b: mshr_or_none_t do
 
   rule "cycle"
@@ -651,12 +759,12 @@ ruleset ready: boolean; r: mshr_or_none_t; b: mshr_or_none_t do
     clock();
   end;
 
-  ruleset mr: requester_t; ml: line_t; mlv: level_t do
+  ruleset ml: line_t; mlv: level_t do
     rule "cycle with miss"
-      inputs_legal(ready, r, b) & miss_legal(mr, ml, mlv, false)
+      miss_legal(ml, mlv, false) & inputs_legal(ready, r, b)
     ==>
       in_miss := true;
-      in_miss_requester := mr;
+      in_miss_requester := idle_requester();
       in_miss_line := ml;
       in_miss_level := mlv;
       in_victim := false;
@@ -669,7 +777,7 @@ ruleset ready: boolean; r: mshr_or_none_t; b: mshr_or_none_t do
 
   ruleset vl: line_t; vlv: level_t do
     rule "cycle with victim"
-      inputs_legal(ready, r, b) & victim_legal(vl, vlv)
+      victim_legal(vl, vlv) & inputs_legal(ready, r, b)
     ==>
       in_miss := false;
       in_victim := true;
@@ -681,13 +789,12 @@ ruleset ready: boolean; r: mshr_or_none_t; b: mshr_or_none_t do
       clock();
     end;
 
-    ruleset mr: requester_t; ml: line_t; mlv: level_t do
+    ruleset ml: line_t; mlv: level_t do
       rule "cycle with miss and victim"
-        inputs_legal(ready, r, b) & victim_legal(vl, vlv) &
-        miss_legal(mr, ml, mlv, ml = vl)
+        victim_legal(vl, vlv) & miss_legal(ml, mlv, ml = vl) & inputs_legal(ready, r, b)
       ==>
         in_miss := true;
-        in_miss_requester := mr;
+        in_miss_requester := idle_requester();
         in_miss_line := ml;
         in_miss_level := mlv;
         in_victim := true;
@@ -759,7 +866,8 @@ begin
   for lv: level_t do
     undefine queue[lv];
     queue[lv].count := 0;
-    blocked[lv] := UNBLOCKED;
+    blocked_for_entry[lv] := false;
+    blocked_for_replay[lv] := false;
     undefine park[lv];
     park[lv].valid := false;
     undefine replay[lv];
@@ -784,6 +892,8 @@ begin
   completed.count := 0;
   undefine output;
   output.count := 0;
+  undefine transferred;
+  transferred.valid := false;
   undefine in_miss;
   undefine in_miss_requester;
   undefine in_miss_line;
@@ -827,13 +937,6 @@ begin
       end;
     end;
   end;
-  for i: 0..OUTPUT_DEPTH-1 do
-    if i < output.count then
-      if output.entry[i].kind = OUT_REPLAY then
-        if output.entry[i].requester = r then n := n + 1; end;
-      end;
-    end;
-  end;
   return n;
 end;
 
@@ -865,9 +968,12 @@ invariant "every accepted miss is held exactly once"
     holds(r) = (requester[r].waiting ? 1 : 0)
   end;
 
-invariant "park waits on a live MSHR"
+invariant "park waits on a live MSHR of its line"
   forall lv: level_t do
-    (park[lv].valid & !park[lv].ready) -> mshr[park[lv].mshr].state != MSHR_FREE
+    (park[lv].valid & !park[lv].ready) ->
+      ((mshr[park[lv].mshr].state != MSHR_FREE &
+        mshr[park[lv].mshr].line = requester[park[lv].requester].line) |
+       (transferred.valid & transferred.mshr = park[lv].mshr))
   end;
 
 invariant "block drains within the limit"
@@ -889,10 +995,21 @@ cover "queued miss marked for replay"
   exists lv: level_t do queue[lv].count > 0 & queue[lv].entry[0].replay end;
 
 cover "level blocked for want of an MSHR"
-  exists lv: level_t do blocked[lv] = ON_MSHR end;
+  exists lv: level_t do blocked_for_entry[lv] end;
 
 cover "level blocked for want of a replay register"
-  exists lv: level_t do blocked[lv] = ON_REPLAY end;
+  exists lv: level_t do blocked_for_replay[lv] end;
+
+cover "blocked level offered while its fill or replay is presented"
+  stage_valid & (blocked_for_entry[stage_level] | blocked_for_replay[stage_level]);
+
+cover "miss parked in the cycle of its fill transfer"
+  exists lv: level_t do park[lv].valid & !park[lv].ready &
+    mshr[park[lv].mshr].state = MSHR_FREE end;
+
+cover "miss at the stage in the cycle after its fill transfer"
+  stage_valid & transferred.valid &
+  requester[queue[stage_level].entry[0].requester].line = transferred.line;
 
 cover "read waits for a victim"
   exists m: mshr_t do mshr[m].state = MSHR_DEPENDENT end;
