@@ -28,6 +28,15 @@ foreach vt {R L SL} {
   }
 }
 lappend slow_libs $macro_lib
+set fast_libs {}
+foreach vt {R L SL} {
+  foreach group {INVBUF_%sVT_FF_nldm_220122.lib.gz SIMPLE_%sVT_FF_nldm_211120.lib.gz \
+                 AO_%sVT_FF_nldm_211120.lib.gz OA_%sVT_FF_nldm_211120.lib.gz SEQ_%sVT_FF_nldm_220123.lib} {
+    lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+# the macro has a typical view only, which serves both corners
+lappend fast_libs $macro_lib
 set rc_file $platform/setRC.tcl
 set site asap7sc7p5t
 set row_height 0.27
@@ -116,3 +125,32 @@ set tie_separation 0.5
 set tie_cells {TIEHIx1_ASAP7_75t_R H TIEHIx1_ASAP7_75t_L H TIEHIx1_ASAP7_75t_SL H TIELOx1_ASAP7_75t_R L TIELOx1_ASAP7_75t_L L TIELOx1_ASAP7_75t_SL L}
 set report_paths 5
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# clock tree
+set clock_wire_layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_ndr {width *2 spacing *2}
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_R
+set macro_chain_buffer BUFx2_ASAP7_75t_R
+set macro_step_delay 25.0
+set macro_tolerance 12.0
+set macro_rounds 8
+set clock_gate_master ICGx1_ASAP7_75t_R
+set leaf_max_skew 30
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 6
+# hold repair names the buffers it inserts with this prefix
+set hold_buffer_pattern hold*
+
+# routing
+set route_threads 8
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set cell_gds [list \
+  $platform/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layer_tech $platform/KLayout/asap7.lyt
