@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build_dir/6_route.odb
+
+# filler and supplies
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# final checks
+set antennas [check_antennas]
+puts "antenna violations: $antennas"
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "unrouted nets: $unrouted"
+
+write_db $build_dir/7_final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# GDS by the open layout viewer, with the kit's cell layouts
+# The macro has no layout in the kit, so it stays an empty cell of its LEF name.
+exec klayout -zz -rd def_file=$build_dir/final.def \
+  -rd lef_files=[join [concat [list $tech_lef] $cell_lefs [list $macro_lef]] " "] \
+  -rd gds_files=[join $cell_gds " "] \
+  -rd tech_file=$layer_tech \
+  -rd empty_cells=$macro_master \
+  -rd out_file=$build_dir/final.gds \
+  -r [file join [file dirname [info script]] merge_gds.py] >@ stdout 2>@ stderr
+
+if {$unrouted > 0 || $antennas > 0} {
+  error "$unrouted unrouted nets and $antennas antenna violations"
+}
