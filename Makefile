@@ -43,7 +43,7 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 # continuous integration
 CI_STEPS := signoff-sources synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) early equiv $(FLOORPLAN_CHECK_TARGET)
