@@ -209,7 +209,9 @@ set_dont_touch [get_nets $trunk_names]
 # The tree builder runs on the whole clock with the trunk held. Built on the tap and gate
 # nets alone (-clk_nets), it balanced no gated branch against the ungated registers of its
 # tap, and the registers came out 280 ps apart.
-clock_tree_synthesis -max_skew $leaf_max_skew
+# LVT buffers took 37 ps off the insertion delay of an RVT tree, and 55 ps off the worst
+# setup slack, most of it on clock gate enables.
+clock_tree_synthesis -max_skew $leaf_max_skew -buf_list $clock_buffers -root_buf $trunk_buffer
 
 # macro clock pins on a chain of buffers from the tap of their group
 # The chain is lengthened or shortened until the macro is clocked within a few ps of the

@@ -129,6 +129,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # clock tree
 set clock_wire_layer M5
 set trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trunk_ndr {width *2 spacing *2}
 set macro_clock_pins {rclk wclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_R
