@@ -762,6 +762,7 @@ module rottnest_mshr_tb;
   `include "model_merge_in_grant_cycle.svh"
   `include "model_miss_at_fill_transfer.svh"
   `include "model_replay_register_full.svh"
+  `include "counter_charges.svh"
 
   // runs
   real fill_interval;
@@ -1239,6 +1240,8 @@ module rottnest_mshr_tb;
     counter_contention(94, 30, held);
     read_counters(counters);
     check(counters[12] >= held, $sformatf("C[3][0] reads %0d after counting resumed, at least %0d expected", counters[12], held));
+    counter_charges();
+    raised_fill_charges();
   endtask
 
   task automatic run_latency();
