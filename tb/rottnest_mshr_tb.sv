@@ -763,6 +763,7 @@ module rottnest_mshr_tb;
   `include "model_miss_at_fill_transfer.svh"
   `include "model_replay_register_full.svh"
   `include "counter_charges.svh"
+  `include "blocked_levels.svh"
 
   // runs
   real fill_interval;
@@ -814,6 +815,8 @@ module rottnest_mshr_tb;
     model_merge_in_grant_cycle();
     model_miss_at_fill_transfer();
     model_replay_register_full();
+    blocked_for_replay_levels();
+    blocked_for_entry_levels();
     wait_quiet(2000, "merge");
   endtask
 
