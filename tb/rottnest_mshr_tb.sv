@@ -764,6 +764,7 @@ module rottnest_mshr_tb;
   `include "model_replay_register_full.svh"
   `include "counter_charges.svh"
   `include "blocked_levels.svh"
+  `include "error_kinds.svh"
 
   // runs
   real fill_interval;
@@ -832,6 +833,7 @@ module rottnest_mshr_tb;
   task automatic run_errors();
     r5_writeback_error();
     s2_stale_after_error();
+    error_kinds();
     wait_quiet(2000, "errors");
   endtask
 
