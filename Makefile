@@ -33,17 +33,18 @@ equiv: $(EQUIV_DIR)/verdict
 
 # sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF := signoff run -j 4
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 LAYOUT_FINAL_TARGET ?= $(if $(LAYOUT_DIR),final)
 
 signoff: $(SYNTH_NETLIST) $(LAYOUT_FINAL_TARGET)
-	signoff run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) $(SIGNOFF_CONFIG)
 
 early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 # continuous integration
 CI_STEPS := signoff-sources synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) early equiv $(FLOORPLAN_CHECK_TARGET)
