@@ -26,7 +26,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm $core_clock_port] getNet]
-set ring_clock_net [[$block findBTerm $ring_clock_port] getNet]
 
 # macro clock pins leave the tree until it is built
 set macro_pins {}

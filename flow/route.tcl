@@ -33,7 +33,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion.rpt

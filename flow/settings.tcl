@@ -145,7 +145,9 @@ set hold_margin 6
 set hold_buffer_pattern hold*
 
 # routing
-set route_threads 8
+# Repair on global routes aims past zero, because detailed routing and extraction move
+# the worst slack by tens of ps either way.
+set route_setup_margin 20
 set filler_cells {}
 foreach vt {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
