@@ -63,3 +63,18 @@ report_design_area
 
 write_db $build_dir/6_route.odb
 write_def $build_dir/6_route.def
+
+# the stage fails on any violation left by the router and on any net without wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "unrouted nets: $unrouted"
+if {$unrouted > 0} {
+  error "$unrouted nets have no wire"
+}
+if {[file size $report.drc.rpt] > 0} {
+  error "the router left violations, listed in $report.drc.rpt"
+}
