@@ -94,10 +94,14 @@ task automatic raised_fill_charges();
       step();
     line = test_line(250 + index, 4);
     waiter = u_slice.send_miss(line, 2);
+    wait_read_issued(line, 50, "raised_fill_charges");
     merged = u_slice.send_miss(line, 1);
     wait_accepted(merged, 50, "raised_fill_charges");
-    wait_read_issued(line, 50, "raised_fill_charges");
-    wait_cycles(u_memory.read_latency_max + 10);
+    check(u_model.last_ar_id[line] == 2 * ENTRIES + index,
+          $sformatf("raised_fill_charges: level-2 miss read with ARID %0d, MSHR %0d is the lowest free",
+                    u_model.last_ar_id[line], 2 * ENTRIES + index));
+    while (cycle < u_model.last_ar_at[line] + u_memory.read_latency_max + 4)
+      step();
     start = cycle;
     wait_cycles(40);
     u_slice.fill_ready_hold = 0;
