@@ -326,7 +326,8 @@ module victim_table
     end
   end
 
-  // a victim of a line that is still pending breaks the slice protocol. The flag is
+  // a victim of a line that is still pending breaks the slice protocol. A held failed
+  // victim is no longer pending, because its B has come. The flag is
   // status only, so the compares are reduced over two cycles.
   localparam int CONFLICT_GROUPS = 2 * ENTRIES / 8;
 
@@ -337,7 +338,7 @@ module victim_table
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : conflicts_at
     assign mshr_conflict[entry] = mshr_valid[entry] && mshr_line[entry] == capture_line;
-    assign victim_conflict[entry] = (drain_ready[entry] || issued[entry] || held[entry]) && entry_line[entry] == capture_line;
+    assign victim_conflict[entry] = (drain_ready[entry] || issued[entry]) && entry_line[entry] == capture_line;
   end
 
   assign conflicts = {mshr_conflict, victim_conflict};
