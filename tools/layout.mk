@@ -12,6 +12,7 @@ export LAYOUT_NETLIST LAYOUT_SDC
 
 # targets that the main Makefile runs in CI
 LAYOUT_PLACED_TARGET := place
+LAYOUT_ROUTED_TARGET := route
 FLOORPLAN_CHECK_TARGET := check-floorplan
 EARLY_INPUT := $(LAYOUT_DIR)/4_place.def
 

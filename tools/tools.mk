@@ -56,4 +56,20 @@ placed-slack: $(LAYOUT_DIR)/4_place.odb
 	else \
 	    ! grep -q '^placed_setup_slack ' signoff/pending || { echo "met, so its signoff/pending row must go"; exit 1; }; \
 	fi
+
+# worst setup and hold slack after detailed routing, held to signoff/pending the same way
+ROUTED_SLACK_TARGET := routed-slack
+
+routed-slack: $(LAYOUT_DIR)/6_route.odb
+	@for check in max min; do \
+	    case $$check in max) key=routed_setup_slack ;; min) key=routed_hold_slack ;; esac; \
+	    slack=$$(sed -n "s/^worst slack $$check //p" $(LAYOUT_DIR)/6_route.log | tail -n 1); \
+	    test -n "$$slack"; \
+	    echo "worst $$check slack after routing: $$slack ps"; \
+	    if awk "BEGIN { exit !($$slack < 0) }"; then \
+	        grep -q "^$$key " signoff/pending || { echo "not listed in signoff/pending"; exit 1; }; \
+	    else \
+	        ! grep -q "^$$key " signoff/pending || { echo "met, so its signoff/pending row must go"; exit 1; }; \
+	    fi; \
+	done
 endif
