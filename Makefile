@@ -2,7 +2,7 @@ TOP := rottnest_mshr
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv sim model signoff signoff-sources early ci placed-slack FORCE
+.PHONY: all synth equiv sim model signoff signoff-sources early ci placed-slack routed-slack FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -47,7 +47,8 @@ signoff-sources:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 # continuous integration
-CI_STEPS := signoff-sources synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) early equiv $(FLOORPLAN_CHECK_TARGET)
+CI_STEPS := signoff-sources synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) early equiv $(FLOORPLAN_CHECK_TARGET) \
+    $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET)
 CI_DIR := build/ci
 
 ci:
