@@ -13,7 +13,7 @@ the architecture is reviewed the same way before it is made.
 
 A bench case is named as ``tests/cases/<case>.svh`` within the run that
 calls it (``+test=<run>``). Every such run passes on the RTL of commit
-e5b5819. The protocol models are run by ``make model``, and ``make
+1d788b6. The protocol models are run by ``make model``, and ``make
 model-switches`` puts each fault back and expects its failure.
 
 .. list-table::
@@ -199,3 +199,39 @@ model-switches`` puts each fault back and expects its failure.
        inherited level issues even when its own level's slots are in use,
        keeping its inherited AWQOS and W priority.
      - ``s5_inherited_slot`` in ``+test=dependency``
+
+Changes after the plan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - C1
+     - At placement the input ``slc_fill_ready`` ran through the whole match
+       stage in the cycle of the fill transfer (-26.4 ps at SS), although a
+       slice input has only 541 ps inside the block.
+     - serious
+     - The fill transfer is registered. The MSHR still frees at the transfer
+       edge, and in the next cycle the registered entry and line mark the
+       queued misses of the line, release its parked misses and send a miss
+       of that line at the stage to the replay register. Nothing changes at
+       the ports but replay order and ready timing where a miss meets a fill
+       transfer, which the interface leaves free.
+     - the allocation pipeline model at the new timing, with the switches
+       ``LIVE_PARK_RELEASE`` and ``UNMARKED_ARRIVAL`` that fail without the
+       rule (``make model``, ``make model-switches``), and every bench run
+   * - C2
+     - A victim of a line whose earlier writeback failed and is held while
+       the error register is busy set ``STATUS.protocol_error``, although
+       that victim is legal (the held victim's B has come). Found by a
+       surviving mutant.
+     - minor
+     - Held failed victims are left out of the victim protocol check.
+     - ``protocol_error`` in ``+test=dependency``, which failed on the RTL
+       before the fix
