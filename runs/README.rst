@@ -1,0 +1,26 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is in
+picoseconds at SS for setup and at FF for hold, from the flow's own timing
+with placement or extracted parasitics, unless the record says sign-off. Area
+is the cell area with the 32 macros.
+
+==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
+run             RTL          stage reached   WNS       TNS         hold       overflow  DRC    area (um2)
+==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
+``synth-01``    ``29f75ee``  synthesis       n/a       n/a         n/a        n/a       n/a    12,506
+``place-01``    06:55 tree   placement       -229      -179,000    n/a        0         n/a    n/a
+``place-02``    07:05 tree   placement       -15.7     -185        n/a        n/a       n/a    14,984
+``place-03``    07:05 tree   placement       -26.4     -417        n/a        n/a       n/a    14,966
+``place-04``    ``1484804``  placement       +12.3     0           n/a        n/a       n/a    15,326
+``route-01``    ``1484804``  GDS             +3.0      0           +6.7       0         0      16,081
+``route-02``    ``1d788b6``  detailed route  +26.6     0           +5.8       0         0      16,109
+``signoff-01``  ``aea8f8c``  sign-off        see record
+==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
+
+``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
+whole (the allocation stage was written after the protocol models reported),
+so they name the time of the tree. ``place-02`` and ``place-03`` share
+``place-02.rst``. The area of ``synth-01`` is the synthesis report's, with
+the macros at their Liberty area.
