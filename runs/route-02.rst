@@ -23,6 +23,24 @@ iterations (110 s on 8 threads). Global routing used at most 37.7% of M6 and
     Total          4314240       1112846           25.79%             0 /  0 /  0
     [INFO GRT-9011] Tightest area (269.0, 41.0) (271.3, 43.3) um: 121% of what detailed routing can fill
 
+``make final clock-report cell-mix`` on the final DEF gave::
+
+    insertion delay: 348.0 ps at mshrs.entries[12].slot[19]$_DFFE_PP_/CLK (limit 380 ps)
+    earliest: 303.3 ps at counters.gen_counter[10].count[29]$_DFFE_PP_/CLK
+    skew: 44.7 ps (limit 60 ps)
+    SLVT cells                         12542 (14.2%)          28%
+    hold buffer area (um2)             303.0 (2.38%)     under 7%
+    utilization with taps and macros          68.7%
+
+The clock latency at each port's registers, for the slice owner's balancing,
+is in ``build/layout/clock_report.rpt``; every clocked port lies between 303
+and 336 ps at SS, for example::
+
+    port                         side   registers earliest   latest
+    axi_arready                  in        155    322.7    335.4
+    axi_awready                  in       1617    310.4    331.4
+    axi_rdata                    in        256    322.3    334.3
+
 The routed slack is held to ``signoff/pending`` by ``make routed-slack``,
 which was seen to fail both on a met slack with a pending row and on a
 negative slack without one. The figures are the flow's, with both corners in

@@ -29,11 +29,11 @@ figures below come from commit `66fcd1d` unless a row names another run.
 | core clock, setup at SS (flow's extraction) | 901 ps, WNS >= 0 | +26.6 ps | `route-02` |
 | hold at FF (flow's extraction) | >= 0 | +5.8 ps | `route-02` |
 | setup and hold at sign-off | >= 0 in every mode and corner | see `runs/signoff-01.rst` | `signoff-01` |
-| clock insertion delay at SS | <= 380 ps | 338.6 ps | `route-01` |
-| clock skew, flops and 64 SRAM clock pins | <= 60 ps | 40.3 ps | `route-01` |
-| SLVT share of cells | <= 28% | 11.4% | `route-01` |
-| hold buffers, share of cell area | < 7% | 2.30% | `route-01` |
-| starting utilization | 62% | 62.0% (final 68.5%) | `place-04`, `route-01` |
+| clock insertion delay at SS | <= 380 ps | 348.0 ps | `route-02` |
+| clock skew, flops and 64 SRAM clock pins | <= 60 ps | 44.7 ps | `route-02` |
+| SLVT share of cells | <= 28% | 14.2% | `route-02` |
+| hold buffers, share of cell area | < 7% | 2.38% | `route-02` |
+| starting utilization | 62% | 62.0% (final 68.7%) | `place-04`, `route-02` |
 | router violations, overflow | 0 | 0, 0 | `route-02` |
 | fill interval, workload | <= 2.0 cycles | 2.000 | bench `test=workload` |
 | writeback interval, workload | <= 2.0 cycles | 2.000 | bench `test=workload` |
