@@ -9,7 +9,7 @@ grid, and a repeat with the ring-clocked scan input (``48b0875``, flow at
 ==========================  ===========  ===========  ===========
 figure                      place 2      place 3      place 3b
 ==========================  ===========  ===========  ===========
-core (um)                   368.12 x 61.83 (229 rows of 6,817 sites)
+core (um)                   368 x 62       368 x 62     368 x 62
 cells                       79,476       79,239       79,069
 SLVT share                  15.0%        17.5%        17.2%
 WNS (ps)                    -15.7        -14.9        -26.4
@@ -17,7 +17,8 @@ TNS (ps)                    -185         -72.5        -417
 failing endpoints           29           14           56
 ==========================  ===========  ===========  ===========
 
-Two runs on the same inputs gave the same figures, so the differences come
+The core is 368.12 x 61.83 um (229 rows of 6,817 sites) in all three. Two
+runs on the same inputs gave the same figures, so the differences come
 from the grid and the constraints alone.
 
 Cause
