@@ -47,4 +47,10 @@ timing and passes (``1089311``), with two new fault switches that show the
 rule matters. The other paths were shortened in the RTL (``911b511``,
 ``b677529``, ``20c6757``, ``2df507d``). Result in ``place-04``.
 
+Placement 3 also estimated the static drop with the flow's own analysis, at
+75.7 mW with 1.2 mW for each macro, default switching activity and the
+supplies fed at the M9 straps: 8.6 mV on VDD and 10.2 mV on VSS (1.4% and
+1.6% of 0.63 V). This is an estimate, not the sign-off IR check, which uses
+the workload's activity on the routed layout.
+
 Not checked in these runs: hold, the shift mode and the clock tree.
