@@ -13,7 +13,7 @@ Every miss and victim carries a criticality level, level 0 to level 3, where
 level 0 (ASIL D) is the most critical and level 3 (QM) the least. Each level
 owns its own MSHRs, victim entries, buffer lines and write slots, so traffic
 of one level never takes a resource of another. This follows the
-partitioned replacement of the shared cache in ISOLDE D2.2, *Intermediate
+partitioned replacement of the shared cache in the ISOLDE *Intermediate
 report on foundational IP cores*, section 4.1.2 (Improved L2C-lite), which
 partitions the cache to remove interference between tasks.
 
@@ -515,7 +515,7 @@ second cycle after the B response transfers at the port. Whether a victim
 has inherited a more critical level is registered in the same way.
 
 AxQOS carries 3 minus the effective level, so a larger value is more urgent,
-and AxUSER carries the requester ID. In ISOLDE D2.2 the AXI traffic sniffer
+and AxUSER carries the requester ID. In the ISOLDE report the AXI traffic sniffer
 (section 4.2.2) carries the initiator's identity in the four QoS bits, and
 the Context-Aware BUS (section 4.2.3) carries context on the AXI user bits.
 This block carries the requester on the user bits, as the latter does, so
@@ -530,7 +530,7 @@ behind at most one lower-level write of two beats.
 Interference counters
 ---------------------
 
-The counters follow the contention monitor of ISOLDE D2.2, section 4.2.2 (AXI
+The counters follow the contention monitor of the ISOLDE report, section 4.2.2 (AXI
 traffic sniffer), which blames the head of a queue for the delay of the
 requests behind it. Counter ``C[w][h]`` counts cycles in which a request of
 effective level ``w`` waited at a resource that a request of effective level
