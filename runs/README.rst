@@ -16,6 +16,7 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``place-04``    ``1484804``  placement       +12.3     0           n/a        n/a       n/a    15,326
 ``route-01``    ``1484804``  GDS             +3.0      0           +6.7       0         0      16,081
 ``route-02``    ``1d788b6``  GDS             +26.6     0           +5.8       0         0      16,109
+``signoff-01``  ``aea8f8c``  sign-off        -58.9     -720        n/a        n/a       0      n/a
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed

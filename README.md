@@ -20,10 +20,12 @@ each group, with the allocation and match logic in the centre.
 ## Status
 
 The design is **not signed off**. The RTL, testbench, protocol models and the
-layout flow through a routed database and GDS are in place. No whole sign-off
-run has completed yet: the first one, started on an earlier layout (`aea8f8c`),
-was still running when these figures were taken, so the sign-off checks of
-timing, electrical rules, power, IR drop, DRC and LVS have no figure here. The
+layout flow through a routed database and GDS are in place. The first whole
+sign-off run, on an earlier layout (`aea8f8c`), ended in SIGNOFF FAIL:
+DRC, LVS, routing, grid and placement passed, but a setup miss of -58.9 ps,
+the `scan_en` slew and an unbuffered input stand in `signoff/pending`, and
+the netlist checks, power and IR drop could not read a netlist whose macro
+clock buffers share their nets' names (`runs/signoff-01.rst`). The
 figures below come from commit `66fcd1d` (RTL `1d788b6`) unless a row names
 another run; the flow's timing is its own, with both corners in one session.
 
@@ -31,7 +33,7 @@ another run; the flow's timing is its own, with both corners in one session.
 |---|---|---|---|
 | core clock, setup at SS (flow's extraction) | 901 ps, WNS >= 0 | +26.6 ps | `route-02` |
 | hold at FF (flow's extraction) | >= 0 | +5.8 ps | `route-02` |
-| setup and hold at sign-off | >= 0 in every mode and corner | not yet measured | none |
+| setup at sign-off, func SS | >= 0 | -58.9 ps (older layout) | `signoff-01` |
 | clock insertion delay at SS | <= 380 ps | 348.0 ps | `route-02` |
 | clock skew, flops and 64 SRAM clock pins | <= 60 ps | 44.7 ps | `route-02` |
 | SLVT share of cells | <= 28% | 14.2% | `route-02` |
@@ -45,7 +47,7 @@ another run; the flow's timing is its own, with both corners in one session.
 | mutants caught, all modules / control | 85% / 70% | 29 of 30 / 18 of 20 | `make ci` on `66fcd1d` |
 | size | about 80,000 cells | 70,933 synthesized, about 81,000 placed | `synth-01`, `place-04` |
 | static IR drop per rail at SS | 2.5% | 1.4% VDD, 1.6% VSS (placement estimate) | `place-02` |
-| DRC, LVS, power, sign-off IR drop | clean, 2.5% | not yet measured | none |
+| DRC, LVS / power, IR drop | clean / 2.5% | pass / did not run | `signoff-01` |
 
 Open items stand in `signoff/pending` with their figures. Not yet run or not
 yet written: coverage (joins CI at RTL freeze), the scan shift simulation
