@@ -2,17 +2,8 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # both corners: setup at the slow one, hold at the fast one
 define_corners slow fast
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $macro_lef
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_physical_views
+read_corner_timing_views
 read_db $build_dir/4_place.odb
 read_sdc $sdc_file
 source $rc_file

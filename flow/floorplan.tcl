@@ -1,14 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # libraries and netlist
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $macro_lef
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_physical_views
+read_timing_views
 read_verilog $netlist
 link_design $design
 

@@ -1,10 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $macro_lef
+read_physical_views
 read_db $build_dir/1_floorplan.odb
 
 # supply nets

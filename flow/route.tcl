@@ -1,17 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 define_corners slow fast
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $macro_lef
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_physical_views
+read_corner_timing_views
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -1,13 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $macro_lef
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_physical_views
+read_timing_views
 read_db $build_dir/2_pdn.odb
 
 set block [ord::get_db_block]

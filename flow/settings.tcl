@@ -38,6 +38,30 @@ foreach vt {R L SL} {
 # the macro has a typical view only, which serves both corners
 lappend fast_libs $macro_lib
 set rc_file $platform/setRC.tcl
+
+# views that every stage reads
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::macro_lef
+}
+
+proc read_timing_views {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_corner_timing_views {} {
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054

@@ -7,11 +7,7 @@ if {[info exists ::env(CHECK_DEF)]} {
 set slvt_limit 28.0
 set hold_limit 7.0
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $macro_lef
+read_physical_views
 read_def $def_file
 
 set block [ord::get_db_block]

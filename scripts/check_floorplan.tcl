@@ -6,11 +6,7 @@ if {[info exists ::env(CHECK_DEF)]} {
 }
 set limits_file signoff/$design.limits.toml
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $macro_lef
+read_physical_views
 read_def $def_file
 
 set block [ord::get_db_block]

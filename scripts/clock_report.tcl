@@ -8,14 +8,8 @@ set report_file $build_dir/clock_report.rpt
 set insertion_limit 380.0
 set skew_limit 60.0
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $macro_lef
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_physical_views
+read_timing_views
 read_def $def_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
