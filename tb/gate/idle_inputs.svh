@@ -1,0 +1,31 @@
+// The slice and the fabric stand idle: no request is presented and every ready is high.
+task automatic drive_idle_inputs();
+  slc_miss_valid = 0;
+  slc_miss_addr = '0;
+  slc_miss_level = 0;
+  slc_miss_req_id = 0;
+  slc_miss_tag = 0;
+  slc_miss_way = 0;
+  slc_miss_kind = 0;
+  slc_miss_offset = 0;
+  slc_fill_ready = 1;
+  slc_victim_valid = 0;
+  slc_victim_addr = '0;
+  slc_victim_level = 0;
+  slc_victim_req_id = 0;
+  slc_victim_data = '0;
+  slc_victim_mask = '0;
+  axi_arready = 1;
+  axi_rvalid = 0;
+  axi_rid = 0;
+  axi_rdata = '0;
+  axi_rresp = 0;
+  axi_rlast = 0;
+  axi_awready = 1;
+  axi_wready = 1;
+  axi_bvalid = 0;
+  axi_bid = 0;
+  axi_bresp = 0;
+  ring_in_valid = 0;
+  ring_in_data = 0;
+endtask
