@@ -102,7 +102,10 @@ module output_queue #(
     logic gated_clk;
     logic [WIDTH-1:0] data;
 
-    assign write = store_push && tail == POINTER_BITS'(index);
+    // The slot at the tail takes every push, stored or not, so that its clock-gate enable
+    // does not wait for the ready input. A push that goes straight to the output register
+    // leaves the tail where it is, so the copy is never read.
+    assign write = push_valid && tail == POINTER_BITS'(index);
     assign slot_data[index] = data;
 
     clock_gate slot_gate (
@@ -118,19 +121,27 @@ module output_queue #(
   end
 
   // output register, control bits reset
+  // The payload's clock gate opens whenever a load may happen, and the ready input selects
+  // between new and held data behind it. A clock-gate enable must settle before the gate's
+  // early clock edge, which an input port's budget does not leave time for.
   logic out_clk;
+  logic out_open;
   logic [CONTROL_BITS-1:0] out_control;
   logic [WIDTH-1:CONTROL_BITS] out_payload;
 
+  assign out_open = next_valid && load_allow;
+
   clock_gate out_gate (
     .clk(clk),
-    .enable(load),
+    .enable(out_open),
     .test_enable(test_enable),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_payload <= next_data[WIDTH-1:CONTROL_BITS];
+    if (load) begin
+      out_payload <= next_data[WIDTH-1:CONTROL_BITS];
+    end
   end
 
   always_ff @(posedge clk) begin
