@@ -5,7 +5,7 @@ define_corners slow fast
 read_physical_views
 read_corner_timing_views
 read_db $build_dir/4_place.odb
-read_sdc $sdc_file
+read_flow_constraints
 source $rc_file
 dict for {layer resistance} $top_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance
@@ -260,7 +260,7 @@ proc lengthen {macro} {
   set name "[$macro getName]_clock_[llength $chain]"
   set inst [odb::dbInst_create $block $chain_master $name]
   place_beside $inst $macro
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   $input disconnect
   $input connect $net
@@ -289,7 +289,7 @@ foreach macro $macros {
   set inst [odb::dbInst_create $block $last_master "[$macro getName]_clock"]
   place_beside $inst $macro
   [$inst findITerm A] connect $tap
-  set net [odb::dbNet_create $block "[$macro getName]_clock"]
+  set net [odb::dbNet_create $block "[$macro getName]_clock_net"]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   foreach pin $macro_clock_pins {
@@ -339,7 +339,7 @@ puts [format "macro clock pins %.1f to %.1f ps off the median register latency" 
 
 # timing after the tree, with port budgets taken again from the built tree
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow -digits 1

@@ -20,6 +20,20 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "unrouted nets: $unrouted"
 
+# A Verilog module holds cells and nets in one name space, so a cell named like a net
+# makes the written netlist unreadable.
+set net_names [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  dict set net_names [$net getName] 1
+}
+set clashes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $net_names [$inst getName]]} {
+    lappend clashes [$inst getName]
+  }
+}
+puts "cells named like a net: [llength $clashes]"
+
 write_db $build_dir/7_final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
@@ -34,6 +48,6 @@ exec klayout -zz -rd def_file=$build_dir/final.def \
   -rd out_file=$build_dir/final.gds \
   -r [file join [file dirname [info script]] merge_gds.py] >@ stdout 2>@ stderr
 
-if {$unrouted > 0 || $antennas > 0} {
-  error "$unrouted unrouted nets and $antennas antenna violations"
+if {$unrouted > 0 || $antennas > 0 || [llength $clashes] > 0} {
+  error "$unrouted unrouted nets, $antennas antenna violations, [llength $clashes] cells named like a net ([lrange $clashes 0 4])"
 }

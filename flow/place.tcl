@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_physical_views
 read_timing_views
 read_db $build_dir/3_scan.odb
-read_sdc $sdc_file
+read_flow_constraints
 source $rc_file
 dict for {layer resistance} $top_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance

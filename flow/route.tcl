@@ -5,7 +5,7 @@ read_physical_views
 read_corner_timing_views
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_flow_constraints
 set_propagated_clock [all_clocks]
 source $rc_file
 dict for {layer resistance} $top_layer_rc {

@@ -62,6 +62,12 @@ proc read_corner_timing_views {} {
     read_liberty -corner fast $lib
   }
 }
+# The flow leaves scan_en free, where each mode's constraints hold it, so that its loads get a
+# buffer tree and the shift paths get hold repair.
+proc read_flow_constraints {} {
+  read_sdc $::sdc_file
+  unset_case_analysis [get_ports $::scan_enable_port]
+}
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
