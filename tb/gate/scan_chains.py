@@ -200,11 +200,12 @@ def chains(netlist, count):
                     raise NetlistError(f"flop {name} takes SE from {source[1]}, not scan_en")
                 net = pins["SI"]
             elif kind.startswith("DLL"):
-                latches.append(name)
+                latches.append((name, len(order)))
                 net = pins["D"]
             else:
                 raise NetlistError(f"chain {chain} passes {name} ({cell})")
         order.reverse()
+        latches = [(name, len(order) - behind) for name, behind in reversed(latches)]
         table.append({"chain": chain, "flops": order, "inversions": inversions,
                       "buffers": buffers, "latches": latches})
     flops = [name for name, (cell, _) in netlist.instances.items() if base_cell(cell).startswith("SDF")]
@@ -257,11 +258,11 @@ def main():
         sys.exit(f"scan chains: {error}")
 
     total = 0
-    print(f"{'chain':>5} {'flops':>6} {'inversions':>10} {'buffers':>8}  head / tail")
+    print(f"{'chain':>5} {'flops':>6} {'inversions':>10} {'buffers':>8}  head / tail, latches")
     for row in table:
         flops = row["flops"]
         total += len(flops)
-        latch = f" after latch {row['latches'][0]}" if row["latches"] else ""
+        latch = "".join(f", {name} after flop {position}" for name, position in row["latches"])
         print(f"{row['chain']:5d} {len(flops):6d} {row['inversions']:10d} {row['buffers']:8d}  "
               f"{flops[0]} / {flops[-1]}{latch}")
     print(f"scan flops on chains: {total}")

@@ -26,11 +26,26 @@ module scan_flush_tb;
   // cycle across the two clock trees.
   initial begin
     clk = 0;
-    ring_clk = 0;
     forever begin
+      #5 clk = ~clk;
+    end
+  end
+
+  // +ring_clock_delay_ps=N moves the ring clock's rising edges against the core clock's
+  initial begin
+    int delay_ps;
+    ring_clk = 0;
+    if (!$value$plusargs("ring_clock_delay_ps=%d", delay_ps)) begin
+      delay_ps = 0;
+    end
+    if (delay_ps <= -5000 || delay_ps >= 5000) begin
+      $fatal(1, "ring clock delay %0d ps is not within half a period", delay_ps);
+    end
+    #((5000 + delay_ps) * 1ps);
+    forever begin
+      ring_clk = 1;
+      #5 ring_clk = 0;
       #5;
-      clk = ~clk;
-      ring_clk = ~ring_clk;
     end
   end
 
