@@ -64,11 +64,37 @@ module reset_x_tb;
     count++;
   endtask
 
+  // +unknown_payload leaves every payload input unknown while its valid is low
+  task automatic drive_unknown_payload();
+    slc_miss_addr = 'x;
+    slc_miss_level = 'x;
+    slc_miss_req_id = 'x;
+    slc_miss_tag = 'x;
+    slc_miss_way = 'x;
+    slc_miss_kind = 'x;
+    slc_miss_offset = 'x;
+    slc_victim_addr = 'x;
+    slc_victim_level = 'x;
+    slc_victim_req_id = 'x;
+    slc_victim_data = 'x;
+    slc_victim_mask = 'x;
+    axi_rid = 'x;
+    axi_rdata = 'x;
+    axi_rresp = 'x;
+    axi_rlast = 'x;
+    axi_bid = 'x;
+    axi_bresp = 'x;
+    ring_in_data = 'x;
+  endtask
+
   initial begin
     if ($test$plusargs("no_reset")) begin
       assert_reset = 0;
     end
     drive_idle_inputs();
+    if ($test$plusargs("unknown_payload")) begin
+      drive_unknown_payload();
+    end
     scan_en = 0;
     scan_in = '0;
     rst_n = !assert_reset;
