@@ -38,11 +38,16 @@ scan-flush: $(GATESIM_DIR)/chains.svh $(GATESIM_VT_MODELS)
 	sed -n '/^chain  netlist/,$$p' $(GATESIM_DIR)/scan_flush.log
 	grep -q '^SCAN FLUSH PASS$$' $(GATESIM_DIR)/scan_flush.log
 
+# The reset run is made with the payload inputs low and again with them unknown.
 reset-x: $(GATESIM_NETLIST) $(GATESIM_VT_MODELS)
-	$(GATESIM_SIM) tb/gate/reset_x_tb.sv $(GATESIM_NETLIST) --top reset_x_tb \
-	    > $(GATESIM_DIR)/reset_x.log 2>&1 || { tail -n 40 $(GATESIM_DIR)/reset_x.log; exit 1; }
-	grep -E '^(core clock|ring clock|unknown samples|RESET X)' $(GATESIM_DIR)/reset_x.log
-	grep -q '^RESET X PASS$$' $(GATESIM_DIR)/reset_x.log
+	for payload in zero unknown; do \
+	    option=$$(test $$payload = zero || echo +unknown_payload); \
+	    $(GATESIM_SIM) tb/gate/reset_x_tb.sv $(GATESIM_NETLIST) --top reset_x_tb $$option \
+	        > $(GATESIM_DIR)/reset_x_$$payload.log 2>&1 || { tail -n 40 $(GATESIM_DIR)/reset_x_$$payload.log; exit 1; }; \
+	    echo "payload inputs $$payload:"; \
+	    grep -E '^(core clock|ring clock|unknown samples|RESET X)' $(GATESIM_DIR)/reset_x_$$payload.log; \
+	    grep -q '^RESET X PASS$$' $(GATESIM_DIR)/reset_x_$$payload.log || exit 1; \
+	done
 
 # Negative runs pass only when the check fails for the reason planted: the flush on a copy
 # whose chain has one SI tied low, and the reset check with the resets never asserted.
