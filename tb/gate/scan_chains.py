@@ -226,19 +226,22 @@ def write_table(table, path):
 
 def break_chain(source, target, netlist, table, chain):
     flops = table[chain]["flops"]
-    victim = flops[len(flops) // 2]
-    old = netlist.instances[victim][1]["SI"]
+    flop = flops[len(flops) // 2]
+    old = netlist.instances[flop][1]["SI"]
     text = Path(source).read_text()
-    escaped = "\\" + victim + " " if not re.fullmatch(r"[A-Za-z_]\w*", victim) else victim + " "
-    start = text.index(escaped)
+    written = flop if re.fullmatch(r"[A-Za-z_]\w*", flop) else "\\" + flop
+    header = re.search(r"\bSDF\w+\s+" + re.escape(written) + r"\s", text)
+    if not header:
+        raise NetlistError(f"cannot find flop {flop}")
+    start = header.start()
     end = text.index(";", start)
     statement = text[start:end]
     old_pin = re.search(r"\.SI\(\s*\\?" + re.escape(old) + r"\s*\)", statement)
     if not old_pin:
-        raise NetlistError(f"cannot find the SI pin of {victim}")
+        raise NetlistError(f"cannot find the SI pin of {flop}")
     statement = statement[:old_pin.start()] + ".SI(1'b0)" + statement[old_pin.end():]
     Path(target).write_text(text[:start] + statement + text[end:])
-    return victim, len(flops) // 2
+    return flop, len(flops) // 2 + 1
 
 
 def main():
@@ -273,10 +276,11 @@ def main():
         if not args.broken:
             sys.exit("scan chains: --break-chain needs --broken")
         try:
-            victim, position = break_chain(args.netlist, args.broken, netlist, table, args.break_chain)
+            flop, position = break_chain(args.netlist, args.broken, netlist, table, args.break_chain)
         except (NetlistError, ValueError, IndexError) as error:
             sys.exit(f"scan chains: {error}")
-        print(f"chain {args.break_chain} broken at flop {position} ({victim}): SI tied low")
+        print(f"chain {args.break_chain} broken at flop {position} of {len(table[args.break_chain]['flops'])} "
+              f"({flop}): SI tied low")
 
 
 if __name__ == "__main__":
