@@ -6,6 +6,9 @@ set sdc_file constraints/func.sdc
 if {[info exists ::env(LAYOUT_NETLIST)]} {
   set netlist $::env(LAYOUT_NETLIST)
 }
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set build_dir $::env(LAYOUT_DIR)
+}
 if {[info exists ::env(LAYOUT_SDC)]} {
   set sdc_file $::env(LAYOUT_SDC)
 }
