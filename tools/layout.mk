@@ -1,14 +1,16 @@
 # a stage that stops on a failed check leaves no database behind
+# A stage reruns when the content of its inputs changes, not their dates, through a stamp
+# of their checksums.
 .DELETE_ON_ERROR:
 
-LAYOUT_DIR := build/layout
+LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 4
 LAYOUT_NETLIST ?= build/synth/rottnest_mshr.v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_TOOL := laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 LAYOUT_ROUTE_THREADS ?= 8
 LAYOUT_ROUTE_TOOL := laypnr -exit -no_splash -threads $(LAYOUT_ROUTE_THREADS)
-export LAYOUT_NETLIST LAYOUT_SDC
+export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DIR
 
 # targets that the main Makefile runs in CI
 LAYOUT_PLACED_TARGET := place
@@ -19,28 +21,55 @@ EARLY_INPUT := $(LAYOUT_DIR)/4_place.def
 # the routed block that make signoff builds first
 LAYOUT_FINAL_TARGET := $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/settings.tcl $(LAYOUT_NETLIST)
+$(LAYOUT_DIR)/1_floorplan.inputs: flow/floorplan.tcl flow/settings.tcl $(LAYOUT_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(filter-out FORCE,$^))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.inputs
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/1_floorplan.log flow/floorplan.tcl
 
-$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
+$(LAYOUT_DIR)/2_pdn.inputs: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(filter-out FORCE,$^))
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.inputs
 	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/2_pdn.log flow/pdn.tcl
 
-$(LAYOUT_DIR)/3_scan.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb
+$(LAYOUT_DIR)/3_scan.inputs: flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(filter-out FORCE,$^))
+
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/3_scan.inputs
 	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/3_scan.log flow/scan_swap.tcl
 
-$(LAYOUT_DIR)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/3_scan.odb
+$(LAYOUT_DIR)/4_place.inputs: flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/3_scan.odb FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(filter-out FORCE,$^))
+
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.inputs
 	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/4_place.log flow/place.tcl
 
 $(LAYOUT_DIR)/4_place.def: $(LAYOUT_DIR)/4_place.odb ;
 
-$(LAYOUT_DIR)/5_cts.odb: flow/cts.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/4_place.odb
+$(LAYOUT_DIR)/5_cts.inputs: flow/cts.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/4_place.odb FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(filter-out FORCE,$^))
+
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.inputs
 	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/5_cts.log flow/cts.tcl
 
-$(LAYOUT_DIR)/6_route.odb: flow/route.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/5_cts.odb
+$(LAYOUT_DIR)/6_route.inputs: flow/route.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/5_cts.odb FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(filter-out FORCE,$^))
+
+$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/6_route.inputs
 	$(LAYOUT_ROUTE_TOOL) -log $(LAYOUT_DIR)/6_route.log flow/route.tcl
 
-$(LAYOUT_DIR)/final.def: flow/finish.tcl flow/merge_gds.py flow/settings.tcl $(LAYOUT_DIR)/6_route.odb
+$(LAYOUT_DIR)/7_final.inputs: flow/finish.tcl flow/merge_gds.py flow/settings.tcl $(LAYOUT_DIR)/6_route.odb FORCE
+	@$(call stamp,$(filter-out FORCE,$^))
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/7_final.inputs
 	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/7_final.log flow/finish.tcl
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def ;
