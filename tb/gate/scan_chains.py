@@ -154,6 +154,8 @@ class Netlist:
         for _ in range(len(self.instances) + 1):
             if net in self.ports and self.ports[net] == "input":
                 return ("port", net), inversions, buffers
+            if re.fullmatch(r"\d+'[bB][01xXzZ]+", net):
+                raise NetlistError(f"the path is tied to {net}")
             if net not in self.driver:
                 raise NetlistError(f"net {net} has no driver")
             name, pin = self.driver[net]
@@ -181,7 +183,11 @@ def chains(netlist, count):
         buffers = 0
         latches = []
         while True:
-            (kind, name), flips, steps = netlist.trace(net)
+            try:
+                (kind, name), flips, steps = netlist.trace(net)
+            except NetlistError as error:
+                place = f" ahead of {order[-1]}" if order else ""
+                raise NetlistError(f"chain {chain}{place}: {error}") from None
             inversions += flips
             buffers += steps
             if kind == "port":
