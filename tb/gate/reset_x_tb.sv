@@ -46,8 +46,8 @@ module reset_x_tb;
             axi_awvalid, axi_wvalid};
   endfunction
 
-  function automatic logic [13:0] core_status();
-    return {axi_arqos, axi_awqos, slc_fill_replay, slc_fill_target_valid, axi_wlast};
+  function automatic logic [7:0] core_qos();
+    return {axi_arqos, axi_awqos};
   endfunction
 
   function automatic logic [41:0] axi_fixed();
@@ -137,9 +137,9 @@ module reset_x_tb;
   always @(negedge clk) begin
     if (core_edges >= settle_edges) begin
       core_samples++;
-      if ($isunknown({core_valid_ready(), core_status(), axi_fixed()})) begin
-        fail(unknown_samples, $sformatf("unknown core output: ready and valid %b, status %b, attributes %b",
-                                        core_valid_ready(), core_status(), axi_fixed()));
+      if ($isunknown({core_valid_ready(), core_qos(), axi_fixed()})) begin
+        fail(unknown_samples, $sformatf("unknown core output: ready and valid %b, QoS %b, attributes %b",
+                                        core_valid_ready(), core_qos(), axi_fixed()));
       end else if (axi_fixed() != {axi_attributes, axi_attributes}) begin
         fail(wrong_samples, $sformatf("AXI attributes %b", axi_fixed()));
       end else if (!core_released || core_edges_after_release < ready_edge) begin
@@ -151,10 +151,14 @@ module reset_x_tb;
       end
     end
 
-    // the fill level and error are defined only with the fill valid
-    if (slc_fill_valid === 1 && $isunknown({slc_fill_level, slc_fill_error})) begin
-      fail(unknown_samples, $sformatf("fill level %b and error %b with the fill valid", slc_fill_level,
-                                      slc_fill_error));
+    // fill status and the last W beat are defined only with their valid
+    if (slc_fill_valid === 1
+        && $isunknown({slc_fill_replay, slc_fill_level, slc_fill_error, slc_fill_target_valid})) begin
+      fail(unknown_samples, $sformatf("fill status %b %b %b %b with the fill valid", slc_fill_replay,
+                                      slc_fill_level, slc_fill_error, slc_fill_target_valid));
+    end
+    if (axi_wvalid === 1 && $isunknown(axi_wlast)) begin
+      fail(unknown_samples, "unknown axi_wlast with axi_wvalid");
     end
   end
 
