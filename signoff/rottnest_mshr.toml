@@ -1,5 +1,6 @@
 include = "signoff/rottnest_mshr.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/synth/rottnest_mshr.v"
