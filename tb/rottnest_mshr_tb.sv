@@ -765,6 +765,7 @@ module rottnest_mshr_tb;
   `include "counter_charges.svh"
   `include "blocked_levels.svh"
   `include "error_kinds.svh"
+  `include "counter_high_half.svh"
 
   // runs
   real fill_interval;
@@ -1247,6 +1248,7 @@ module rottnest_mshr_tb;
     check(counters[12] >= held, $sformatf("C[3][0] reads %0d after counting resumed, at least %0d expected", counters[12], held));
     counter_charges();
     raised_fill_charges();
+    counter_high_half();
   endtask
 
   task automatic run_latency();
