@@ -120,6 +120,7 @@ module mshr_ref_model
     bit bresp_error;
     bit violation;
     longint first_level0_miss;
+    bit first_level0_alone;
   } victim_t;
 
   typedef struct {
@@ -324,7 +325,7 @@ module mshr_ref_model
     // and a read or write may have waited for an entry or slot of its own level
     if (window_sum(5 + channel, start + 1, cycle - 1) != 0)
       return;
-    if ((kind == KIND_AR || kind == KIND_AW) && window_sum(8, start + 1, cycle - 1) != 0)
+    if (kind != KIND_FILL && kind != KIND_REPLAY && kind != KIND_REPLAY_AT_ONCE && window_sum(8, start + 1, cycle - 1) != 0)
       return;
     lost = latency - idle_latency[kind];
     lost_samples[kind]++;
@@ -411,8 +412,10 @@ module mshr_ref_model
     level_event[miss.level] = cycle;
     misses_accepted++;
     foreach (victims[serial])
-      if (victims[serial].line == miss.line && miss.level == 0 && victims[serial].first_level0_miss < 0)
+      if (victims[serial].line == miss.line && miss.level == 0 && victims[serial].first_level0_miss < 0) begin
         victims[serial].first_level0_miss = cycle;
+        victims[serial].first_level0_alone = miss.alone;
+      end
   endfunction
 
   // victim transfer
@@ -435,6 +438,7 @@ module mshr_ref_model
     victim_inject = 0;
     victim.bresp_error = memory_write_error.exists(victim.line);
     victim.first_level0_miss = -1;
+    victim.first_level0_alone = 0;
     victim.violation = victim_pending(victim.line);
     foreach (misses[tag])
       if (misses[tag].line == victim.line)
@@ -806,7 +810,7 @@ module mshr_ref_model
     if (axi_awqos == 3) begin
       if (level == 0)
         measure_level0(KIND_AW, 1, victims[serial].accepted, "write");
-      else if (victims[serial].first_level0_miss >= 0)
+      else if (victims[serial].first_level0_miss >= 0 && (victims[serial].first_level0_alone || calibrating))
         measure_level0(KIND_INHERITED, 1, victims[serial].first_level0_miss > victims[serial].accepted ?
                        victims[serial].first_level0_miss : victims[serial].accepted, "inherited write");
     end
@@ -998,12 +1002,11 @@ module mshr_ref_model
     return count;
   endfunction
 
-  // an inherited write is checked by its own case and left out of the figure
   function automatic int level0_lost();
     int worst;
     worst = -1;
     for (int kind = 0; kind < KINDS; kind++)
-      if (kind != KIND_INHERITED && lost_worst[kind] > worst)
+      if (lost_worst[kind] > worst)
         worst = lost_worst[kind];
     return worst;
   endfunction

@@ -737,10 +737,26 @@ module rottnest_mshr_tb;
     wait_answered(second, 50, "calibration replay at once");
     release_reads(line);
     wait_quiet(200, "calibration replay at once");
+
+    // a level-3 victim held back by its level's single write slot inherits level 0 from a miss of its line
+    set_write_slots(16'h1888);
+    line = test_line(60, 4);
+    hold_writes(line);
+    first = u_slice.send_victim(line, 3, 1);
+    wait_victim_taken(first, 50, "calibration inherited write");
+    line = test_line(60, 5);
+    second = u_slice.send_victim(line, 3, 1);
+    wait_victim_taken(second, 50, "calibration inherited write");
+    wait_cycles(10);
+    first = u_slice.send_miss(line, 0);
+    wait_answered(first, 200, "calibration inherited write");
+    release_writes(test_line(60, 4));
+    wait_quiet(200, "calibration inherited write");
+    set_write_slots({4{4'(ENTRIES)}});
     u_model.calibrating = 0;
-    $display("INFO idle latencies: read %0d, write %0d, fill %0d, replay %0d, replay at once %0d",
-             u_model.idle_latency[0], u_model.idle_latency[1], u_model.idle_latency[3], u_model.idle_latency[4],
-             u_model.idle_latency[5]);
+    $display("INFO idle latencies: read %0d, write %0d, inherited write %0d, fill %0d, replay %0d, replay at once %0d",
+             u_model.idle_latency[0], u_model.idle_latency[1], u_model.idle_latency[2], u_model.idle_latency[3],
+             u_model.idle_latency[4], u_model.idle_latency[5]);
   endtask
 
   `include "r1_victim_race.svh"
@@ -893,6 +909,7 @@ module rottnest_mshr_tb;
   endtask
 
   task automatic run_level0();
+    int victim;
     isolation_phase(0);
     isolation_phase(3);
 
@@ -916,8 +933,25 @@ module rottnest_mshr_tb;
       void'(u_slice.send_victim(test_line(52, index), 0, 0));
       wait_cycles(60 + index % 7);
     end
+
+    // level-3 victims held back by a single write slot inherit level 0 from a miss of their line while
+    // levels 1 and 2 keep the write channel busy
+    u_slice.level_weight = '{0, 1, 1, 0};
+    wait_cycles(200);
+    set_write_slots(16'h1888);
+    hold_writes(test_line(53, 0));
+    void'(u_slice.send_victim(test_line(53, 0), 3, 0));
+    for (int index = 1; index < 25; index++) begin
+      victim = u_slice.send_victim(test_line(53, index), 3, 0);
+      wait_victim_taken(victim, 100, "inherited writes");
+      wait_cycles(4 + index % 5);
+      void'(u_slice.send_miss(test_line(53, index), 0));
+      wait_cycles(40 + index % 7);
+    end
     u_slice.random_traffic = 0;
+    release_writes(test_line(53, 0));
     wait_quiet(4000, "level-0 bound");
+    set_write_slots({4{4'(ENTRIES)}});
   endtask
 
   // every register back to its reset value, and the reset seen
@@ -1363,13 +1397,14 @@ module rottnest_mshr_tb;
       $display("FIGURE fill_latency_cycles %0d", u_model.fill_latency_worst);
     samples = 0;
     for (int kind = 0; kind < 6; kind++)
-      if (kind != 2)
-        samples += u_model.lost_samples[kind];
+      samples += u_model.lost_samples[kind];
     $display("INFO level-0 requests measured against lower-level traffic: read %0d, write %0d, inherited write %0d, fill %0d, replay %0d, replay at once %0d",
              u_model.lost_samples[0], u_model.lost_samples[1], u_model.lost_samples[2], u_model.lost_samples[3],
              u_model.lost_samples[4], u_model.lost_samples[5]);
     if (samples > 0)
       $display("FIGURE level0_lost_cycles %0d", u_model.level0_lost());
+    if (u_model.lost_samples[2] > 0)
+      $display("FIGURE level0_inherited_lost_cycles %0d", u_model.lost_worst[2]);
   endfunction
 
   task automatic finish_run(bit complete);
