@@ -782,6 +782,7 @@ module rottnest_mshr_tb;
   `include "blocked_levels.svh"
   `include "error_kinds.svh"
   `include "counter_high_half.svh"
+  `include "marked_replay_level.svh"
 
   // runs
   real fill_interval;
@@ -835,6 +836,7 @@ module rottnest_mshr_tb;
     model_replay_register_full();
     blocked_for_replay_levels();
     blocked_for_entry_levels();
+    marked_replay_level();
     wait_quiet(2000, "merge");
   endtask
 
