@@ -67,9 +67,12 @@ proc read_corner_timing_views {} {
 }
 # The flow leaves scan_en free, where each mode's constraints hold it, so that its loads get a
 # buffer tree and the shift paths get hold repair.
+# Slews are held below the sign-off limit, whose extraction reads some nets a few ps slower
+# than the flow's (a hold buffer at 322 ps against 320 in the second whole run).
 proc read_flow_constraints {} {
   read_sdc $::sdc_file
   unset_case_analysis [get_ports $::scan_enable_port]
+  set_max_transition $::flow_max_slew [current_design]
 }
 set site asap7sc7p5t
 set row_height 0.27
@@ -153,6 +156,7 @@ set scan_twins {
 
 # placement
 set place_density 0.70
+set flow_max_slew 290
 set port_buffer BUFx2_ASAP7_75t_R
 set tie_separation 0.5
 set tie_cells {TIEHIx1_ASAP7_75t_R H TIEHIx1_ASAP7_75t_L H TIEHIx1_ASAP7_75t_SL H TIELOx1_ASAP7_75t_R L TIELOx1_ASAP7_75t_L L TIELOx1_ASAP7_75t_SL L}
