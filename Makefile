@@ -44,7 +44,7 @@ early: $(EARLY_INPUT)
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 signoff-sources:
-	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # continuous integration
 CI_STEPS := signoff-sources synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) early equiv $(FLOORPLAN_CHECK_TARGET) \
