@@ -62,6 +62,13 @@ module axi_memory
     longint due;
   } response_t;
 
+  typedef struct {
+    logic [4:0] id;
+    logic [255:0] data;
+    logic [1:0] resp;
+    logic last;
+  } stray_beat_t;
+
   // settings, changed by the tests
   int ar_ready_percent;
   int aw_ready_percent;
@@ -88,6 +95,10 @@ module axi_memory
   write_address_t write_addresses[$];
   write_beat_t write_beats[$];
   response_t responses[$];
+  stray_beat_t stray_beats[$];
+  logic [4:0] stray_responses[$];
+  bit stray_beat_presented;
+  bit stray_response_presented;
   int current_read;
   int current_response;
   bit read_presented;
@@ -113,6 +124,8 @@ module axi_memory
     current_response = 0;
     read_presented = 0;
     response_presented = 0;
+    stray_beat_presented = 0;
+    stray_response_presented = 0;
     reads_accepted = 0;
     writes_applied = 0;
     axi_arready = 0;
@@ -181,9 +194,13 @@ module axi_memory
       write_addresses.delete();
       write_beats.delete();
       responses.delete();
+      stray_beats.delete();
+      stray_responses.delete();
       current_read = -1;
       read_presented = 0;
       response_presented = 0;
+      stray_beat_presented = 0;
+      stray_response_presented = 0;
     end else begin
       if (axi_arvalid && axi_arready) begin
         read.id = axi_arid;
@@ -194,7 +211,11 @@ module axi_memory
         reads.push_back(read);
         reads_accepted++;
       end
-      if (axi_rvalid && axi_rready) begin
+      if (axi_rvalid && axi_rready && stray_beat_presented) begin
+        read_presented = 0;
+        stray_beat_presented = 0;
+        void'(stray_beats.pop_front());
+      end else if (axi_rvalid && axi_rready) begin
         read_presented = 0;
         reads[current_read].beat++;
         if (reads[current_read].beat == 2) begin
@@ -214,7 +235,11 @@ module axi_memory
         write_beats.push_back(beat);
       end
       apply_writes();
-      if (axi_bvalid && axi_bready) begin
+      if (axi_bvalid && axi_bready && stray_response_presented) begin
+        response_presented = 0;
+        stray_response_presented = 0;
+        void'(stray_responses.pop_front());
+      end else if (axi_bvalid && axi_bready) begin
         responses.delete(current_response);
         response_presented = 0;
       end
@@ -236,6 +261,24 @@ module axi_memory
       axi_arready <= !ar_hold && chance(ar_ready_percent);
       axi_awready <= !aw_hold && chance(aw_ready_percent);
       axi_wready <= !w_hold && chance(w_ready_percent);
+
+      // beats and responses for IDs with nothing outstanding go out between bursts
+      if (!read_presented && current_read < 0 && stray_beats.size() > 0) begin
+        read_presented = 1;
+        stray_beat_presented = 1;
+        axi_rvalid <= 1;
+        axi_rid <= stray_beats[0].id;
+        axi_rdata <= stray_beats[0].data;
+        axi_rresp <= stray_beats[0].resp;
+        axi_rlast <= stray_beats[0].last;
+      end
+      if (!response_presented && stray_responses.size() > 0) begin
+        response_presented = 1;
+        stray_response_presented = 1;
+        axi_bvalid <= 1;
+        axi_bid <= stray_responses[0];
+        axi_bresp <= RESP_OKAY;
+      end
 
       // a presented beat stays until it is taken, and another burst may cut in between beats
       if (!read_presented) begin

@@ -174,6 +174,10 @@ module mshr_ref_model
   int fill_inject;
   int victim_inject;
 
+  // R beats and B responses that the tests send for IDs with nothing outstanding
+  int stray_beats;
+  int stray_responses;
+
   // figures
   longint sums[9][HISTORY];
   bit lower_now[3];
@@ -200,6 +204,8 @@ module mshr_ref_model
   initial begin
     errors = 0;
     next_victim = 0;
+    stray_beats = 0;
+    stray_responses = 0;
     for (int level = 0; level < 4; level++)
       level_event[level] = 0;
     clear();
@@ -539,15 +545,16 @@ module mshr_ref_model
     int id;
     int beat;
     id = int'(axi_rid);
-    if (!mshrs[id].active) begin
-      fail($sformatf("R beat for ARID %0d with no read outstanding", id));
+    if (!mshrs[id].active || mshrs[id].beats > 1) begin
+      if (stray_beats > 0)
+        stray_beats--;
+      else if (!mshrs[id].active)
+        fail($sformatf("R beat for ARID %0d with no read outstanding", id));
+      else
+        fail($sformatf("third R beat for ARID %0d", id));
       return;
     end
     beat = mshrs[id].beats;
-    if (beat > 1) begin
-      fail($sformatf("third R beat for ARID %0d", id));
-      return;
-    end
     mshrs[id].data[256*beat +: 256] = axi_rdata;
     mshrs[id].beat_error[beat] = axi_rresp != RESP_OKAY;
     if (beat == 0 && fill_inject != 0) begin
@@ -854,7 +861,10 @@ module mshr_ref_model
       if (victims[other].handshake && victims[other].awid == int'(axi_bid))
         serial = other;
     if (serial < 0) begin
-      fail($sformatf("B for AWID %0d with no write outstanding", axi_bid));
+      if (stray_responses > 0)
+        stray_responses--;
+      else
+        fail($sformatf("B for AWID %0d with no write outstanding", axi_bid));
       return;
     end
     victim = victims[serial];

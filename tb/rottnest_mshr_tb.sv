@@ -783,6 +783,7 @@ module rottnest_mshr_tb;
   `include "error_kinds.svh"
   `include "counter_high_half.svh"
   `include "marked_replay_level.svh"
+  `include "stray_responses.svh"
 
   // runs
   real fill_interval;
@@ -853,6 +854,7 @@ module rottnest_mshr_tb;
     r5_writeback_error();
     s2_stale_after_error();
     error_kinds();
+    stray_responses();
     wait_quiet(2000, "errors");
   endtask
 
