@@ -164,7 +164,7 @@ class Netlist:
             if re.match(r"(BUF|HB)", base):
                 net = pins["A"]
                 buffers += 1
-            elif re.match(r"INV", base):
+            elif re.match(r"(CK)?INV", base):
                 net = pins["A"]
                 inversions += 1
                 buffers += 1
@@ -201,9 +201,10 @@ def chains(netlist, count):
                 member[name] = chain
                 order.append(name)
                 inversions += 1
-                source, _, _ = netlist.trace(pins["SE"])
-                if source != ("port", "scan_en"):
-                    raise NetlistError(f"flop {name} takes SE from {source[1]}, not scan_en")
+                source, flips, _ = netlist.trace(pins["SE"])
+                if source != ("port", "scan_en") or flips % 2:
+                    inverted = " inverted" if flips % 2 else ""
+                    raise NetlistError(f"flop {name} takes SE from {source[1]}{inverted}, not scan_en")
                 net = pins["SI"]
             elif kind.startswith("DLL"):
                 latches.append((name, len(order)))
