@@ -11,6 +11,9 @@ GATESIM_SIM := poppy sim --threads $(GATESIM_THREADS) --build-threads $(GATESIM_
     $(MACRO_MODEL) $(addprefix -v ,$(GATESIM_MODELS))
 GATESIM_BROKEN_CHAIN := 7
 
+# steps that CI runs after the final layout stage
+GATESIM_STEPS := scan-flush reset-x scan-flush-broken reset-x-broken
+
 .PHONY: scan-flush reset-x scan-flush-broken reset-x-broken
 
 # The kit models only the RVT cells. The LVT and SLVT cells have the same function, so their

@@ -16,6 +16,7 @@ export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DIR
 LAYOUT_PLACED_TARGET := place
 LAYOUT_ROUTED_TARGET := route
 FLOORPLAN_CHECK_TARGET := check-floorplan
+LAYOUT_FINAL_STEPS := final clock-report cell-mix
 EARLY_INPUT := $(LAYOUT_DIR)/4_place.def
 
 # the routed block that make signoff builds first
