@@ -25,6 +25,8 @@ all: synth
 
 -include tools/layout.mk
 include tools/tools.mk
+-include tools/gatesim.mk
+-include tools/routed.mk
 -include model/model.mk
 
 synth: $(SYNTH_NETLIST)
@@ -48,7 +50,7 @@ signoff-sources:
 
 # continuous integration
 CI_STEPS := signoff-sources synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) early equiv $(FLOORPLAN_CHECK_TARGET) \
-    $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET)
+    $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET) $(LAYOUT_FINAL_STEPS) $(GATESIM_STEPS) $(ROUTED_EQUIV_STEPS)
 CI_DIR := build/ci
 
 ci:
