@@ -24,6 +24,7 @@ task automatic stray_responses();
   int waiting;
   int miss;
   int awid;
+  longint fills_before;
 
   // level 2 has one write slot, taken by a victim whose B is held, and a second victim waits for it
   set_write_slots(16'h8188);
@@ -67,6 +68,28 @@ task automatic stray_responses();
         $sformatf("stray_responses: fill after ignored beats carries error %b", u_slice.misses[miss].error));
   set_write_slots({4{4'(ENTRIES)}});
   wait_quiet(500, "stray_responses");
+  fills_before = u_model.fills;
+
+  // every MSHR waits on a writeback whose B is held, and each gets both beats
+  for (int level = 0; level < 4; level++)
+    for (int index = 0; index < ENTRIES; index++) begin
+      hold_writes(test_line(62, ENTRIES * level + index));
+      victim = u_slice.send_victim(test_line(62, ENTRIES * level + index), 2'(level), 1);
+    end
+  wait_victim_taken(victim, 100, "stray_responses");
+  wait_cycles(40);
+  for (int level = 0; level < 4; level++)
+    for (int index = 0; index < ENTRIES; index++)
+      miss = u_slice.send_miss(test_line(62, ENTRIES * level + index), 2'(level));
+  wait_accepted(miss, 100, "stray_responses");
+  wait_cycles(6);
+  for (int id = 0; id < MSHRS; id++)
+    send_stray_beats(id, RESP_OKAY);
+  wait_strays_sent("stray_responses");
+  check(u_model.line_mshr.size() == 0 && u_model.fills == fills_before,
+        "stray_responses: a read waiting on a writeback was filled or read after R beats for no outstanding read");
+  u_memory.write_hold.delete();
+  wait_quiet(1000, "stray_responses");
 
   // beats for a read whose data are complete while its fill waits at the port
   shown = test_line(61, 2);
