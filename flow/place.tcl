@@ -26,6 +26,15 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # ports and electrical repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+
+# Repair later rebuilt a cone onto an input's own net, beside its buffer, so the nets
+# between the ports and their buffers are held. The buffers themselves can still be sized.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni [list $core_clock_port $ring_clock_port]} {
+    $net setDoNotTouch 1
+  }
+}
 repair_design
 
 # legalization and setup repair
