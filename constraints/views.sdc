@@ -19,4 +19,3 @@ set_timing_derate -late 1.05 -cell_delay [get_lib_cells */fakeregfile_32x46]
 # Both resets are asynchronous and pass a reset synchronizer of their own domain.
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from $reset_inputs
-
