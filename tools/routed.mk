@@ -1,5 +1,8 @@
 .PHONY: equiv-routed views
 
+# steps that CI runs after the final layout stage
+ROUTED_EQUIV_STEPS := equiv-routed views
+
 ROUTED_LAYOUT_DIR := $(or $(LAYOUT_DIR),build/layout)
 ROUTED_NETLIST ?= $(ROUTED_LAYOUT_DIR)/final.v
 
