@@ -2,10 +2,14 @@ include = "signoff/rottnest_mshr.limits.toml"
 design = "design.json"
 patience = 2
 
+# a trial layout is judged with -D layout=build/FOLDER
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/rottnest_mshr.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
