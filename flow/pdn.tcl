@@ -27,15 +27,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# macro grid: M5 straps across the macros' M4 supply stripes
+# macro grid: M5 straps across the macros' M4 supply stripes, and dense M6 and M7 above
 # The grid has no halo, because the halos of two abutted macros would overlap and cut
 # the straps next to their common edge, and core straps may then run beside the block.
+# Each macro's current reaches the M8 straps through M6 and M7 straps over the block, since
+# the core's M6 straps (5.4 um apart) and M7 straps (13.5 um apart) left 36 mV of drop between
+# the macro pins and the cells beside them at sign-off's macro power.
 define_pdn_grid -name macros -macro -cells $macro_master -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_strap_m5 width] \
-  -spacing [dict get $macro_strap_m5 spacing] -pitch [dict get $macro_strap_m5 pitch] \
-  -offset [dict get $macro_strap_m5 offset]
+foreach {layer strap} [list M5 $macro_strap_m5 M6 $macro_strap_m6 M7 $macro_strap_m7] {
+  add_pdn_stripe -grid macros -layer $layer -width [dict get $strap width] \
+    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

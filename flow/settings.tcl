@@ -133,6 +133,8 @@ set strap_m7 {width 0.544 spacing 0.5 pitch 13.5 offset 5.0}
 set strap_m8 {width 1.6 spacing 1.0 pitch 13.5 offset 3.0}
 set strap_m9 {width 1.6 spacing 1.0 pitch 27.0 offset 5.0}
 set macro_strap_m5 {width 0.12 spacing 0.42 pitch 1.08 offset 0.3}
+set macro_strap_m6 {width 0.16 spacing 0.224 pitch 1.08 offset 0.3}
+set macro_strap_m7 {width 0.544 spacing 0.5 pitch 3.04 offset 0.5}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
