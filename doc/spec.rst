@@ -639,9 +639,10 @@ The block is a strip of about 6:1 whose long edges face the L2 data array
 (north) and the mesh stop (south). The floorplan script sizes the outline
 from the synthesized netlist at 62% starting utilization, counting the
 macros and each flip-flop at the area of the scan flop that replaces it
-after the floorplan. It rounds to whole rows and sites, and the outline is
-frozen at RTL freeze, when its rows and sites are entered in the flow's
-settings. The figures below come from the netlist of 71,204 cells.
+after the floorplan, and rounds it to whole rows and sites. The outline was
+frozen at RTL freeze (RTL of ``2ff03d7``), when its rows and sites were
+entered in the flow's settings, so that later netlists keep it. The figures
+below come from the frozen netlist of 70,856 cells.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -650,26 +651,30 @@ settings. The figures below come from the netlist of 71,204 cells.
    * - item
      - figure
    * - cell area, flip-flops as scan flops
-     - 11,292.7 um2
+     - 11,347.5 um2
    * - macro area, 32 x 6.08 x 16.8 um
      - 3,268.6 um2
-   * - core area at 62%, (11,292.7 + 3,268.6) / 0.62
-     - 23,486 um2
-   * - height at 6:1, sqrt(23,486 / 6) = 62.56 um, rounded up to rows of
+   * - core area at 62%, (11,347.5 + 3,268.6) / 0.62
+     - 23,574 um2
+   * - height at 6:1, sqrt(23,574 / 6) = 62.68 um, rounded up to rows of
        0.27 um
-     - 62.64 um (232 rows)
-   * - width, 23,486 / 62.64 = 374.94 um, rounded up to sites of 0.054 um
-     - 374.976 um (6,944 sites)
+     - 62.91 um (233 rows)
+   * - width, 23,574 / 62.91 = 374.73 um, rounded up to sites of 0.054 um
+     - 374.76 um (6,940 sites)
+   * - core area
+     - 23,576.2 um2
    * - die, with a 1.08 um margin on every side
-     - 377.136 x 64.80 um
+     - 376.92 x 65.07 um
+   * - die area
+     - 24,526.2 um2
    * - utilization of that core
-     - 62.0%, 65% after placement
+     - 62.0%, about 65% after placement and 69% routed
 
 The plan's estimate was 8,600 um2 of cells, with 12,000 flip-flops. The
 flip-flop count came out at 15,330, and the cell area at 9,544 um2 before the
 scan flops. The first placements, on the netlist before the last control
-changes, had 229 rows of 6,817 sites (core 368.12 x 61.83 um, die 370.28 x
-63.99 um).
+changes, had 229 rows of 6,817 sites, and the layouts up to the first whole
+sign-off run had 232 rows of 6,936 sites.
 
 Macro groups
 ~~~~~~~~~~~~

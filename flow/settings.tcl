@@ -99,8 +99,8 @@ set m2_x {0.009 0.036}
 # floorplan
 set aspect_ratio 6.0
 set start_utilization 0.62
-# core rows and sites once the outline is frozen, empty while it follows the netlist
-set frozen_outline {}
+# core rows and sites, frozen at RTL freeze
+set frozen_outline {233 6940}
 set utilization_limits {0.60 0.70}
 set core_margin 1.08
 set macro_grid_y 2.16
