@@ -1,6 +1,5 @@
 include = "signoff/rottnest_mshr.limits.toml"
 design = "design.json"
-patience = 2
 
 # a trial layout is judged with -D layout=build/FOLDER
 [vars]
