@@ -30,14 +30,14 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.inputs
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/1_floorplan.log flow/floorplan.tcl
 
-$(LAYOUT_DIR)/2_pdn.inputs: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb FORCE
+$(LAYOUT_DIR)/2_pdn.inputs: flow/pdn.tcl flow/settings.tcl $(LAYOUT_DIR)/1_floorplan.odb FORCE
 	@mkdir -p $(@D)
 	@$(call stamp,$(filter-out FORCE,$^))
 
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.inputs
 	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/2_pdn.log flow/pdn.tcl
 
-$(LAYOUT_DIR)/3_scan.inputs: flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb FORCE
+$(LAYOUT_DIR)/3_scan.inputs: flow/scan_swap.tcl flow/settings.tcl $(LAYOUT_DIR)/2_pdn.odb FORCE
 	@mkdir -p $(@D)
 	@$(call stamp,$(filter-out FORCE,$^))
 
