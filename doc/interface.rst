@@ -405,7 +405,10 @@ domain is out of reset, so R beats and B responses are never stalled. The two
 beats of one read must arrive in order, the second with ``axi_rlast``. Beats
 of different IDs may interleave. An R beat or a B response whose ID names no
 outstanding request is ignored. This is the outcome of a fabric protocol
-error and is not tested.
+error. A B response that names a victim whose drain was granted but whose AW
+has not transferred is accepted, because the victim is marked as issued at
+the grant. A fabric that keeps the protocol never sends such a response, and
+the testbench does not.
 
 An AW is presented in the same cycle as its first W beat, and the two W beats
 of one write are never separated by beats of another write. The AW and W
@@ -1051,8 +1054,14 @@ which the testbench measures with a single request in an idle block:
      - from the miss transfer to the replay transfer, for a miss replayed
        with no fill of its line in between
      - 5
+   * - inherited write
+     - from the transfer of a level-0 miss that finds its line's victim
+       pending at a lower level to that victim's AW transfer (at
+       ``AWQOS`` 3), for a miss that arrived alone at level 0
+     - 6
 
-A write of a lower-level victim that has inherited level 0 is not measured.
+The worst loss of the inherited writes is also printed on its own as
+``level0_inherited_lost_cycles``.
 
 The workload run sets the fabric read latency, from AR to the first R beat, to
 55 cycles. A miss then takes 64 cycles from its transfer to its fill (4 to its

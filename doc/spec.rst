@@ -1267,14 +1267,43 @@ figures of *Rottnest-MSHR interface* (Measured figures) that apply to it.
      - merge
      - four misses of one line at one level, the last reaching the stage in
        the fill's transfer cycle with the park and replay registers taken
+   * - ``counter_high_half``
+     - ring
+     - level 3 held behind level 0 at the AR and W ports and the fill output
+       for 22,200 cycles, so that ``C[3][0]`` passes 65,535
+   * - ``marked_replay_level``
+     - merge
+     - a miss marked for replay that meets a new MSHR of its line, which must
+       keep its level
+   * - ``stray_responses``
+     - errors
+     - R beats and B responses for IDs with nothing outstanding, also while
+       every MSHR waits on a held writeback
 
-Every run passes on the RTL of commit e5b5819. Own scripts cover scan shift
-through every chain, a four-state simulation in which no control output is
-unknown after reset, and the targets that sign-off does not measure:
-utilization, skew, insertion delay, SLVT share, hold-buffer area and port
-clock latency. Of these, the floorplan check (utilization, keep-outs, pin
-sides, macro orientation, chains and routing layers) runs in CI on every
-placed design, and the four-state simulation is a testbench run in the
-four-state simulator, whose port monitor flags unknown control outputs. The
-scan shift simulation and the checks of skew, insertion delay, SLVT share,
-hold-buffer area and port clock latency are not written yet.
+Every run passes on the RTL of commit ``2ff03d7``, the RTL freeze. Own
+scripts cover the rest, and each runs in CI:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - script
+     - what it checks
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, keep-outs, pin sides, macro orientation, chains and
+       routing layers of the placed design
+   * - ``scripts/clock_report.tcl``
+     - insertion delay (380 ps) and skew (60 ps) over the flip-flops and
+       macro clock pins at SS, and the clock latency at each port's
+       registers for the hand-off
+   * - ``scripts/cell_mix.tcl``
+     - SLVT share of cells (28%) and hold-buffer share of cell area (7%)
+   * - ``tb/gate/scan_flush_tb.sv``
+     - a pattern flushed through all 16 chains of the routed netlist, every
+       bit checked at ``scan_out``
+   * - ``tb/gate/reset_x_tb.sv``
+     - the routed netlist from unknown through both resets, with no control
+       output unknown afterwards
+
+Each was seen to fail on a bad input; the gate-level runs have negative
+runs of their own in CI (a broken chain, resets never asserted).

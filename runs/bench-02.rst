@@ -120,7 +120,7 @@ merge run. The earlier run of the same test, before the second way was added
 to ``stray_responses``, still listed ``'status == ISSUED'``.
 
 On the flat netlist of the mutation test, all 12 runs pass with no mutant on.
-The synthesized netlist in ``build/synth`` predates ``2ff03d7``. Flattened as
+The synthesized netlist in ``build/synth`` is that of ``2ff03d7``. Flattened as
 the sign-off's gate-level simulation flattens it, it passes all 12 runs from
 two random starts and from all ones, 36 runs in all. The ring run takes 10 s
 there. The routed netlist was not simulated with these cases.
