@@ -115,10 +115,15 @@ proc hook_up {iterm net} {
 }
 
 # ring flops, then a lockup latch on the ring clock, at the head of chain 0
+# The latch counts as the end of the ring flops' part of the chain, so that part must not
+# end on a synchronizer's first stage either.
 set ring_order {}
 foreach item $ring_flops {
   lappend ring_order [lindex $item 0]
 }
+set tail [llength $ring_order]
+while {[incr tail -1] > 0 && [first_stage [lindex $ring_order $tail]]} {}
+set ring_order [concat [lreplace $ring_order $tail $tail] [list [lindex $ring_order $tail]]]
 if {[llength $ring_order] > 0} {
   set last_ring [lindex $ring_order end]
   set lockup [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_ring]
