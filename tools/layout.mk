@@ -75,7 +75,8 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/7_final.inputs
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def ;
 
-# pictures come from the open tool, which reads the DEF
+# pictures come from the open tool, which reads the DEF, at um per pixel
+PICTURE_RESOLUTION ?= 0.4
 define LAYOUT_PICTURE
 source flow/settings.tcl
 read_lef $$tech_lef
@@ -86,7 +87,7 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area [list 0 0 [expr {[$$die xMax] / double($$dbu)}] [expr {[$$die yMax] / double($$dbu)}]] -resolution 0.2 $(2)
+save_image -area [list 0 0 [expr {[$$die xMax] / double($$dbu)}] [expr {[$$die yMax] / double($$dbu)}]] -resolution $(PICTURE_RESOLUTION) $(2)
 exit
 endef
 
