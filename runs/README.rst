@@ -17,6 +17,11 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``route-01``    ``1484804``  GDS             +3.0      0           +6.7       0         0      16,081
 ``route-02``    ``1d788b6``  GDS             +26.6     0           +5.8       0         0      16,109
 ``signoff-01``  ``aea8f8c``  sign-off        -58.9     -720        n/a        n/a       0      n/a
+``route-03``    ``2ff03d7``  GDS             +50.4     0           +7.6       0         0      16,255
+``signoff-02``  ``2ff03d7``  sign-off        +54.2     0           +6.9       n/a       0      n/a
+``route-04``    ``2ff03d7``  GDS             +46.9     0           +5.8       0         0      16,168
+``route-05``    ``2ff03d7``  GDS             +44.3     0           +6.3       0         0      16,367
+``route-06``    ``2ff03d7``  GDS             +40.5     0           +6.1       0         0      16,304
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -24,3 +29,13 @@ whole (the allocation stage was written after the protocol models reported),
 so they name the time of the tree. ``place-02`` and ``place-03`` share
 ``place-02.rst``. The area of ``synth-01`` is the synthesis report's, with
 the macros at their Liberty area.
+
+``signoff-02`` was stopped in the constraint audit, so its slack comes from
+the run's timing reports; no verdict or record was written. ``route-05`` was
+also given to a whole run, which failed crossings in its first minutes and
+was stopped (``route-06.rst``).
+
+Records of other kinds: ``bench-02`` (mutant survivors, inherited
+writebacks, the counter high half), ``gatesim-01`` (scan flush and reset from
+unknown on the routed netlist) and ``views-01`` (routed equivalence and
+hand-off views).
