@@ -235,3 +235,15 @@ Changes after the plan
      - Held failed victims are left out of the victim protocol check.
      - ``protocol_error`` in ``+test=dependency``, which failed on the RTL
        before the fix
+   * - C3
+     - The first whole sign-off run missed setup by 58.9 ps at SS from
+       ``axi_wready`` to the enable of a W queue slot's clock gate. An input
+       port's budget leaves too little time for a clock-gate enable, whose
+       gate takes the clock 160 to 190 ps ahead of the registers.
+     - serious
+     - Each skid slot of an output queue takes every push at its tail, stored
+       or not, and the output register's payload gate opens whenever a load
+       may happen, with the ready input selecting new or held data. The
+       ports see no change.
+     - every bench run and the mutation test at ``2ff03d7``; sign-off slack
+       in ``signoff-02`` and ``signoff-04`` (+44.2 ps at SS)
