@@ -598,7 +598,12 @@ chain 0 behind a lockup latch. Clock gates are ``clock_gate`` instances, with
 ``scan_en`` on the test enable, on the wide registers: the places of the
 output queues and the miss queues, the stage, park and replay registers, the
 R beat register, the victim capture registers, the table entries and the
-registered fill at the port (108 gates in all).
+registered fill at the port (108 gates in all). No gate enable depends on an
+input port in the same cycle: a skid place of an output queue is written on
+every push at its tail, and the output register's payload gate opens on a
+possible load, with the ready input selecting new or held data behind it.
+The ring flops' part of chain 0, like the end of every chain, never ends on
+a synchronizer's first stage.
 
 Memories
 --------
