@@ -28,7 +28,9 @@ Open:
   ``route-05``.
 * sdc, clocks, exceptions, constrained: both audit sessions ended at their
   time limit, see ``signoff-02``. The early run on the final DEF of
-  ``route-05`` passed sdc (21 items), constrained (19) and exceptions (3).
+  ``route-06``, which traces the bits of a bus together, passed sdc (21
+  items), constrained (19) and exceptions (3) in 10 minutes, as it had on
+  ``route-05``.
 
 ==================  ==================================
 figure              value
