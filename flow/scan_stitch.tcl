@@ -78,6 +78,16 @@ proc first_stage {inst} {
   return 0
 }
 
+# the last flop of an order that is no first stage, moved to its end
+proc end_off_first_stage {order} {
+  set tail [llength $order]
+  if {$tail == 0} {
+    return $order
+  }
+  while {[incr tail -1] > 0 && [first_stage [lindex $order $tail]]} {}
+  return [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+}
+
 # Chains of equal length take the core flops in horizontal bands. Each chain runs east
 # along its lower band and back west along the upper one, so both of its ends lie at the
 # west edge with the scan ports. Chain 0 starts with the ring domain, east to west, so
@@ -101,10 +111,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach item [concat $east $west] {
     lappend order [lindex $item 0]
   }
-  set tail [llength $order]
-  while {[incr tail -1] > 0 && [first_stage [lindex $order $tail]]} {}
-  set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
-  lappend chains $order
+  lappend chains [end_off_first_stage $order]
 }
 
 proc hook_up {iterm net} {
@@ -121,9 +128,7 @@ set ring_order {}
 foreach item $ring_flops {
   lappend ring_order [lindex $item 0]
 }
-set tail [llength $ring_order]
-while {[incr tail -1] > 0 && [first_stage [lindex $ring_order $tail]]} {}
-set ring_order [concat [lreplace $ring_order $tail $tail] [list [lindex $ring_order $tail]]]
+set ring_order [end_off_first_stage $ring_order]
 if {[llength $ring_order] > 0} {
   set last_ring [lindex $ring_order end]
   set lockup [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_ring]
