@@ -22,6 +22,8 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``route-04``    ``2ff03d7``  GDS             +46.9     0           +5.8       0         0      16,168
 ``route-05``    ``2ff03d7``  GDS             +44.3     0           +6.3       0         0      16,367
 ``route-06``    ``2ff03d7``  GDS             +40.5     0           +6.1       0         0      16,304
+``signoff-03``  ``2ff03d7``  sign-off        n/a       n/a         n/a        n/a       n/a    n/a
+``signoff-04``  ``2ff03d7``  sign-off        +44.2     0           +3.2       n/a       0      16,198
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -31,9 +33,10 @@ so they name the time of the tree. ``place-02`` and ``place-03`` share
 the macros at their Liberty area.
 
 ``signoff-02`` was stopped in the constraint audit, so its slack comes from
-the run's timing reports; no verdict or record was written. ``route-05`` was
-also given to a whole run, which failed crossings in its first minutes and
-was stopped (``route-06.rst``).
+the run's timing reports; no verdict or record was written. ``signoff-03``, the
+whole run on ``route-05``, failed crossings in its first minutes and was
+stopped; its record is in ``route-06.rst``. ``signoff-04`` ended in SIGNOFF
+OPEN, and its area is sign-off's cell area with the macros.
 
 Records of other kinds: ``bench-02`` (mutant survivors, inherited
 writebacks, the counter high half), ``gatesim-01`` (scan flush and reset from

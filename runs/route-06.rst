@@ -2,7 +2,7 @@ Route 6: ring part of chain 0 ends off the synchronizer
 =======================================================
 
 Route 6 is the layout of ``signoff-04`` (flow of ``c02c914``, RTL
-``2ff03d7``). The sign-off run on ``route-05`` failed crossings within four
+``2ff03d7``). The sign-off run on ``route-05`` (``signoff-03``) failed crossings within four
 minutes, and was stopped:
 
 .. code-block:: text
