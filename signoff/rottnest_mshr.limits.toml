@@ -93,3 +93,9 @@ max = 6
 [[goal]]
 figure = "bench_max_level0_lost_cycles"
 max = 4
+
+# outline fixed at RTL freeze: 62% starting utilization of the frozen netlist
+# gives a die of 376.92 x 65.07 um
+[[goal]]
+figure = "die_area_um2"
+max = 24527
