@@ -1,6 +1,7 @@
 module fill_path (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         wr_valid,
   input  logic [4:0]   wr_line,
   input  logic         wr_beat,
@@ -76,6 +77,7 @@ module fill_path (
 
     sram_1r1w_32x46 u_fill_lane (
       .clk(clk),
+      .test_enable(test_enable),
       .ren(group_read_enable[GROUP]),
       .raddr(group_read_line[GROUP]),
       .rdata(word),

@@ -541,6 +541,7 @@ module rottnest_mshr
   fill_path fill_buffer (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_en),
     .wr_valid(r_accept),
     .wr_line(r_id),
     .wr_beat(r_last),

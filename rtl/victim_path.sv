@@ -147,6 +147,7 @@ module victim_path (
 
     sram_1r1w_32x46 u_victim_lane (
       .clk(clk),
+      .test_enable(test_enable),
       .ren(group_read[BEAT][GROUP]),
       .raddr(group_drain_line[GROUP]),
       .rdata(lane_word[lane]),
