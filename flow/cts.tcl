@@ -18,17 +18,32 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm $core_clock_port] getNet]
 
-# macro clock pins leave the tree until it is built
-set macro_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
+# macro clock gates leave the tree until it is built
+set macro_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set gate {}
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || [[$gate getMaster] getName] ne $clock_gate_master ||
+        [[$gate findITerm CLK] getNet] ne $clock_net} {
+      error "[$inst getName]/$pin is not driven by a clock gate on the core clock"
+    }
+    dict lappend macro_gates $inst $gate
   }
 }
-foreach iterm $macro_pins {
-  $iterm disconnect
+dict for {macro gates} $macro_gates {
+  foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+  }
 }
-puts "macro clock pins taken off the tree: [llength $macro_pins]"
+puts "macro clock gates taken off the tree: [llength [concat {*}[dict values $macro_gates]]]"
 
 # trunk positions from the macro groups
 # Each group gets a tap at the joint of its fill and victim columns, on a line just south
@@ -203,11 +218,10 @@ set_dont_touch [get_nets $trunk_names]
 # setup slack, most of it on clock gate enables.
 clock_tree_synthesis -max_skew $leaf_max_skew -buf_list $clock_buffers -root_buf $trunk_buffer
 
-# macro clock pins on a chain of buffers from the tap of their group
+# macro clock gates on a chain of buffers from the tap of their group
 # The chain is lengthened or shortened until the macro is clocked within a few ps of the
 # median register latency. Hung on a leaf net of the register tree, the two 25 fF clock
-# pins made that leaf up to 500 ps late. A chain from the trunk also keeps clock gates,
-# whose enables would stop the macro, out of its clock path.
+# pins made that leaf up to 500 ps late.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -225,19 +239,12 @@ set target [lindex $flop_latencies [expr {[llength $flop_latencies] / 2}]]
 puts [format "register clock latency: %.1f to %.1f ps, median %.1f ps" \
   [lindex $flop_latencies 0] [lindex $flop_latencies end] $target]
 
-set macros {}
-foreach iterm $macro_pins {
-  set inst [$iterm getInst]
-  if {[lsearch -exact $macros $inst] < 0} {
-    lappend macros $inst
-  }
-}
+set macros [dict keys $macro_gates]
 set chain_master [$db findMaster $macro_chain_buffer]
-set last_master [$db findMaster $macro_clock_buffer]
 set halo [expr {round($macro_halo * $dbu)}]
 set chains [dict create]
 
-# a chain is the list of its buffers from the tap on, the last one driving the macro
+# a chain is the list of its buffers from the tap on, the last one driving the macro's gates
 proc place_beside {inst macro} {
   global halo
   lassign [[$macro findITerm [lindex $::macro_clock_pins 0]] getAvgXY] - px py
@@ -251,22 +258,39 @@ proc place_beside {inst macro} {
   $inst setPlacementStatus PLACED
 }
 
+proc chain_inputs {macro} {
+  global chains macro_gates
+  set chain [dict get $chains $macro]
+  if {[llength $chain] > 0} {
+    return [list [[lindex $chain 0] findITerm A]]
+  }
+  set pins {}
+  foreach gate [dict get $macro_gates $macro] {
+    lappend pins [$gate findITerm CLK]
+  }
+  return $pins
+}
+
+# the spines are held against the tree builder, so a chain lets go of its spine while it changes
 proc lengthen {macro} {
   global block chains chain_master
-  set chain [dict get $chains $macro]
-  set head [lindex $chain 0]
-  set input [$head findITerm A]
-  set source [$input getNet]
-  set name "[$macro getName]_clock_[llength $chain]"
+  set inputs [chain_inputs $macro]
+  set source [[lindex $inputs 0] getNet]
+  set held [$source isDoNotTouch]
+  $source setDoNotTouch 0
+  set name "[$macro getName]_clock_[llength [dict get $chains $macro]]"
   set inst [odb::dbInst_create $block $chain_master $name]
   place_beside $inst $macro
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
-  $input disconnect
-  $input connect $net
+  foreach input $inputs {
+    $input disconnect
+    $input connect $net
+  }
   [$inst findITerm A] connect $source
   [$inst findITerm Y] connect $net
-  dict set chains $macro [concat [list $inst] $chain]
+  $source setDoNotTouch $held
+  dict set chains $macro [concat [list $inst] [dict get $chains $macro]]
 }
 
 proc shorten {macro} {
@@ -275,27 +299,35 @@ proc shorten {macro} {
   set head [lindex $chain 0]
   set source [[$head findITerm A] getNet]
   set net [[$head findITerm Y] getNet]
-  set next [[lindex $chain 1] findITerm A]
-  $next disconnect
-  $next connect $source
+  set held [$source isDoNotTouch]
+  $source setDoNotTouch 0
+  foreach load [$net getITerms] {
+    if {$load ne [$head findITerm Y]} {
+      $load disconnect
+      $load connect $source
+    }
+  }
+  $source setDoNotTouch $held
   odb::dbInst_destroy $head
   odb::dbNet_destroy $net
   dict set chains $macro [lrange $chain 1 end]
 }
 
+# the gates start on the spine ahead of their group's tap, and buffers go in ahead of them
+# On the tap itself, the X1 gates clocked their macros 40 to 51 ps after the median register.
+set gate_master [$db findMaster $macro_gate_master]
 foreach macro $macros {
   lassign [[$macro findITerm [lindex $macro_clock_pins 0]] getAvgXY] - px py
   set tap [lindex $taps [nearest_tap $px]]
-  set inst [odb::dbInst_create $block $last_master "[$macro getName]_clock"]
-  place_beside $inst $macro
-  [$inst findITerm A] connect $tap
-  set net [odb::dbNet_create $block "[$macro getName]_clock_net"]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  foreach pin $macro_clock_pins {
-    [$macro findITerm $pin] connect $net
+  set spine [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
+  $spine setDoNotTouch 0
+  foreach gate [dict get $macro_gates $macro] {
+    $gate swapMaster $gate_master
+    place_beside $gate $macro
+    [$gate findITerm CLK] connect $spine
   }
-  dict set chains $macro [list $inst]
+  $spine setDoNotTouch 1
+  dict set chains $macro {}
 }
 global_connect
 
@@ -305,8 +337,11 @@ proc macro_offsets {} {
   estimate_parasitics -placement
   set offsets [dict create]
   dict for {macro chain} $chains {
-    set pin [get_pins "[$macro getName]/[lindex $macro_clock_pins 0]"]
-    dict set offsets $macro [expr {[get_property $pin arrival_max_rise] - $target}]
+    set latest {}
+    foreach name $macro_clock_pins {
+      lappend latest [get_property [get_pins "[$macro getName]/$name"] arrival_max_rise]
+    }
+    dict set offsets $macro [expr {[tcl::mathfunc::max {*}$latest] - $target}]
   }
   return $offsets
 }
@@ -323,7 +358,7 @@ for {set round 0} {$round < $macro_rounds} {incr round} {
         lengthen $macro
       }
       incr changed
-    } elseif {$off > $macro_tolerance && [llength [dict get $chains $macro]] > 1} {
+    } elseif {$off > $macro_tolerance && [llength [dict get $chains $macro]] > 0} {
       shorten $macro
       incr changed
     }

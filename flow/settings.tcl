@@ -171,8 +171,8 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trunk_ndr {width *2 spacing *2}
 set macro_clock_pins {rclk wclk}
-set macro_clock_buffer BUFx16f_ASAP7_75t_R
 set macro_chain_buffer BUFx2_ASAP7_75t_R
+set macro_gate_master ICGx4_ASAP7_75t_L
 set macro_step_delay 25.0
 set macro_tolerance 12.0
 set macro_rounds 8
