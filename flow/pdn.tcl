@@ -10,6 +10,9 @@ global_connect
 set_voltage_domain -power $power_net -ground $ground_net
 
 # core grid: rails, M5 to M9 straps with the block pins on M9
+# The block is fed at its M9 straps. With M9 every 27 um and M8 every 13.5 um, a macro's
+# current ran up to 13 um along one M8 strap to reach M9, 22 of the 34.5 mV of drop at the
+# worst macro in the fourth sign-off run; M8 every 6.75 um and M9 every 13.5 um share it out.
 define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

@@ -130,8 +130,8 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.6}
 set strap_m6 {width 0.16 spacing 0.096 pitch 5.4 offset 1.2}
 set strap_m7 {width 0.544 spacing 0.5 pitch 13.5 offset 5.0}
-set strap_m8 {width 1.6 spacing 1.0 pitch 13.5 offset 3.0}
-set strap_m9 {width 1.6 spacing 1.0 pitch 27.0 offset 5.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 6.75 offset 3.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 13.5 offset 5.0}
 set macro_strap_m5 {width 0.12 spacing 0.42 pitch 1.08 offset 0.3}
 set macro_strap_m6 {width 0.16 spacing 0.224 pitch 1.08 offset 0.3}
 set macro_strap_m7 {width 0.544 spacing 0.5 pitch 3.04 offset 0.5}
