@@ -247,3 +247,23 @@ Changes after the plan
        ports see no change.
      - every bench run and the mutation test at ``2ff03d7``; sign-off slack
        in ``signoff-02`` and ``signoff-04`` (+44.2 ps at SS)
+   * - C4
+     - In the fourth whole sign-off run the 32 macros drew 234.8 of the
+       block's 256.2 mW at SS, because the macro's Liberty view charges
+       1.345 pJ on every edge of each clock pin and both clocks ran every
+       cycle. The static drop read 5.48% on VDD and 5.71% on VSS, against
+       2.5%.
+     - serious
+     - Each macro's read and write clocks pass their own clock gate in
+       ``sram_1r1w_32x46``, enabled by the macro's read and write enables,
+       with ``scan_en`` on the test enable. The macro acts only with an
+       enable high and holds its read data otherwise, so no stored or read
+       value changes. The layout gives the 64 gates the ICGx4 cell on
+       chains of their own, because the X1 cell drove a macro clock pin with
+       a 329 ps slew at SS, above the pin's 227 ps limit, and clocked the
+       macro 40 to 80 ps late.
+     - every bench run, each of which fails with a read gate on the write
+       enable, a write gate on the read enable, or a read gate one cycle
+       late; the power and ir checks of sign-off. No bench run fails with a
+       gate left open or its test enable tied low, because the macro model
+       ignores extra edges and no scan chain passes a macro.

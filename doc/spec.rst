@@ -570,7 +570,7 @@ Clocks, resets and scan
      - use
    * - ``clk``
      - 901 ps
-     - core domain, both clocks of every macro
+     - core domain, and both clocks of every macro through its own gates
    * - ``ring_clk``
      - 5 ns, asynchronous
      - ring node at the west end
@@ -598,10 +598,14 @@ chain 0 behind a lockup latch. Clock gates are ``clock_gate`` instances, with
 ``scan_en`` on the test enable, on the wide registers: the places of the
 output queues and the miss queues, the stage, park and replay registers, the
 R beat register, the victim capture registers, the table entries and the
-registered fill at the port (108 gates in all). No gate enable depends on an
-input port in the same cycle: a skid place of an output queue is written on
+registered fill at the port (108 gates), and the read and write clocks of
+every macro (64 gates). No gate enable depends on a
+ready input in the same cycle: a skid place of an output queue is written on
 every push at its tail, and the output register's payload gate opens on a
 possible load, with the ready input selecting new or held data behind it.
+Two valid inputs do reach gate enables in the same cycle, ``axi_rvalid`` at
+the R beat register and ``slc_victim_valid`` at the victim capture
+registers, within their port budgets.
 The ring flops' part of chain 0, like the end of every chain, never ends on
 a synchronizer's first stage.
 
@@ -629,6 +633,16 @@ through ``sram_1r1w_32x46``.
      - 43 of 46
      - 55
      - 32 data, 4 dirty and 7 check bits
+
+Each macro's read clock and write clock pass their own clock gate in
+``sram_1r1w_32x46``, enabled by the macro's read enable and write enable,
+so that a macro is clocked only in a cycle that reads or writes it. The
+macro reads and writes only with its enable high and holds its read data
+otherwise, so the gates change no stored or read value. Scan shift opens
+both gates through the test enable. The macro's Liberty view charges
+1.345 pJ on every edge of each clock pin, and with free-running clocks the
+32 macros took 234.8 of the block's 256.2 mW at SS in the workload (the
+fourth whole sign-off run).
 
 Unused write bits are tied low and ``wmask_in`` is tied high. The platform's
 simulation model has unusable ports, so the project keeps its own behavioural
@@ -818,16 +832,21 @@ grid script builds. Each pitch is that of a VDD and VSS pair.
      - M8
    * - M8
      - 1.6 um
-     - 13.5 um
+     - 6.75 um
      - M9
    * - M9, with the block's supply pins
      - 1.6 um
-     - 27.0 um
+     - 13.5 um
      -
    * - M5 over each macro
      - 0.12 um
      - 1.08 um
      - the macro's M4 stripes and M6
+
+The block is fed at its M9 straps. With M8 every 13.5 um and M9 every
+27 um, a macro's current ran up to 13 um along one M8 strap to reach M9,
+which made 22 of the 34.5 mV of drop at the worst macro in the fourth whole
+sign-off run, so both pitches were halved.
 
 M6 and M8 both run horizontally, so the M7 straps join them. The macro grid
 has no halo, because the halos of two abutted macros overlap and would cut
@@ -857,9 +876,17 @@ Clock tree
 ``clk`` enters at mid-south and climbs to a trunk along the strip's centre
 line, routed on M6 and M7 over the blocks with a buffer in every channel. The
 trunk is balanced east and west and taps each group and the match cluster,
-whose local trees drive the flops and the macros' clock pins. Each macro's
-``rclk`` and ``wclk`` join the leaf net of the flops that drive its inputs,
-so that a macro input sees little skew from its own launch.
+whose local trees drive the flops.
+
+Each macro's ``rclk`` and ``wclk`` come from a clock gate of their own (see
+Memories). Both gates of a macro hang on a chain of buffers from the trunk
+spine ahead of the group's tap, and the flow lengthens or shortens each
+chain until the macro's clock pins lie within 12 ps of the median register
+latency. Hung on a leaf net of the register tree, the two 25 fF clock pins
+made that leaf up to 500 ps late. On the tap itself, the X1 gates clocked
+their macros 40 to 51 ps after the median register, so the flow gives the
+macro gates the ICGx4 cell of the LVT library and starts them one trunk
+level higher.
 
 .. list-table:: Insertion delay at SS
    :header-rows: 1
@@ -1041,6 +1068,28 @@ platform's default list bars, because buffers alone would exceed the limit.
 
 With BUFx2 alone and the macro clocks on their own branches, the macro inputs
 need about 110 ps each, which brings the total to about 9% of cell area.
+
+Hold repair in the flow aims at 12 ps at FF rather than zero. The block is
+instanced four times and timed flat at the top, where hold inside a block
+reads 4 to 6 ps worse than in the block alone, so sign-off must leave at
+least +6 ps at FF.
+
+.. list-table:: Hold margin of the flow
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - figure
+   * - hold at FF that sign-off must leave for the top
+     - 6.0 ps
+   * - flow's extraction against sign-off's at FF, ``route-06`` (+6.1 ps)
+       against ``signoff-04`` (+3.2 ps)
+     - 2.9 ps
+   * - loss from the global routes to detailed routing, ``route-06``
+       (+8.5 ps after the repair on global routes, +6.1 ps routed)
+     - 2.4 ps
+   * - sum 11.3 ps, margin rounded up
+     - 12 ps
 
 Protocol models
 ---------------
