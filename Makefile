@@ -42,23 +42,40 @@ LAYOUT_FINAL_TARGET ?= $(if $(LAYOUT_DIR),final)
 signoff: $(SYNTH_NETLIST) $(LAYOUT_FINAL_TARGET)
 	$(SIGNOFF) $(SIGNOFF_CONFIG)
 
+# runs of a part of sign-off each write to a folder of their own
 early: $(EARLY_INPUT)
-	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
 
 signoff-sources:
-	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/sources
 
 # continuous integration
-CI_STEPS := signoff-sources synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) early equiv $(FLOORPLAN_CHECK_TARGET) \
-    $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET) $(LAYOUT_FINAL_STEPS) $(GATESIM_STEPS) $(ROUTED_EQUIV_STEPS)
+# The source checks share no file with the layout, so they run beside the other steps, which
+# run in order. The early run judges the final layout's constraints.
+CI_BESIDE := signoff-sources
+CI_STEPS := synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) equiv $(FLOORPLAN_CHECK_TARGET) \
+    $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET) $(LAYOUT_FINAL_STEPS) early $(GATESIM_STEPS) $(ROUTED_EQUIV_STEPS)
 CI_DIR := build/ci
 
 ci:
+	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
+	@for step in $(CI_BESIDE); do \
+	    { $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; echo $$? > $(CI_DIR)/$$step.status; } & \
+	done; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); tail -n 3 $(CI_DIR)/$$step.log; \
+	    else \
+	        failed=$$((failed + 1)); tail -n 40 $(CI_DIR)/$$step.log; echo "FAILED: $$step"; \
+	    fi; \
+	done; \
+	wait; \
+	for step in $(CI_BESIDE); do \
+	    echo "== $$step"; \
+	    if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0 ]; then \
 	        passed=$$((passed + 1)); tail -n 3 $(CI_DIR)/$$step.log; \
 	    else \
 	        failed=$$((failed + 1)); tail -n 40 $(CI_DIR)/$$step.log; echo "FAILED: $$step"; \
