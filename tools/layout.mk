@@ -17,7 +17,7 @@ LAYOUT_PLACED_TARGET := place
 LAYOUT_ROUTED_TARGET := route
 FLOORPLAN_CHECK_TARGET := check-floorplan
 LAYOUT_FINAL_STEPS := final clock-report cell-mix
-EARLY_INPUT := $(LAYOUT_DIR)/4_place.def
+EARLY_INPUT := $(LAYOUT_DIR)/final.def
 
 # the routed block that make signoff builds first
 LAYOUT_FINAL_TARGET := $(LAYOUT_DIR)/final.gds
