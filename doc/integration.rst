@@ -1,0 +1,767 @@
+Rottnest-MSHR integration notes
+===============================
+
+Rottnest-MSHR (``rottnest_mshr``) is delivered as a hard block, one for each
+of the four L2 slices. Each instance lies between its slice's data array to
+the north and the slice's mesh stop to the south. These notes give what the
+slice owner needs to place, connect, power and time it. The behaviour at the
+ports is specified in *Rottnest-MSHR interface*, and the design of the block
+in *Rottnest-MSHR specification*.
+
+Layout figures come from the run ``route-06`` (flow ``c02c914``, RTL
+``2ff03d7``) and the hand-off views written from it, unless a row names
+another run. Since that run the RTL gates each macro's clocks and the flow
+halves the pitch of the M8 and M9 straps, so a new layout is being built.
+The figures that depend on the layout (supply pins, timing views, clock
+latencies, power and drop) must then be taken from the new layout's runs
+by the same make targets.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - figure
+   * - die (abstract ``SIZE``)
+     - 376.92 x 65.07 um, 24,526.2 um2
+   * - core, inset 1.08 um from the die edges
+     - 374.76 x 62.91 um (233 rows of 6,940 sites)
+   * - origin
+     - south-west corner of the die at (0, 0)
+   * - abstract class
+     - ``BLOCK``
+   * - orientation
+     - R0 only
+
+The block is placed unrotated, with its long edges to the north and south.
+The north pins follow the bank order of the data array and the south pins
+follow the north pins lane by lane, so a mirrored or rotated instance meets
+neither the banks nor the AXI lanes of the mesh stop.
+
+Pins
+----
+
+Each signal pin is a rectangle 0.024 um wide that reaches 0.5 um into the
+block from its edge. Pins stand 0.144 um apart (three routing tracks), and
+each bus runs in ascending bit order from west to east, or from south to
+north on the west edge. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - north
+     - M5
+     - 1,349
+     - the ``slc_*`` ports
+   * - south
+     - M5
+     - 728
+     - the ``axi_*`` ports, ``clk`` and ``rst_n``
+   * - west
+     - M4
+     - 69
+     - ``ring_*`` and scan ports
+   * - M9 straps
+     - M9
+     - 2 nets
+     - ``VDD`` and ``VSS`` (see `Power grid`_)
+
+Line data is carried in eight lane groups, each a column under one bank pair
+of the data array. Group ``k`` carries lanes ``k`` and ``k+8`` of
+``slc_fill_data``, ``slc_victim_data`` and ``slc_victim_mask`` on the north
+edge, lane ``k`` in its west half and lane ``k+8`` in its east half. The north
+lanes therefore run 0, 8, 1, 9 and so on to 7, 15 from west to east, the bank
+order of the data array. Within a lane the fill and victim data bits
+alternate, and the mask bit of each byte follows the 16 pins of that byte.
+Below each group, on the south edge, lie the pins of AXI beat lane ``k``
+(``axi_rdata``, ``axi_wdata`` and ``axi_wstrb`` in the same pattern), which
+carries lane ``k`` in the first beat and lane ``k+8`` in the second.
+
+.. list-table:: Lane groups (pin centres, um from the west edge)
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - group
+     - lanes
+     - north, 136 pins
+     - south, 68 pins
+   * - 0
+     - 0, 8
+     - 11.48 to 30.92
+     - 16.38 to 26.03
+   * - 1
+     - 1, 9
+     - 51.66 to 71.10
+     - 56.56 to 66.20
+   * - 2
+     - 2, 10
+     - 91.84 to 111.28
+     - 96.73 to 106.38
+   * - 3
+     - 3, 11
+     - 132.01 to 151.45
+     - 136.91 to 146.56
+   * - 4
+     - 4, 12
+     - 225.47 to 244.91
+     - 230.36 to 240.01
+   * - 5
+     - 5, 13
+     - 265.64 to 285.08
+     - 270.54 to 280.19
+   * - 6
+     - 6, 14
+     - 305.82 to 325.26
+     - 310.72 to 320.36
+   * - 7
+     - 7, 15
+     - 346.00 to 365.44
+     - 350.89 to 360.54
+
+The control pins lie at the middle of the long edges, between groups 3 and
+4, and the ring and scan pins at the west end.
+
+.. list-table:: Control, clock, ring and scan pins (pin centres, um)
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - edge
+     - ports, in order
+     - span
+   * - north
+     - ``slc_fill_*`` other than data (with ``slc_fill_ready``),
+       ``slc_miss_*``, ``slc_victim_*`` other than data and mask
+     - x = 169.74 to 207.18
+   * - south
+     - ``axi_ar*``, ``axi_r*`` other than data
+     - x = 175.50 to 188.32
+   * - south
+     - ``clk``, ``rst_n``
+     - x = 188.46 (the die's centre line), 188.60
+   * - south
+     - ``axi_aw*``, ``axi_w*`` other than data and strobe, ``axi_b*``
+     - x = 188.75 to 201.85
+   * - west
+     - ``scan_in``, ``scan_en``, ``ring_clk``, ``ring_in_data``,
+       ``ring_in_valid``, ``ring_out_data``, ``ring_out_valid``,
+       ``ring_rst_n``, ``scan_out``, from south to north
+     - y = 27.66 to 37.45
+
+The exact shapes are those of the abstract, which ``make views-check`` holds
+to the final DEF and GDS.
+
+Layers and keep-outs
+--------------------
+
+The block routes its signals on M2 to M7 (clocks on M4 to M7) and uses M1,
+M2 and M5 to M9 for its power grid. The abstract obstructs M1 to M9, and the
+threshold-voltage implant layers, over the whole outline. No routing layer
+over the block is left to the top. Top-level signal wires end at the pins on
+the block's edges, on the pin's layer, and the top's supply meets the M9
+pins. Note that the obstructions also cover the pin shapes, as the abstract
+writer draws them.
+
+Power grid
+----------
+
+``VDD`` and ``VSS`` are vertical M9 straps, 1.6 um wide, that run from
+y = 1.071 um to y = 63.999 um. The top must connect to all straps of both
+nets. Inside the block the M9 straps feed horizontal M8 straps, which reach
+the M7, M6 and M5 straps over the cells and the M5 straps over each macro,
+down to the M1 and M2 rails.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ``route-06``
+     - flow since ``4799da1``
+   * - straps of each net
+     - 14
+     - from the new layout's abstract
+   * - pitch of each net
+     - 27.0 um
+     - 13.5 um
+   * - first ``VSS`` strap
+     - x = 5.28 to 6.88 um
+     - same offset
+   * - first ``VDD`` strap
+     - x = 7.88 to 9.48 um
+     - same offset
+   * - next strap of a net
+     - 27.0 um east of the last
+     - 13.5 um east of the last
+   * - M8 straps below, pitch
+     - 13.5 um
+     - 6.75 um
+
+Static drop and power
+---------------------
+
+The static drop limit is 2.5% of 0.63 V (15.75 mV) on each rail at SS. The
+specification gives the whole of it to the block, measured from its M9 pins,
+so any drop in the top's grid down to those pins adds to the block's and has
+no share of the limit. The macros have no power model. Sign-off counts each
+macro at its Liberty internal power plus the requirements' 1.2 mW, 7.3 mW in
+all, and draws it at one node.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - layout
+     - power at the workload, SS
+     - drop on ``VDD``
+     - drop on ``VSS``
+   * - ``route-06`` (run ``signoff-04``)
+     - 256.2 mW, 234.8 mW of it in the macros
+     - 5.48%
+     - 5.71% (36.0 mV at a victim macro)
+   * - layout with gated macro clocks
+     - from its whole sign-off run
+     - from the same run
+     - from the same run
+
+The drop of ``route-06`` misses the limit and stands in the pending list of
+sign-off. The workload is the testbench's sustained run, one fill and one
+writeback every two cycles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - clock
+     - period
+     - pin
+     - use
+   * - ``clk``
+     - 901 ps
+     - south, M5, x = 188.46 um, 3.99 fF at SS
+     - core domain and both clocks of the macros
+   * - ``ring_clk``
+     - 5 ns
+     - west, M4, y = 30.11 um, 3.28 fF at SS
+     - register ring node at the west end
+   * - both, scan shift
+     - 10 ns
+     - as above
+     - mode ``shift``
+
+``ring_clk`` is asynchronous to ``clk``. The only crossings are inside the
+block and pass two-flop synchronizers, so the top must not time any path
+between the two clocks. In scan shift the tester drives both clocks at
+100 MHz, and the lockup latch of chain 0 lets either clock lead.
+
+The timing views carry the clock latency inside the block as clock tree arcs
+of each clock pin. At an ideal edge the core clock reaches the first and last
+register 256.9 and 318.9 ps after the pin at SS, and 154.3 and 195.9 ps at
+FF. The ring clock takes 42.2 to 48.5 ps at SS and 27.0 to 30.9 ps at FF. A
+40 ps edge at the pin adds about 11 ps at SS and 7 ps at FF.
+
+Port timing
+-----------
+
+The requirements give each interface an external delay, which the block's
+constraints count from the mean clock arrival at the block's port
+registers. The top therefore clocks its port registers for the block at the
+latency of the table below, and the remainder of the period is the block's.
+
+.. list-table:: External budgets
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - outside the block
+     - period
+   * - ``slc_*``
+     - 360 ps
+     - 901 ps
+   * - ``axi_*``
+     - 450 ps
+     - 901 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 2.5 ns
+     - 5 ns
+   * - ``scan_en``, ``scan_in[15:1]``, ``scan_out``
+     - 270 ps (30%)
+     - 901 ps
+   * - ``scan_in[0]``
+     - 1.5 ns (30%)
+     - 5 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - bounded to 901 ps inside, no hold check
+     -
+
+Clock latency at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the clock arrival at the registers behind each port, from an
+ideal edge at the block's clock pin, with 5% variation early and late and
+the extracted wires of ``route-06``. For an input it counts all registers
+and clock-gate enables that check the input, and for an output the register
+that launches it. The ready and valid inputs also drive clock-gate enables,
+whose gates are clocked ahead of the flops, and that gives their earlier
+early figure. ``make port-latency LAYOUT_RUN=route-06`` writes the table of
+every port bit to ``build/integration/port_latency.route-06.rpt``.
+
+.. list-table:: Clock arrival at the port registers, ``route-06`` (ps)
+   :header-rows: 1
+   :widths: 30 10 15 15 15 15
+
+   * - ports
+     - clock
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - ``slc_*`` outputs
+     - ``clk``
+     - 247.5
+     - 322.5
+     - 148.8
+     - 199.4
+   * - ``slc_*`` inputs other than below
+     - ``clk``
+     - 247.7
+     - 328.4
+     - 149.3
+     - 199.8
+   * - ``slc_fill_ready``
+     - ``clk``
+     - 185.7
+     - 322.5
+     - 119.8
+     - 199.4
+   * - ``slc_miss_valid``, ``slc_miss_level``
+     - ``clk``
+     - 185.7
+     - 328.4
+     - 119.3
+     - 199.8
+   * - ``slc_victim_valid``, ``slc_victim_level``
+     - ``clk``
+     - 166.6
+     - 323.0
+     - 106.0
+     - 198.7
+   * - ``axi_*`` outputs
+     - ``clk``
+     - 248.2
+     - 321.6
+     - 147.3
+     - 195.7
+   * - ``axi_*`` inputs other than below
+     - ``clk``
+     - 249.5
+     - 321.8
+     - 148.3
+     - 194.7
+   * - ``axi_awready``, ``axi_wready``
+     - ``clk``
+     - 162.3
+     - 321.6
+     - 101.2
+     - 196.5
+   * - ``axi_arready``, ``axi_rvalid``
+     - ``clk``
+     - 186.4
+     - 319.4
+     - 117.6
+     - 195.7
+   * - ``rst_n``
+     - ``clk``
+     - 266.3
+     - 309.0
+     - 165.7
+     - 191.3
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
+     - ``ring_clk``
+     - 41.8
+     - 50.9
+     - 26.4
+     - 32.4
+   * - ``scan_in[0]``
+     - ``ring_clk``
+     - 42.1
+     - 50.3
+     - 26.5
+     - 31.3
+   * - ``scan_in[15:1]``, ``scan_out``
+     - ``clk``
+     - 244.4
+     - 307.2
+     - 147.7
+     - 182.6
+   * - ``scan_en``, all flops and clock gates
+     - both
+     - 41.8
+     - 334.8
+     - 26.4
+     - 205.7
+
+The constant outputs (``axi_arlock``, ``axi_arburst``, ``axi_arcache``,
+``axi_arlen``, ``axi_arprot``, ``axi_arsize``, the same ``axi_aw*`` ports,
+``axi_araddr[5:0]``, ``axi_awaddr[5:0]`` and the upper two bits of each
+``axi_*qos``) are driven by tie cells and have no register.
+
+Requirements at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing views give each input a setup and a hold requirement and each
+output a clock-to-output delay, all counted from an ideal edge at the
+block's clock pin. The table holds the worst of each interface at a 20 ps
+input transition and a 5 fF load, from the block's own timing of
+``route-06`` without variation, which the views match (see `Hand-off
+views`_). Because the clock reaches the port registers about 300 ps after
+the pin at SS, the hold requirements are large and the setup requirements
+small or negative. A top that clocks its port registers at about the
+latency of the table above sees them as ordinary margins again.
+
+.. list-table:: Inputs (ps, worst of the interface)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``slc_*``
+     - 105.0
+     - 221.0
+     - 65.8
+     - 134.2
+   * - ``axi_*``
+     - 16.6
+     - 199.1
+     - -4.2
+     - 134.9
+   * - ``ring_in_*`` (to ``ring_clk``)
+     - 412.8
+     - -7.3
+     - 192.0
+     - 2.3
+   * - ``scan_in[0]`` (to ``ring_clk``)
+     - 37.2
+     - -1.1
+     - 12.5
+     - 8.2
+   * - ``scan_in[15:1]``
+     - -109.0
+     - 205.6
+     - -85.6
+     - 132.8
+   * - ``rst_n`` (recovery)
+     - -222.1
+     - none
+     - -144.3
+     - none
+   * - ``ring_rst_n`` (recovery, to ``ring_clk``)
+     - 13.1
+     - none
+     - 1.1
+     - none
+
+.. list-table:: Outputs (ps, worst of the interface)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - ports
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - ``slc_*``
+     - 411.9
+     - 666.2
+     - 231.3
+     - 373.2
+   * - ``axi_*``
+     - 397.5
+     - 586.7
+     - 226.8
+     - 319.3
+   * - ``ring_out_*`` (from ``ring_clk``)
+     - 183.7
+     - 227.1
+     - 96.3
+     - 113.2
+   * - ``scan_out``
+     - 411.1
+     - 506.4
+     - 229.6
+     - 269.1
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin. Each passes a reset
+synchronizer of three stages in its domain, so its timing at the pin is
+only bounded (901 ps from the pin to the synchronizer) and has no hold
+relation to either clock. The full rules are in *Rottnest-MSHR interface*
+(Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - reset
+     - clears
+     - length
+     - first transfer
+   * - ``rst_n`` alone
+     - the core domain: all entries, queues, counters and core registers
+       (``STATUS.core_reset_seen`` is set)
+     - low for at least 4 rising edges of a running ``clk``
+     - in the cycle that starts at the 4th ``clk`` edge after release
+   * - ``ring_rst_n`` alone
+     - the ring node and its half of the register handshake
+     - low for at least 4 rising edges of a running ``ring_clk``
+     - a ring frame from the 4th ``ring_clk`` edge after release
+
+The slice and the AXI fabric must be reset together with ``rst_n``, because
+outstanding AXI transactions cannot survive a reset of one side. The ring
+keeps running through a core reset and answers core register accesses with
+status 1 until it sees the core domain released. Both resets are held
+inactive while the scan chains shift.
+
+Register ring
+-------------
+
+The ring ports are on the west edge and run on ``ring_clk``. The four
+instances in the SoC form one ring, ``ring_out_valid`` and
+``ring_out_data`` of each instance driving ``ring_in_valid`` and
+``ring_in_data`` of the next, with the ring controller closing the loop. A
+request reaches instance ``h`` along the ring with hop count ``h``, so the
+instances need no strap pins. Each node delays the ring by one ``ring_clk``
+cycle, and the ring ports are registered at the pin with 2.5 ns of the 5 ns
+period outside the block.
+
+Scan
+----
+
+The block holds 16 scan chains of the 15,330 flops, balanced by length and
+stitched by location. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. In shift mode ``scan_en`` is high, both clocks run at
+100 MHz and both resets are held inactive. ``scan_en`` is also the test
+enable of the clock gates, which are all open while the chains shift. In
+functional mode ``scan_en`` must be held low.
+
+.. list-table:: Chains of ``route-06``
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - chains
+     - flops
+     - content
+   * - 0
+     - 958
+     - 74 ``ring_clk`` flops, the lockup latch ``scan_lockup_ring``
+       (DLLx1), then 884 ``clk`` flops
+   * - 1 to 6, 8 to 14
+     - 958
+     - ``clk`` flops
+   * - 7, 15
+     - 959
+     - ``clk`` flops
+
+Chains 7 and 15 of ``route-06`` invert the data between ``scan_in`` and
+``scan_out``, and the others do not. The scan flops have only an inverted
+output and the shift paths hold repair inverters, so the inversion of each
+chain changes from layout to layout. The chain trace of ``make scan-flush``
+reports it for each routed netlist.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views`` from the final
+database, with ``flow/views.tcl`` (unchanged since ``25960d9``) and
+``constraints/views.sdc`` (unchanged since ``4760e27``). The views listed
+here were written from the database of ``route-06`` (sha256 ``37041a9f``).
+``make views-check`` compares them with the layout and with the block's own
+timing, and both of its checks were seen to fail on an altered copy of a
+view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - view (sha256)
+     - made from
+     - checked by
+   * - ``rottnest_mshr.gds``
+     - a link to the final GDS of ``route-06``
+     - one top cell, whose outline is the die, and each pin a labelled pin
+       shape on its layer, as in the abstract
+   * - ``rottnest_mshr.lef`` (``14ef1082``)
+     - the abstract writer of the router, with obstructions on all layers
+       that the block uses
+     - 2,146 signal pins and 2 supply pins, each on the side and layer and
+       with the shape of the final DEF, obstructions over the whole outline
+       on M1 to M7, supply pins on M9, size equal to the die
+   * - ``rottnest_mshr.v`` (``487adb94``)
+     - the final netlist without filler and tap cells
+     - 2,146 ports, linked by the open timer, all loaded nets annotated by
+       the parasitics
+   * - ``rottnest_mshr.slow.lib`` (``b9a26dfd``), ``rottnest_mshr.fast.lib``
+       (``9cb09160``)
+     - one session a corner, with that corner's libraries alone,
+       ``constraints/views.sdc`` and the corner's parasitics
+     - all pins against the block's own timing on the same netlist and
+       parasitics (below), and the fast clock-to-output below the slow one
+       at all timed outputs
+   * - ``rottnest_mshr.slow.spef`` (``8145907d``), ``rottnest_mshr.fast.spef``
+       (``6a7399fb``)
+     - extraction of the final database with the kit's rules, one session a
+       corner
+     - read back onto the netlist
+   * - ``rottnest_mshr.func.sdc``, ``rottnest_mshr.shift.sdc``
+     - the block's constraints of each mode as the router writes them, with
+       the port delays resolved to a reference register
+     - not checked
+
+``constraints/views.sdc`` holds the clocks, ``scan_en`` held low and the
+extra 5% derate of the macros' typical view. It leaves out drive, load, port
+delays, clock uncertainty and the common variation, which the instancing
+level applies, and it has no ``set_driving_cell``, whose delay the view
+writer would add to all arcs.
+
+Using the timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The timing views must be used with propagated clocks. With an ideal clock
+the timer takes the block's clock tree arcs off all arcs, so the block's
+latency disappears from its ports. Each output has two clock-to-output arcs,
+the early one marked with ``sdf_cond : "1'b1"``, and a timer takes the
+smaller for hold and the larger for setup. An output pin's capacitance is
+the block's wire to the pin (up to 4.3 fF), and the delay tables start
+at that load, so the top adds only its wire and loads. The views hold
+the functional mode. ``scan_en`` has no arc, and shift-mode timing of the
+block rests on its sign-off in that mode.
+
+Liberty against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each view was instanced alone and clocked at its pins, and each port was
+timed at zero external delay from its clock, bare (0 ps transition, no
+load) and loaded (20 ps, 5 fF). The block's netlist and parasitics were
+timed the same way with ``constraints/views.sdc``, one corner and load a
+session. 8,336 checks were compared at each corner. A view may be kinder
+than the block (a larger slack) by at most 1 ps, the size of the table
+interpolation, and no view was kinder by more than 0.27 ps. The views are
+pessimistic at some inputs by up to 22 ps.
+
+.. list-table:: Largest difference, view slack minus block slack (ps)
+   :header-rows: 1
+   :widths: 16 28 14 14 14 14
+
+   * - ports
+     - check
+     - SS largest
+     - SS kindest
+     - FF largest
+     - FF kindest
+   * - ``slc_*``
+     - setup at input
+     - -19.51
+     - +0.14
+     - -10.19
+     - +0.04
+   * - ``slc_*``
+     - hold at input
+     - -22.01
+     - +0.17
+     - -11.13
+     - +0.10
+   * - ``slc_*``
+     - clock to output
+     - -1.26
+     - +0.27
+     - -0.60
+     - +0.13
+   * - ``axi_*``
+     - setup at input
+     - -0.45
+     - +0.10
+     - -0.22
+     - +0.03
+   * - ``axi_*``
+     - hold at input
+     - -9.33
+     - +0.12
+     - -2.77
+     - +0.07
+   * - ``axi_*``
+     - clock to output
+     - -1.03
+     - +0.18
+     - -0.54
+     - +0.05
+   * - ``ring_*``
+     - setup and hold at input
+     - -13.66
+     - +0.03
+     - -6.31
+     - +0.02
+   * - ``ring_*``
+     - clock to output
+     - -0.19
+     - -0.02
+     - -0.13
+     - +0.01
+   * - ``scan_*``
+     - setup and hold at input
+     - +0.12
+     - +0.12
+     - -0.05
+     - +0.04
+   * - ``scan_*``
+     - clock to output
+     - -0.86
+     - +0.15
+     - -0.46
+     - +0.01
+   * - ``rst_n``
+     - recovery at input
+     - +0.04
+     - +0.04
+     - 0.00
+     - 0.00
+
+A copy of the slow view with the late clock-to-output arc of
+``axi_arvalid`` made 20 ps faster failed at 18.62 ps (bare) and 19.08 ps
+(loaded). A copy of the abstract with ``slc_fill_valid`` moved to M6,
+``axi_rdata[3]`` moved one track east and the M3 obstruction cut to half the
+outline failed with 7 findings.
+
+Not checked
+-----------
+
+* The kit's extraction rules hold one model, so the slow and fast SPEF carry
+  the same parasitics, and the views differ only by their cell libraries.
+* The macros have a typical timing view only, so the clock latency at their
+  pins and the timing of paths through them are estimates at both corners.
+  No port arc of the views passes through a macro, because every port is
+  registered at the pin.
+* The views were compared with the block only at the two conditions above.
+  Other transitions and loads rest on the tables' interpolation.
+* No top level has instanced the views. Flat timing of four instances, hold
+  at a top against the views, and a top-level route to the pins under the
+  abstract's obstructions were not tried.
+* The abstract and the GDS were not run through DRC or LVS as part of a top.
+* The constraints of each mode written with the views were not checked.
+* The port latencies and the requirements at the pins are those of
+  ``route-06``, before the macro clocks were gated. The power and drop of
+  ``route-06`` do not hold for the gated layout.
