@@ -27,6 +27,7 @@ all: synth
 include tools/tools.mk
 -include tools/gatesim.mk
 -include tools/routed.mk
+-include tools/views.mk
 -include model/model.mk
 -include pictures.mk
 
@@ -55,7 +56,8 @@ signoff-sources:
 # run in order. The early run judges the final layout's constraints.
 CI_BESIDE := signoff-sources
 CI_STEPS := synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) equiv $(FLOORPLAN_CHECK_TARGET) \
-    $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET) $(LAYOUT_FINAL_STEPS) early $(GATESIM_STEPS) $(ROUTED_EQUIV_STEPS)
+    $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET) $(LAYOUT_FINAL_STEPS) early $(GATESIM_STEPS) $(ROUTED_EQUIV_STEPS) \
+    $(VIEWS_CHECK_STEPS)
 CI_DIR := build/ci
 
 ci:
