@@ -179,7 +179,7 @@ set macro_rounds 8
 set clock_gate_master ICGx1_ASAP7_75t_R
 set leaf_max_skew 30
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_margin 12
+set hold_margin 16
 # hold repair names the buffers it inserts with this prefix
 set hold_buffer_pattern hold*
 
