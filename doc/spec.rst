@@ -860,15 +860,32 @@ pins. Each macro draws 1.2 mW / 0.63 V = 1.9 mA, 61 mA for all 32. With M5
 straps over a macro at 1.08 um pitch (5 per net), each net reaches the 11
 stripes through 55 cuts, about 35 uA per cut.
 
-A static drop analysis of the placed block at 75.7 mW, of which 38.4 mW is
-in the macros, gives 8.6 mV on VDD and 10.2 mV on VSS (1.4% and 1.6%). The
-first grid, with M5 and M6 every 10.8 um, M7 every 27 um and a halo around
-the macros, gave 39 mV (6.2%). Its M6 runs between M7 straps were long, the
-rails beside the macro blocks reached their nearest M5 strap up to 9 um away,
-and the halos cut the macro straps next to the edge that two abutted macros
-share. These figures
-are estimates from placement with the macros' assumed power. The drop is
-judged by the sign-off ir check at SS on the routed block.
+Sign-off judges each macro at its Liberty view's internal power plus
+the limits' 1.2 mW, and draws a macro's current at its centre. The drop is
+judged by its ir check at SS on the routed block.
+
+.. list-table:: Static drop at SS in sign-off
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - layout
+     - power
+     - VDD
+     - VSS
+   * - ``route-06``, macro clocks free, M8 every 13.5 um, M9 every 27 um
+       (``signoff-04``)
+     - 256.2 mW
+     - 5.48%
+     - 5.71%
+   * - ``route-07``, macro clocks gated (``signoff-05``)
+     - 145.8 mW
+     - 2.93%
+     - 3.06%
+   * - ``route-08``, M8 every 6.75 um and M9 every 13.5 um as well
+       (``signoff-06``)
+     - 145.9 mW
+     - 0.77%
+     - 0.76%
 
 Clock tree
 ~~~~~~~~~~
@@ -1069,7 +1086,7 @@ platform's default list bars, because buffers alone would exceed the limit.
 With BUFx2 alone and the macro clocks on their own branches, the macro inputs
 need about 110 ps each, which brings the total to about 9% of cell area.
 
-Hold repair in the flow aims at 12 ps at FF rather than zero. The block is
+Hold repair in the flow aims at 16 ps at FF rather than zero. The block is
 instanced four times and timed flat at the top, where hold inside a block
 reads 4 to 6 ps worse than in the block alone, so sign-off must leave at
 least +6 ps at FF.
@@ -1082,14 +1099,18 @@ least +6 ps at FF.
      - figure
    * - hold at FF that sign-off must leave for the top
      - 6.0 ps
-   * - flow's extraction against sign-off's at FF, ``route-06`` (+6.1 ps)
-       against ``signoff-04`` (+3.2 ps)
+   * - flow's extraction against sign-off's at FF, worst of ``route-06``
+       (+6.1 ps against +3.2 ps) and ``route-08`` (+8.2 ps against +5.8 ps)
      - 2.9 ps
-   * - loss from the global routes to detailed routing, ``route-06``
-       (+8.5 ps after the repair on global routes, +6.1 ps routed)
-     - 2.4 ps
-   * - sum 11.3 ps, margin rounded up
-     - 12 ps
+   * - loss from the repair on global routes to detailed routing, worst of
+       ``route-06`` (+8.5 to +6.1 ps) and ``route-08`` (+12.0 to +8.2 ps)
+     - 3.8 ps
+   * - spread between runs
+     - 3.3 ps
+   * - margin
+     - 16 ps
+
+A margin of 12 ps left +5.8 ps at sign-off (``route-08``).
 
 Protocol models
 ---------------
