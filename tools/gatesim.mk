@@ -27,9 +27,9 @@ $(GATESIM_DIR)/cells/%_SL.v: $(GATESIM_CELL_DIR)/%.v
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
 # The layout is rebuilt in place, so the tests run on a copy.
-$(GATESIM_NETLIST): $(GATESIM_SOURCE)
+$(GATESIM_NETLIST): $(GATESIM_SOURCE) FORCE
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(GATESIM_DIR)/chains.svh: $(GATESIM_NETLIST) tb/gate/scan_chains.py $(GATESIM_KIT_MODELS)
 	python3 tb/gate/scan_chains.py $< --models $(GATESIM_KIT_MODELS) $(MACRO_MODEL) --table $@ \
