@@ -8,13 +8,10 @@ slice owner needs to place, connect, power and time it. The behaviour at the
 ports is specified in *Rottnest-MSHR interface*, and the design of the block
 in *Rottnest-MSHR specification*.
 
-Layout figures come from the run ``route-06`` (flow ``c02c914``, RTL
-``2ff03d7``) and the hand-off views written from it, unless a row names
-another run. Since that run the RTL gates each macro's clocks and the flow
-halves the pitch of the M8 and M9 straps, so a new layout is being built.
-The figures that depend on the layout (supply pins, timing views, clock
-latencies, power and drop) must then be taken from the new layout's runs
-by the same make targets.
+The figures come from the layout ``route-09``, which the flow of
+``ff88173`` made from the RTL of ``19c053f``, and from the hand-off views
+written from it, unless a table names another run. ``route-09`` is the
+layout for sign-off and release.
 
 Outline and placement
 ---------------------
@@ -173,67 +170,58 @@ Power grid
 ----------
 
 ``VDD`` and ``VSS`` are vertical M9 straps, 1.6 um wide, that run from
-y = 1.071 um to y = 63.999 um. The top must connect to all straps of both
-nets. Inside the block the M9 straps feed horizontal M8 straps, which reach
-the M7, M6 and M5 straps over the cells and the M5 straps over each macro,
-down to the M1 and M2 rails.
+y = 1.071 um to y = 63.999 um, 28 of each net. The top must connect to every
+strap of both nets. Inside the block the M9 straps feed horizontal M8 straps
+every 6.75 um, which reach the M7, M6 and M5 straps over the cells and the
+M5 straps over each macro, down to the M1 and M2 rails.
 
 .. list-table:: Supply pins
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 50 50
 
    * - item
-     - ``route-06``
-     - flow since ``4799da1``
+     - figure
    * - straps of each net
-     - 14
-     - from the new layout's abstract
+     - 28
    * - pitch of each net
-     - 27.0 um
      - 13.5 um
    * - first ``VSS`` strap
      - x = 5.28 to 6.88 um
-     - same offset
    * - first ``VDD`` strap
      - x = 7.88 to 9.48 um
-     - same offset
-   * - next strap of a net
-     - 27.0 um east of the last
-     - 13.5 um east of the last
-   * - M8 straps below, pitch
-     - 13.5 um
-     - 6.75 um
+   * - last ``VSS`` strap
+     - x = 369.78 to 371.38 um
+   * - last ``VDD`` strap
+     - x = 372.38 to 373.98 um
 
-Static drop and power
+Power and static drop
 ---------------------
 
 The static drop limit is 2.5% of 0.63 V (15.75 mV) on each rail at SS. The
 specification gives the whole of it to the block, measured from its M9 pins,
 so any drop in the top's grid down to those pins adds to the block's and has
 no share of the limit. The macros have no power model. Sign-off counts each
-macro at its Liberty internal power plus the requirements' 1.2 mW, 7.3 mW in
-all, and draws it at one node.
+macro at the clock power of its Liberty view at the workload's activity plus
+the requirements' 1.2 mW, and draws a macro's current at its centre. The
+workload is the testbench's sustained run, one fill and one writeback every
+two cycles.
 
-.. list-table::
+.. list-table:: Power and static drop at SS in sign-off
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 32 17 17 17 17
 
-   * - layout
-     - power at the workload, SS
+   * - layout and run
+     - power at the workload
+     - of it in the macros
      - drop on ``VDD``
      - drop on ``VSS``
-   * - ``route-06`` (run ``signoff-04``)
-     - 256.2 mW, 234.8 mW of it in the macros
-     - 5.48%
-     - 5.71% (36.0 mV at a victim macro)
-   * - layout with gated macro clocks
-     - from its whole sign-off run
-     - from the same run
-     - from the same run
-
-The drop of ``route-06`` misses the limit and stands in the pending list of
-sign-off. The workload is the testbench's sustained run, one fill and one
-writeback every two cycles.
+   * - ``route-08``, ``signoff-06`` (power and ir checks alone). The grid
+       and RTL are those of ``route-09``, and hold repair used a 12 ps
+       margin against 16 ps.
+     - 145.9 mW
+     - 125.5 mW
+     - 0.77%
+     - 0.76%
 
 Clocks
 ------
@@ -248,11 +236,11 @@ Clocks
      - use
    * - ``clk``
      - 901 ps
-     - south, M5, x = 188.46 um, 3.99 fF at SS
+     - south, M5, x = 188.46 um, 4.01 fF at SS
      - core domain and both clocks of the macros
    * - ``ring_clk``
      - 5 ns
-     - west, M4, y = 30.11 um, 3.28 fF at SS
+     - west, M4, y = 30.11 um, 3.03 fF at SS
      - register ring node at the west end
    * - both, scan shift
      - 10 ns
@@ -266,9 +254,24 @@ between the two clocks. In scan shift the tester drives both clocks at
 
 The timing views carry the clock latency inside the block as clock tree arcs
 of each clock pin. At an ideal edge the core clock reaches the first and last
-register 256.9 and 318.9 ps after the pin at SS, and 154.3 and 195.9 ps at
-FF. The ring clock takes 42.2 to 48.5 ps at SS and 27.0 to 30.9 ps at FF. A
+register 264.0 and 328.1 ps after the pin at SS, and 154.3 and 200.9 ps at
+FF. The ring clock takes 41.5 to 48.2 ps at SS and 26.3 to 30.3 ps at FF. A
 40 ps edge at the pin adds about 11 ps at SS and 7 ps at FF.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The read clock and the write clock of each of the 32 macros pass a clock
+gate of their own inside the block, 64 ICGx4 cells on buffer chains from the
+clock trunk. A gate is enabled by its macro's read or write enable, so a
+macro is clocked only in a cycle that reads or writes it. The enables come
+from registers of the block and no input port reaches them, so the gates add
+no port, timing arc or protocol rule.
+
+In scan shift ``scan_en`` opens all 64 gates through their test enable. The
+macros are then clocked on every shift edge while their read and write
+enables come from shifting flops, so the buffer contents are not kept across
+a scan test. No scan chain passes a macro.
 
 Port timing
 -----------
@@ -309,14 +312,16 @@ Clock latency at the port registers
 
 The table gives the clock arrival at the registers behind each port, from an
 ideal edge at the block's clock pin, with 5% variation early and late and
-the extracted wires of ``route-06``. For an input it counts all registers
+the extracted wires of ``route-09``. For an input it counts all registers
 and clock-gate enables that check the input, and for an output the register
-that launches it. The ready and valid inputs also drive clock-gate enables,
-whose gates are clocked ahead of the flops, and that gives their earlier
-early figure. ``make port-latency LAYOUT_RUN=route-06`` writes the table of
-every port bit to ``build/integration/port_latency.route-06.rpt``.
+that launches it. The ready and valid inputs that have rows of their own
+also drive clock-gate enables, whose gates are clocked ahead of the flops,
+and that gives their earlier early figure. No port reaches the enable of a
+macro clock gate.
+``make port-latency LAYOUT_RUN=route-09`` on the final layout writes the
+table of every port bit to ``build/integration/port_latency.route-09.rpt``.
 
-.. list-table:: Clock arrival at the port registers, ``route-06`` (ps)
+.. list-table:: Clock arrival at the port registers, ``route-09`` (ps)
    :header-rows: 1
    :widths: 30 10 15 15 15 15
 
@@ -328,88 +333,88 @@ every port bit to ``build/integration/port_latency.route-06.rpt``.
      - FF late
    * - ``slc_*`` outputs
      - ``clk``
-     - 247.5
-     - 322.5
-     - 148.8
-     - 199.4
+     - 257.5
+     - 328.6
+     - 153.9
+     - 201.4
    * - ``slc_*`` inputs other than below
      - ``clk``
-     - 247.7
-     - 328.4
-     - 149.3
-     - 199.8
+     - 257.3
+     - 328.2
+     - 152.8
+     - 200.5
    * - ``slc_fill_ready``
      - ``clk``
-     - 185.7
-     - 322.5
-     - 119.8
-     - 199.4
+     - 212.5
+     - 328.6
+     - 133.6
+     - 201.4
    * - ``slc_miss_valid``, ``slc_miss_level``
      - ``clk``
-     - 185.7
-     - 328.4
-     - 119.3
-     - 199.8
+     - 189.4
+     - 327.2
+     - 122.4
+     - 201.5
    * - ``slc_victim_valid``, ``slc_victim_level``
      - ``clk``
-     - 166.6
-     - 323.0
-     - 106.0
-     - 198.7
+     - 170.9
+     - 323.4
+     - 106.9
+     - 200.0
    * - ``axi_*`` outputs
      - ``clk``
-     - 248.2
-     - 321.6
-     - 147.3
-     - 195.7
+     - 256.1
+     - 324.0
+     - 152.1
+     - 201.5
    * - ``axi_*`` inputs other than below
      - ``clk``
-     - 249.5
-     - 321.8
-     - 148.3
-     - 194.7
+     - 258.1
+     - 324.2
+     - 152.8
+     - 201.1
    * - ``axi_awready``, ``axi_wready``
      - ``clk``
-     - 162.3
-     - 321.6
-     - 101.2
-     - 196.5
-   * - ``axi_arready``, ``axi_rvalid``
+     - 197.4
+     - 324.0
+     - 120.4
+     - 201.5
+   * - ``axi_rvalid``
      - ``clk``
-     - 186.4
-     - 319.4
-     - 117.6
-     - 195.7
+     - 188.4
+     - 322.8
+     - 120.5
+     - 200.6
    * - ``rst_n``
      - ``clk``
-     - 266.3
-     - 309.0
-     - 165.7
-     - 191.3
+     - 276.1
+     - 323.4
+     - 172.9
+     - 201.2
    * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
      - ``ring_clk``
-     - 41.8
-     - 50.9
+     - 41.7
+     - 50.6
      - 26.4
-     - 32.4
+     - 31.8
    * - ``scan_in[0]``
      - ``ring_clk``
-     - 42.1
-     - 50.3
-     - 26.5
-     - 31.3
+     - 42.2
+     - 50.5
+     - 26.9
+     - 31.8
    * - ``scan_in[15:1]``, ``scan_out``
      - ``clk``
-     - 244.4
-     - 307.2
-     - 147.7
-     - 182.6
+     - 256.0
+     - 308.1
+     - 153.2
+     - 185.1
    * - ``scan_en``, all flops and clock gates
      - both
-     - 41.8
-     - 334.8
+     - 41.7
+     - 344.5
      - 26.4
-     - 205.7
+     - 211.0
 
 The constant outputs (``axi_arlock``, ``axi_arburst``, ``axi_arcache``,
 ``axi_arlen``, ``axi_arprot``, ``axi_arsize``, the same ``axi_aw*`` ports,
@@ -423,7 +428,7 @@ The timing views give each input a setup and a hold requirement and each
 output a clock-to-output delay, all counted from an ideal edge at the
 block's clock pin. The table holds the worst of each interface at a 20 ps
 input transition and a 5 fF load, from the block's own timing of
-``route-06`` without variation, which the views match (see `Hand-off
+``route-09`` without variation, which the views match (see `Hand-off
 views`_). Because the clock reaches the port registers about 300 ps after
 the pin at SS, the hold requirements are large and the setup requirements
 small or negative. A top that clocks its port registers at about the
@@ -439,39 +444,39 @@ latency of the table above sees them as ordinary margins again.
      - FF setup
      - FF hold
    * - ``slc_*``
-     - 105.0
-     - 221.0
-     - 65.8
-     - 134.2
+     - 97.8
+     - 202.9
+     - 40.9
+     - 133.8
    * - ``axi_*``
-     - 16.6
-     - 199.1
-     - -4.2
-     - 134.9
+     - -0.1
+     - 197.4
+     - -7.0
+     - 131.8
    * - ``ring_in_*`` (to ``ring_clk``)
-     - 412.8
-     - -7.3
-     - 192.0
-     - 2.3
+     - 414.9
+     - -12.2
+     - 193.6
+     - -0.6
    * - ``scan_in[0]`` (to ``ring_clk``)
-     - 37.2
-     - -1.1
-     - 12.5
-     - 8.2
+     - 53.2
+     - -19.0
+     - 20.1
+     - 0.7
    * - ``scan_in[15:1]``
-     - -109.0
-     - 205.6
-     - -85.6
-     - 132.8
+     - -101.0
+     - 178.9
+     - -83.4
+     - 119.8
    * - ``rst_n`` (recovery)
-     - -222.1
+     - -238.3
      - none
-     - -144.3
+     - -154.0
      - none
    * - ``ring_rst_n`` (recovery, to ``ring_clk``)
-     - 13.1
+     - 15.0
      - none
-     - 1.1
+     - 2.3
      - none
 
 .. list-table:: Outputs (ps, worst of the interface)
@@ -484,25 +489,25 @@ latency of the table above sees them as ordinary margins again.
      - FF early
      - FF late
    * - ``slc_*``
-     - 411.9
-     - 666.2
-     - 231.3
-     - 373.2
+     - 425.3
+     - 674.6
+     - 241.0
+     - 360.4
    * - ``axi_*``
-     - 397.5
-     - 586.7
-     - 226.8
-     - 319.3
+     - 412.4
+     - 574.9
+     - 238.4
+     - 313.8
    * - ``ring_out_*`` (from ``ring_clk``)
-     - 183.7
-     - 227.1
-     - 96.3
-     - 113.2
+     - 185.5
+     - 217.9
+     - 97.4
+     - 109.4
    * - ``scan_out``
-     - 411.1
-     - 506.4
-     - 229.6
-     - 269.1
+     - 440.4
+     - 580.1
+     - 242.9
+     - 308.5
 
 Resets
 ------
@@ -559,7 +564,7 @@ stitched by location. Chain ``i`` runs from ``scan_in[i]`` to
 enable of the clock gates, which are all open while the chains shift. In
 functional mode ``scan_en`` must be held low.
 
-.. list-table:: Chains of ``route-06``
+.. list-table:: Chains of ``route-09``
    :header-rows: 1
    :widths: 20 16 64
 
@@ -577,11 +582,13 @@ functional mode ``scan_en`` must be held low.
      - 959
      - ``clk`` flops
 
-Chains 7 and 15 of ``route-06`` invert the data between ``scan_in`` and
+Chains 7 and 15 of ``route-09`` invert the data between ``scan_in`` and
 ``scan_out``, and the others do not. The scan flops have only an inverted
-output and the shift paths hold repair inverters, so the inversion of each
-chain changes from layout to layout. The chain trace of ``make scan-flush``
-reports it for each routed netlist.
+output and the shift paths contain inverters, so the inversion of each chain
+can change from layout to layout. The chain trace of ``make scan-flush``
+reports it for each routed netlist. The flush of the ``route-09`` netlist
+shifted 18,670 bits through the 16 chains in 2,124 cycles with no wrong or
+unknown bit.
 
 Hand-off views
 --------------
@@ -589,7 +596,9 @@ Hand-off views
 ``make views`` writes the views into ``build/views`` from the final
 database, with ``flow/views.tcl`` (unchanged since ``25960d9``) and
 ``constraints/views.sdc`` (unchanged since ``4760e27``). The views listed
-here were written from the database of ``route-06`` (sha256 ``37041a9f``).
+here were written from the final database of ``route-09`` (sha256
+``1243981e``), which the flow of ``ff88173`` made from the synthesized
+netlist of the RTL of ``19c053f``.
 ``make views-check`` compares them with the layout and with the block's own
 timing, and both of its checks were seen to fail on an altered copy of a
 view.
@@ -602,28 +611,29 @@ view.
      - made from
      - checked by
    * - ``rottnest_mshr.gds``
-     - a link to the final GDS of ``route-06``
+     - a link to the final GDS of ``route-09`` (``f7896c34``)
      - one top cell, whose outline is the die, and each pin a labelled pin
        shape on its layer, as in the abstract
-   * - ``rottnest_mshr.lef`` (``14ef1082``)
+   * - ``rottnest_mshr.lef`` (``abbcc5cc``)
      - the abstract writer of the router, with obstructions on all layers
        that the block uses
      - 2,146 signal pins and 2 supply pins, each on the side and layer and
        with the shape of the final DEF, obstructions over the whole outline
-       on M1 to M7, supply pins on M9, size equal to the die
-   * - ``rottnest_mshr.v`` (``487adb94``)
+       on M1 to M7, 28 straps of each supply net on M9, size equal to
+       the die
+   * - ``rottnest_mshr.v`` (``9b4f41b7``)
      - the final netlist without filler and tap cells
      - 2,146 ports, linked by the open timer, all loaded nets annotated by
        the parasitics
-   * - ``rottnest_mshr.slow.lib`` (``b9a26dfd``), ``rottnest_mshr.fast.lib``
-       (``9cb09160``)
+   * - ``rottnest_mshr.slow.lib`` (``243bf116``), ``rottnest_mshr.fast.lib``
+       (``04f34a7f``)
      - one session a corner, with that corner's libraries alone,
        ``constraints/views.sdc`` and the corner's parasitics
      - all pins against the block's own timing on the same netlist and
        parasitics (below), and the fast clock-to-output below the slow one
        at all timed outputs
-   * - ``rottnest_mshr.slow.spef`` (``8145907d``), ``rottnest_mshr.fast.spef``
-       (``6a7399fb``)
+   * - ``rottnest_mshr.slow.spef`` (``37d93dd2``), ``rottnest_mshr.fast.spef``
+       (``426e8579``)
      - extraction of the final database with the kit's rules, one session a
        corner
      - read back onto the netlist
@@ -646,7 +656,7 @@ the timer takes the block's clock tree arcs off all arcs, so the block's
 latency disappears from its ports. Each output has two clock-to-output arcs,
 the early one marked with ``sdf_cond : "1'b1"``, and a timer takes the
 smaller for hold and the larger for setup. An output pin's capacitance is
-the block's wire to the pin (up to 4.3 fF), and the delay tables start
+the block's wire to the pin (up to 5.9 fF), and the delay tables start
 at that load, so the top adds only its wire and loads. The views hold
 the functional mode. ``scan_en`` has no arc, and shift-mode timing of the
 block rests on its sign-off in that mode.
@@ -660,8 +670,8 @@ load) and loaded (20 ps, 5 fF). The block's netlist and parasitics were
 timed the same way with ``constraints/views.sdc``, one corner and load a
 session. 8,336 checks were compared at each corner. A view may be kinder
 than the block (a larger slack) by at most 1 ps, the size of the table
-interpolation, and no view was kinder by more than 0.27 ps. The views are
-pessimistic at some inputs by up to 22 ps.
+interpolation, and no view was kinder by more than 0.23 ps. The views are
+pessimistic at some inputs by up to 21 ps.
 
 .. list-table:: Largest difference, view slack minus block slack (ps)
    :header-rows: 1
@@ -675,73 +685,73 @@ pessimistic at some inputs by up to 22 ps.
      - FF kindest
    * - ``slc_*``
      - setup at input
-     - -19.51
-     - +0.14
-     - -10.19
-     - +0.04
+     - -13.29
+     - +0.18
+     - -7.22
+     - +0.05
    * - ``slc_*``
      - hold at input
-     - -22.01
-     - +0.17
-     - -11.13
-     - +0.10
+     - -20.87
+     - +0.05
+     - -10.67
+     - +0.09
    * - ``slc_*``
      - clock to output
-     - -1.26
-     - +0.27
-     - -0.60
-     - +0.13
+     - -1.24
+     - +0.23
+     - -0.63
+     - +0.09
    * - ``axi_*``
      - setup at input
-     - -0.45
-     - +0.10
-     - -0.22
-     - +0.03
+     - -2.77
+     - +0.15
+     - -2.63
+     - +0.08
    * - ``axi_*``
      - hold at input
-     - -9.33
-     - +0.12
-     - -2.77
-     - +0.07
+     - -5.24
+     - +0.04
+     - -0.67
+     - +0.02
    * - ``axi_*``
      - clock to output
-     - -1.03
-     - +0.18
-     - -0.54
-     - +0.05
+     - -1.12
+     - +0.19
+     - -0.64
+     - +0.11
    * - ``ring_*``
      - setup and hold at input
-     - -13.66
+     - -15.89
      - +0.03
-     - -6.31
-     - +0.02
+     - -7.62
+     - +0.01
    * - ``ring_*``
      - clock to output
-     - -0.19
-     - -0.02
-     - -0.13
-     - +0.01
+     - -0.20
+     - -0.03
+     - -0.12
+     - 0.00
    * - ``scan_*``
      - setup and hold at input
-     - +0.12
-     - +0.12
-     - -0.05
+     - +0.16
+     - +0.16
+     - +0.04
      - +0.04
    * - ``scan_*``
      - clock to output
-     - -0.86
-     - +0.15
-     - -0.46
-     - +0.01
+     - -1.09
+     - +0.11
+     - -0.49
+     - +0.02
    * - ``rst_n``
      - recovery at input
-     - +0.04
-     - +0.04
-     - 0.00
-     - 0.00
+     - +0.16
+     - +0.16
+     - +0.05
+     - +0.05
 
 A copy of the slow view with the late clock-to-output arc of
-``axi_arvalid`` made 20 ps faster failed at 18.62 ps (bare) and 19.08 ps
+``axi_arvalid`` made 20 ps faster failed at 19.20 ps (bare) and 19.59 ps
 (loaded). A copy of the abstract with ``slc_fill_valid`` moved to M6,
 ``axi_rdata[3]`` moved one track east and the M3 obstruction cut to half the
 outline failed with 7 findings.
@@ -762,6 +772,9 @@ Not checked
   abstract's obstructions were not tried.
 * The abstract and the GDS were not run through DRC or LVS as part of a top.
 * The constraints of each mode written with the views were not checked.
-* The port latencies and the requirements at the pins are those of
-  ``route-06``, before the macro clocks were gated. The power and drop of
-  ``route-06`` do not hold for the gated layout.
+* The static drop was judged with ideal supplies at the block's M9 pins. The
+  top's grid, and the drop that it adds, were not analysed.
+* That scan shift opens the macro clock gates rests on the routed netlist,
+  in which the test enable of each of the 64 gates reaches ``scan_en``
+  through buffers and an even number of inverters. No simulation clocks a
+  macro in shift, because the scan flush passes no macro.
