@@ -24,6 +24,11 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``route-06``    ``2ff03d7``  GDS             +40.5     0           +6.1       0         0      16,304
 ``signoff-03``  ``2ff03d7``  sign-off        n/a       n/a         n/a        n/a       n/a    n/a
 ``signoff-04``  ``2ff03d7``  sign-off        +44.2     0           +3.2       n/a       0      16,198
+``route-07``    ``19c053f``  GDS             +24.1     0           +6.2       0         0      16,542
+``signoff-05``  ``19c053f``  partial run     n/a       n/a         n/a        n/a       n/a    n/a
+``route-08``    ``19c053f``  GDS             +38.1     0           +8.2       0         0      16,333
+``signoff-06``  ``19c053f``  partial run     +44.2     0           +5.8       n/a       n/a    n/a
+``route-09``    ``19c053f``  GDS             +39.1     0           +10.2      0         0      16,497
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -37,6 +42,11 @@ the run's timing reports; no verdict or record was written. ``signoff-03``, the
 whole run on ``route-05``, failed crossings in its first minutes and was
 stopped; its record is in ``route-06.rst``. ``signoff-04`` ended in SIGNOFF
 OPEN, and its area is sign-off's cell area with the macros.
+
+``signoff-05`` and ``signoff-06`` ran only sign-off's power and ir checks
+(and slack, on ``route-08``) on the layouts of ``route-07`` and ``route-08``;
+both are recorded in ``route-07.rst`` with those layouts. ``route-07`` used
+the grid of ``route-06`` in a copy of the flow of ``3c2871f``.
 
 Records of other kinds: ``bench-02`` (mutant survivors, inherited
 writebacks, the counter high half), ``gatesim-01`` (scan flush and reset from

@@ -4,12 +4,12 @@ rottnest_mshr,bench_fill_latency_cycles,4
 rottnest_mshr,bench_level0_inherited_lost_cycles,1
 rottnest_mshr,bench_level0_lost_cycles,0
 rottnest_mshr,bench_writeback_interval_cycles,2
-rottnest_mshr,cell_area_um2,12929.6
+rottnest_mshr,cell_area_um2,13122.5
 rottnest_mshr,core_area_um2,23576.2
 rottnest_mshr,die_area_um2,24526.2
-rottnest_mshr,hold_slack_ns,0.00315
+rottnest_mshr,hold_slack_ns,0.007402
 rottnest_mshr,period_ns,0.901
-rottnest_mshr,power_mw,256.15
-rottnest_mshr,setup_slack_ns,0.044174
-rottnest_mshr,synth_cells,70824
-rottnest_mshr,wire_length_um,662461
+rottnest_mshr,power_mw,146.227
+rottnest_mshr,setup_slack_ns,0.060613
+rottnest_mshr,synth_cells,70884
+rottnest_mshr,wire_length_um,658344
