@@ -52,37 +52,45 @@ signoff-sources:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/sources
 
 # continuous integration
-# The source checks share no file with the layout, so they run beside the other steps, which
-# run in order. The early run judges the final layout's constraints.
+# The source checks share no file with the layout, so they run beside the flow, whose steps
+# run in order up to the final layout. The checks of the final layout then run in lanes side
+# by side, the steps of a lane in order. The early run judges the final layout's constraints.
 CI_BESIDE := signoff-sources
 CI_STEPS := synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) equiv $(FLOORPLAN_CHECK_TARGET) \
-    $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET) $(LAYOUT_FINAL_STEPS) early $(GATESIM_STEPS) $(ROUTED_EQUIV_STEPS) \
-    $(VIEWS_CHECK_STEPS)
+    $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET) $(LAYOUT_FINAL_STEPS)
+CI_LANES := early $(subst $(space),+,$(strip $(GATESIM_STEPS))) equiv-routed \
+    $(subst $(space),+,$(strip views $(VIEWS_CHECK_STEPS)))
 CI_DIR := build/ci
 
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@for step in $(CI_BESIDE); do \
-	    { $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; echo $$? > $(CI_DIR)/$$step.status; } & \
-	done; \
-	passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); tail -n 3 $(CI_DIR)/$$step.log; \
+	@run() { \
+	    for step in "$$@"; do \
+	        status=0; \
+	        $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1 || status=$$?; \
+	        echo $$status > $(CI_DIR)/$$step.status; \
+	    done; \
+	}; \
+	report() { \
+	    echo "== $$1"; \
+	    if [ "$$(cat $(CI_DIR)/$$1.status 2>/dev/null)" = 0 ]; then \
+	        passed=$$((passed + 1)); tail -n 3 $(CI_DIR)/$$1.log; \
 	    else \
-	        failed=$$((failed + 1)); tail -n 40 $(CI_DIR)/$$step.log; echo "FAILED: $$step"; \
+	        failed=$$((failed + 1)); tail -n 40 $(CI_DIR)/$$1.log; echo "FAILED: $$1"; \
 	    fi; \
+	}; \
+	passed=0; failed=0; \
+	run $(CI_BESIDE) & \
+	for step in $(CI_STEPS); do \
+	    run $$step; report $$step; \
+	done; \
+	for lane in $(CI_LANES); do \
+	    run $${lane//+/ } & \
 	done; \
 	wait; \
-	for step in $(CI_BESIDE); do \
-	    echo "== $$step"; \
-	    if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0 ]; then \
-	        passed=$$((passed + 1)); tail -n 3 $(CI_DIR)/$$step.log; \
-	    else \
-	        failed=$$((failed + 1)); tail -n 40 $(CI_DIR)/$$step.log; echo "FAILED: $$step"; \
-	    fi; \
+	for step in $(subst +, ,$(CI_LANES)) $(CI_BESIDE); do \
+	    report $$step; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
