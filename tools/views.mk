@@ -11,7 +11,15 @@ LAYOUT_RUN ?= $(notdir $(ROUTED_LAYOUT_DIR))
 export INTEGRATION_DIR
 
 views-check: $(INTEGRATION_DIR)/compare_liberty.slow.verdict $(INTEGRATION_DIR)/compare_liberty.fast.verdict \
-    $(INTEGRATION_DIR)/check_abstract.verdict
+    $(INTEGRATION_DIR)/check_abstract.verdict $(VIEWS_DIR)/manifest.txt
+
+# the run, commit and checksums that every delivered view is stamped with
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_DIR)/checked
+	{ echo "layout run: $(LAYOUT_RUN)"; echo "commit: $$(git rev-parse HEAD)"; \
+	  echo "database:"; sha256sum $(VIEWS_DATABASE) $(ROUTED_LAYOUT_DIR)/final.def; \
+	  echo "views:"; sha256sum $(filter-out %.gds,$(VIEWS)) $(VIEWS_GDS); } > $@.tmp
+	mv $@.tmp $@
+	cat $@
 
 # each Liberty view against the block's own timing at its corner, one corner and load a session
 liberty_block = $(foreach condition,$(LIBERTY_CONDITIONS),$(INTEGRATION_DIR)/liberty_block.$(1).$(condition).txt)
