@@ -601,7 +601,9 @@ here were written from the final database of ``route-09`` (sha256
 netlist of the RTL of ``19c053f``.
 ``make views-check`` compares them with the layout and with the block's own
 timing, and both of its checks were seen to fail on an altered copy of a
-view.
+view. It also writes ``build/views/manifest.txt``, which stamps the views
+with the layout run, the commit and the checksums of the database, the
+final DEF and each view.
 
 .. list-table::
    :header-rows: 1
