@@ -643,7 +643,7 @@ both gates through the test enable. The macro's Liberty view charges
 1.345 pJ on every edge of each clock pin, and with free-running clocks the
 32 macros took 234.8 of the block's 256.2 mW at SS in the workload (the
 fourth whole sign-off run). With the gates a macro's clock pins toggle in
-about 43% of the workload's cycles, and the macros take 125.5 of 145.8 mW
+about 44% of the workload's cycles, and the macros take 125.5 of 145.8 mW
 (``signoff-05``).
 
 Unused write bits are tied low and ``wmask_in`` is tied high. The platform's
