@@ -197,10 +197,10 @@ M5 straps over each macro, down to the M1 and M2 rails.
 Power and static drop
 ---------------------
 
-The static drop limit is 2.5% of 0.63 V (15.75 mV) on each rail at SS. The
-specification gives the whole of it to the block, measured from its M9 pins,
-so any drop in the top's grid down to those pins adds to the block's and has
-no share of the limit. The macros have no power model. Sign-off counts each
+The static drop limit is 2.5% of 0.63 V (15.75 mV) on each rail at SS, for
+the block and the top's grid down to the block's M9 pins together, because
+their drops add. The block takes 0.77% of it, measured from ideal supplies
+on its M9 pins, which leaves 1.73% (10.9 mV) on each rail for the top. The macros have no power model. Sign-off counts each
 macro at the clock power of its Liberty view at the workload's activity plus
 the requirements' 1.2 mW, and draws a macro's current at its centre. The
 workload is the testbench's sustained run, one fill and one writeback every
@@ -215,13 +215,11 @@ two cycles.
      - of it in the macros
      - drop on ``VDD``
      - drop on ``VSS``
-   * - ``route-08``, ``signoff-06`` (power and ir checks alone). The grid
-       and RTL are those of ``route-09``, and hold repair used a 12 ps
-       margin against 16 ps.
-     - 145.9 mW
+   * - ``route-09``, ``signoff-07``
+     - 146.2 mW
      - 125.5 mW
-     - 0.77%
-     - 0.76%
+     - 0.77% (4.86 mV)
+     - 0.76% (4.79 mV)
 
 Clocks
 ------

@@ -857,8 +857,10 @@ cut pitch set by hand, since the default arrays break the kit's cut spacing.
 
 The static drop limit is 2.5% of 0.63 V at SS, 15.75 mV on each rail, with
 1.2 mW for each SRAM (an estimate, because the macros have no power model).
-The block is one level, so the whole 2.5% is the block's share, fed at its M9
-pins. Each macro draws 1.2 mW / 0.63 V = 1.9 mA, 61 mA for all 32. With M5
+Sign-off judges the block alone, fed from ideal supplies at its M9 pins,
+against the whole 2.5%. The drop of the top's grid down to those pins adds
+to the block's, so the top must hold its own share to what the block leaves
+(1.73% at ``signoff-07``). Each macro draws 1.2 mW / 0.63 V = 1.9 mA, 61 mA for all 32. With M5
 straps over a macro at 1.08 um pitch (5 per net), each net reaches the 11
 stripes through 55 cuts, about 35 uA per cut.
 

@@ -29,6 +29,7 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``route-08``    ``19c053f``  GDS             +38.1     0           +8.2       0         0      16,333
 ``signoff-06``  ``19c053f``  partial run     +44.2     0           +5.8       n/a       n/a    n/a
 ``route-09``    ``19c053f``  GDS             +39.1     0           +10.2      0         0      16,497
+``signoff-07``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -47,6 +48,9 @@ OPEN, and its area is sign-off's cell area with the macros.
 (and slack, on ``route-08``) on the layouts of ``route-07`` and ``route-08``;
 both are recorded in ``route-07.rst`` with those layouts. ``route-07`` used
 the grid of ``route-06`` in a copy of the flow of ``3c2871f``.
+
+``signoff-07`` is the whole run of release 1.0, in a clean checkout of
+``daba594`` (``signoff-07.rst``, ``release-1.0.rst``).
 
 Records of other kinds: ``bench-02`` (mutant survivors, inherited
 writebacks, the counter high half), ``gatesim-01`` (scan flush and reset from
