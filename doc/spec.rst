@@ -890,6 +890,10 @@ judged by its ir check at SS on the routed block.
      - 145.9 mW
      - 0.77%
      - 0.76%
+   * - ``route-09``, hold margin 16 ps, release 1.0 (``signoff-07``)
+     - 146.2 mW
+     - 0.77%
+     - 0.76%
 
 Clock tree
 ~~~~~~~~~~
