@@ -1,7 +1,6 @@
-import argparse
 import re
 
-from draw_common import InputError, Layout, Picture, read_lef, read_settings, run
+from draw_common import InputError, Layout, Picture, layout_parser, read_lef, read_settings, run
 
 TRUNK_COLOURS = [0xd62728, 0xff7f0e, 0xc9a600, 0x2ca02c, 0x00a0a0]
 LEAF_COLOURS = [0x2050c0, 0x8a5cc0, 0xd080b0, 0xb89470, 0x98b4d4, 0xa8c890, 0xc8c8c8]
@@ -77,12 +76,7 @@ def trace(layout, port, clock_gates):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="draw the clock tree of a routed layout")
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--run", required=True)
-    parser.add_argument("--width", type=int, default=1600)
-    parser.add_argument("--output", required=True)
+    parser = layout_parser("draw the clock tree of a routed layout")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings, ["cell_lefs", "macro_lef", "clock_gate_master", "design",

@@ -1,3 +1,4 @@
+import argparse
 import os
 import struct
 import subprocess
@@ -6,6 +7,16 @@ import zlib
 
 import klayout.db as db
 import klayout.lay as lay
+
+
+def layout_parser(description):
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--output", required=True)
+    return parser
 
 
 class InputError(Exception):

@@ -1,9 +1,8 @@
-import argparse
 import math
 
 import numpy
 
-from draw_common import VIRIDIS, InputError, Layout, Picture, colour_scale, read_lef, read_settings, run
+from draw_common import InputError, Layout, Picture, VIRIDIS, colour_scale, layout_parser, read_lef, read_settings, run
 
 
 def spread(grid, origin_x, origin_y, size, x1, y1, x2, y2):
@@ -24,13 +23,8 @@ def spread(grid, origin_x, origin_y, size, x1, y1, x2, y2):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="draw the placement density of a layout")
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--run", required=True)
+    parser = layout_parser("draw the placement density of a layout")
     parser.add_argument("--bin", type=float, default=2.16)
-    parser.add_argument("--width", type=int, default=1600)
-    parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings, ["cell_lefs", "macro_lef", "design"])

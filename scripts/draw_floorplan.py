@@ -1,7 +1,6 @@
-import argparse
 import re
 
-from draw_common import InputError, Layout, Picture, blend, read_lef, read_settings, run
+from draw_common import InputError, Layout, Picture, blend, layout_parser, read_lef, read_settings, run
 
 MACRO_KINDS = [("fill_buffer.", "fill macro", 0x2f6db5), ("victim_buffer.", "victim macro", 0xd9791f)]
 PIN_GROUPS = [("slc_", "slice pins", 0x17928a), ("axi_", "AXI pins", 0x7a3fb0),
@@ -11,12 +10,7 @@ STRAP_LAYERS = ("M8", "M9")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="draw the floorplan of a placed or routed layout")
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--run", required=True)
-    parser.add_argument("--width", type=int, default=1600)
-    parser.add_argument("--output", required=True)
+    parser = layout_parser("draw the floorplan of a placed or routed layout")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings, ["cell_lefs", "macro_lef", "design"], ["*gate_master"])

@@ -1,10 +1,9 @@
-import argparse
 import math
 import tomllib
 
 import numpy
 
-from draw_common import InputError, Layout, Picture, colour_scale, read_lef, read_settings, require_file, run
+from draw_common import InputError, Layout, Picture, colour_scale, layout_parser, read_lef, read_settings, require_file, run
 
 HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
 LIMIT_FRACTION = 0.6
@@ -37,19 +36,14 @@ def read_voltages(path, rail):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="draw the static drop of one rail")
+    parser = layout_parser("draw the static drop of one rail")
     parser.add_argument("--voltages", required=True)
     parser.add_argument("--rail", required=True)
     parser.add_argument("--nominal", type=float, required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--supply", type=float, required=True)
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--run", required=True)
     parser.add_argument("--signoff-run", required=True)
     parser.add_argument("--bin", type=float, default=2.16)
-    parser.add_argument("--width", type=int, default=1600)
-    parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     require_file(arguments.limits)
