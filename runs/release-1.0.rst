@@ -6,7 +6,9 @@ flow and constraints as committed there, and the layout ``route-09`` that
 they build. ``make signoff`` in a clean checkout of that commit gave the
 figures of ``signoff-07``, which the README's table quotes. Later commits
 change only documents, pictures, the views' manifest and the order of CI's
-steps, none of them an input of synthesis, layout or sign-off.
+steps, none of them an input of synthesis, layout or sign-off. CI passed on
+a clean clone of ``cd99017`` (20 steps, 24 minutes) and rebuilt the same
+final DEF (sha256 ``5e17116c``).
 
 Verdict
 -------

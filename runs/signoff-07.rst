@@ -32,7 +32,8 @@ session at SS after 161 of the 2,146 port bits and the shift session after
 four checks alone with sign-off 1.6d on ``route-06`` did 80 bits in 16
 minutes (12 s a bit), so a session would need seven to twelve hours. The
 early run on the final DEF stands in, in CI, and passed sdc (21 items),
-constrained and exceptions on ``route-09`` (CI at ``ff88173``).
+constrained (19) and exceptions (3) on ``route-09`` in 11 minutes (CI at
+``cd99017``).
 
 ==================  =============================================
 figure              value

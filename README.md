@@ -48,6 +48,10 @@ and passes sdc, constrained and exceptions, and `make clock-report` for the
 clock targets. They are weaker than the whole audit would be. This is a
 limit of the sign-off command, not a miss of the design.
 
+CI (`.ci/run` on a clean clone with an empty HOME) passed at `cd99017`: 20
+steps passed and none failed, in 24 minutes, and it rebuilt the final DEF of
+`route-09` to the same checksum (sha256 `5e17116c`).
+
 The outline was frozen with the RTL of `2ff03d7` at 233 rows of 6,940 sites:
 core 374.76 x 62.91 um (23,576 um2), die 376.92 x 65.07 um (24,526 um2).
 Since then the macros' clocks were gated and the power grid and hold margin
