@@ -78,9 +78,9 @@ changed, as recorded in `runs/route-07.rst` and C4 of the design review.
 | level-0 cycles lost to lower levels | <= 4 | at most 1 (inherited writes at most 1) | `signoff-07` |
 | coverage of lines and branches | 90% | 99.5%, 98.5% | `signoff-07` |
 | mutants caught, all modules / control | 85% / 70% | 29 of 30 / 100% | `signoff-07` |
-| scan flush, reset from unknown | no error | 18,670 bits, 0 unknown | CI at `ff88173` |
-| equivalence of the routed netlist | equivalent | equivalent, through the synthesized netlist | CI at `ff88173` |
-| Liberty views against the block | not kinder | at most 0.23 ps kinder of 8,336 checks a corner | `route-09` views |
+| scan flush, reset from unknown | no error | 18,670 bits, 0 unknown | CI at `cd99017` |
+| equivalence of the routed netlist | equivalent | equivalent, through the synthesized netlist | CI at `cd99017` |
+| Liberty views against the block | at most 1 ps kinder | at most 0.23 ps kinder of 8,336 checks a corner | `route-09` views |
 | size | about 80,000 cells | 70,884 synthesized, 92,981 placed with fill and taps | `signoff-07` |
 
 ## Use
