@@ -24,11 +24,13 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``route-06``    ``2ff03d7``  GDS             +40.5     0           +6.1       0         0      16,304
 ``signoff-03``  ``2ff03d7``  sign-off        n/a       n/a         n/a        n/a       n/a    n/a
 ``signoff-04``  ``2ff03d7``  sign-off        +44.2     0           +3.2       n/a       0      16,198
+``audit-01``    ``2ff03d7``  partial run     n/a       n/a         n/a        n/a       n/a    n/a
 ``route-07``    ``19c053f``  GDS             +24.1     0           +6.2       0         0      16,542
 ``signoff-05``  ``19c053f``  partial run     n/a       n/a         n/a        n/a       n/a    n/a
 ``route-08``    ``19c053f``  GDS             +38.1     0           +8.2       0         0      16,333
 ``signoff-06``  ``19c053f``  partial run     +44.2     0           +5.8       n/a       n/a    n/a
 ``route-09``    ``19c053f``  GDS             +39.1     0           +10.2      0         0      16,497
+``record-01``   ``19c053f``  partial run     +60.6     0           +7.4       n/a       n/a    16,391
 ``signoff-07``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
@@ -48,6 +50,13 @@ OPEN, and its area is sign-off's cell area with the macros.
 (and slack, on ``route-08``) on the layouts of ``route-07`` and ``route-08``;
 both are recorded in ``route-07.rst`` with those layouts. ``route-07`` used
 the grid of ``route-06`` in a copy of the flow of ``3c2871f``.
+
+``audit-01`` ran sign-off's sdc, constrained, exceptions and clocks alone
+with sign-off 1.6d on ``route-06`` and was stopped after 16 minutes, with 80
+port bits traced in the functional session at SS; ``record-01`` ran size,
+placement, routing, power and slack with ``--record`` on ``route-09`` and
+wrote ``runs/signoff.csv`` at ``daba594``. Both are recorded in
+``signoff-07.rst``.
 
 ``signoff-07`` is the whole run of release 1.0, in a clean checkout of
 ``daba594`` (``signoff-07.rst``, ``release-1.0.rst``).

@@ -20,7 +20,8 @@ Passed (25): lock, placement, size, structure, grid, design, crossings, lvs,
 equiv, electrical, parasitics, slack, corners, power, macros, bench, ir,
 coverage, rtl, routing, gatesim, drc, mutants, goals and record. Record
 compared the run's 16 figures with ``runs/signoff.csv``, which the partial
-run on ``route-09`` had written at ``daba594``, and found them within 2%.
+run on ``route-09`` (``record-01``, 28 minutes) had written at ``daba594``,
+and found them within 2%.
 
 Not applicable: antenna, because the kit has no antenna rules, and frozen,
 rebuilt, levels and faults, which the configuration does not use.
@@ -29,8 +30,8 @@ Open: sdc, exceptions, constrained and clocks. Their audit sessions trace
 each port bit on its own and ended at the 60-minute limit, the functional
 session at SS after 161 of the 2,146 port bits and the shift session after
 180, about 20 s a bit with the rest of the run beside them. A run of the
-four checks alone with sign-off 1.6d on ``route-06`` did 80 bits in 16
-minutes (12 s a bit), so a session would need seven to twelve hours. The
+four checks alone with sign-off 1.6d on ``route-06`` (``audit-01``) did 80
+bits in 16 minutes (12 s a bit), so a session would need seven to twelve hours. The
 early run on the final DEF stands in, in CI, and passed sdc (21 items),
 constrained (19) and exceptions (3) on ``route-09`` in 11 minutes (CI at
 ``cd99017``).
