@@ -1,4 +1,8 @@
 include = "signoff/rottnest_mshr.limits.toml"
+# every tool may take four hours: the constraint audit traces each of the 2,146 port bits twice at
+# about 2.4 s a bit on a quiet machine (1,494 bits in 60 minutes in a clean-checkout run of
+# 3bc9118), about three hours a session, over the one-hour default
+patience = 4
 design = "design.json"
 
 # a trial layout is judged with -D layout=build/FOLDER
