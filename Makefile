@@ -28,6 +28,7 @@ include tools/tools.mk
 -include tools/gatesim.mk
 -include tools/routed.mk
 -include tools/views.mk
+-include tools/eco.mk
 -include model/model.mk
 -include pictures.mk
 

@@ -512,7 +512,7 @@ An address that is not in the table below completes with status 2.
      - ``ID``
      - ring
      - RO
-     - [15:8] 0x4D, [7:4] revision 1, [3:0] ``N``
+     - [15:8] 0x4D, [7:4] revision 2 (1 in release 1.0), [3:0] ``N``
    * - 0x01
      - ``RING_STATUS``
      - ring
@@ -565,6 +565,22 @@ An address that is not in the table below completes with status 2.
      - core
      - RO
      - [5:0] line address bits [43:38]
+   * - 0x18
+     - ``CORR_FILL``
+     - core
+     - RO, any write clears
+     - [15:0] code words corrected at fill reads, saturating at 0xFFFF
+   * - 0x19
+     - ``CORR_VICTIM``
+     - core
+     - RO, any write clears
+     - [15:0] code words corrected at victim drains, saturating at 0xFFFF
+   * - 0x1A
+     - ``CORR_FIRST``
+     - core
+     - RO, any write clears
+     - [0] valid, [1] kind (0 fill read, 1 victim drain), [5:2] lane, [10:6]
+       buffer line, of the first correction since the last clear
    * - 0x40 + 2k
      - ``CNT_LO[k]``
      - core
@@ -580,6 +596,9 @@ The counters are numbered ``k = 4*w + h`` (see `Interference counters`_). A
 single snapshot register serves every counter, so ``CNT_HI`` returns the high
 half of the counter named by the most recent ``CNT_LO`` read, whichever ``k``
 it was. Software reads ``CNT_LO[k]`` and then ``CNT_HI[k]``.
+
+``CORR_FILL``, ``CORR_VICTIM`` and ``CORR_FIRST`` are in release 1.1 only.
+In release 1.0 their addresses complete with status 2.
 
 Reset values are 0, except ``WRITE_SLOTS``, whose fields reset to ``N``, and
 ``STATUS[0]``, which a core reset sets. A change of ``WRITE_SLOTS`` applies to
@@ -843,8 +862,9 @@ Errors
    * - an uncorrectable lane at fill read
      - the fill is delivered with ``slc_fill_error[0]``, that lane is
        undefined and the others are corrected
-   * - a correctable error in any code word
-     - corrected, with no visible effect
+   * - a correctable error in a code word read for a fill or a drain
+     - corrected, and counted in ``CORR_FILL`` or ``CORR_VICTIM`` (see
+       `Corrected errors`_)
    * - an uncorrectable lane at drain
      - written with its four WSTRB bits cleared, and the victim fails at
        its B response
@@ -877,8 +897,30 @@ delivered with all its targets.
 ``ERR_INJECT`` corrupts one stored code word. The fill field applies to lane
 0 of the next beat 0 written to the fill buffers, and the victim field to
 lane 0 of the next victim captured. A single flip is corrected and has no
-visible effect. A double flip makes lane 0 uncorrectable, with the outcome
-of the table above. Each field returns to 0 once it has been used.
+visible effect at the ports. It is counted once when the word is read: at
+the fill's read for the fill field, and at the victim's drain for the victim
+field. A double flip makes lane 0 uncorrectable, with the outcome of the table
+above, and is not counted. Each field returns to 0 once it has been used.
+
+Corrected errors
+~~~~~~~~~~~~~~~~
+
+A code word is read once for each fill that is not a replay, and once for
+each drained victim. Each lane whose word is corrected adds one to
+``CORR_FILL`` at a fill read or to ``CORR_VICTIM`` at a drain, so one read
+can add up to 16. A count stops at 0xFFFF. Lane ``j`` holds line bytes
+``4j`` to ``4j+3``, and leaves in beat ``j / 8`` of a drain. The buffer line
+is the MSHR number of a fill and the victim entry number of a drain.
+
+``CORR_FIRST`` records the first correction after a core reset or after
+software last wrote it. Where corrections come in together, it takes a fill
+read ahead of a drain and the lowest-numbered lane. A write to a count or to
+``CORR_FIRST`` clears it, and a correction that meets the write is never
+lost: it is counted, or recorded, after the clear. A fill read is counted at
+the latest at the end of the first cycle in which its fill is presented on
+the port (``slc_fill_valid`` high), and each drain beat at the latest at the
+end of the first cycle in which its W beat is presented. A ring reset leaves
+the three registers unchanged.
 
 Interference counters
 ---------------------

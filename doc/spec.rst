@@ -556,7 +556,54 @@ failed victims, are flagged as writeback errors until software clears the
 register, so a detected loss never turns into a clean fill. The
 error-injection register corrupts one or two bits of the next fill or victim
 code word of lane 0, so that the safety mechanism can be tested in the field
-and by the testbench.
+and by the testbench. From release 1.1 a single flip planted so is counted
+when its word is read (see `Corrected-error report`_).
+
+Corrected-error report
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 every corrected code word is reported, because a bit stuck
+in a macro would otherwise be corrected silently on every read until a
+second flip in the same word makes it uncorrectable. Two counts and a record
+of the first correction let software count corrections and find the cell.
+The registers are ``CORR_FILL``, ``CORR_VICTIM`` and ``CORR_FIRST`` in
+*Rottnest-MSHR interface* (Registers). Release 1.0 has none of them and reads
+revision 1 in ``ID``.
+
+A code word is corrected when the decoder finds an odd overall parity and a
+syndrome of a single flip (a data bit, a check bit or the parity bit). A word
+flagged uncorrectable is not counted. Each lane's flag is registered next to
+its lane, from the group's own copy of the read timing, because the 16 lanes
+are spread over about 375 um. The flags meet in the core register block one
+cycle later:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - read
+     - flags registered
+     - counted
+   * - fill, granted in cycle 1
+     - end of 3 (16 lanes)
+     - end of 4
+   * - drain, granted in cycle ``d``
+     - end of ``d+2`` (lanes 0 to 7), end of ``d+3`` (lanes 8 to 15)
+     - end of ``d+3`` and ``d+4``
+
+A count adds every flagged lane of the cycle, so a fill read can add up to 16
+and a drain beat up to 8, and it stops at 65,535. A write to a count clears
+what was counted before its cycle, and the lanes flagged in that cycle are
+counted after the clear, so no correction is lost and none is counted twice.
+``CORR_FIRST`` loads while it is empty, or in the cycle of a write to it,
+from the flags of that cycle: a fill ahead of a drain, and the
+lowest-numbered lane. It then holds until software writes it. The buffer line
+that it records travels with the flags, because the read address copies may
+take the next read in the meantime.
+
+The counts and the record reset with the core domain and keep their values
+through a ring reset. Their flops are in the scan chains like any other core
+flop.
 
 Clocks, resets and scan
 -----------------------

@@ -1,0 +1,371 @@
+diff -ruN a/rtl/fill_path.sv b/rtl/fill_path.sv
+--- a/rtl/fill_path.sv
++++ b/rtl/fill_path.sv
+@@ -13,7 +13,9 @@
+   output logic         line_valid,
+   output logic [511:0] line_data,
+   output logic         line_error,
+-  output logic         line_corrected
++  output logic         line_corrected,
++  output logic [15:0]  corrected_lanes,
++  output logic [4:0]   corrected_line
+ );
+ 
+   localparam int GROUPS = 8;
+@@ -27,6 +29,10 @@
+   logic read_issued_q;
+   logic line_valid_q;
+   logic inject_now;
++  logic [GROUPS-1:0] group_read_done;
++  logic [4:0] done_line_q;
++  logic [4:0] corrected_line_q;
++  logic [LANES-1:0] corrected_q;
+ 
+   // error injection on lane 0, first beat only
+   assign inject_now = wr_valid && !wr_beat;
+@@ -38,6 +44,7 @@
+     logic [38:0] code;
+     logic read_enable_q;
+     logic [4:0] read_line_q;
++    logic read_done_q;
+ 
+     secded_encode #(
+       .DATA_WIDTH(32)
+@@ -55,8 +62,10 @@
+     always_ff @(posedge clk) begin
+       if (rst) begin
+         read_enable_q <= 1'b0;
++        read_done_q <= 1'b0;
+       end else begin
+         read_enable_q <= rd_valid;
++        read_done_q <= read_enable_q;
+       end
+     end
+ 
+@@ -66,6 +75,7 @@
+ 
+     assign group_read_enable[group] = read_enable_q;
+     assign group_read_line[group] = read_line_q;
++    assign group_read_done[group] = read_done_q;
+   end
+ 
+   // lane j is in group j mod 8 and is written by beat j / 8
+@@ -94,8 +104,28 @@
+       .corrected(lane_corrected[lane]),
+       .uncorrectable(lane_uncorrectable[lane])
+     );
++
++    // corrected flag, registered next to the lane in the cycle after the
++    // line is read out, from its group's own copy of the read timing
++    always_ff @(posedge clk) begin
++      if (rst) begin
++        corrected_q[lane] <= 1'b0;
++      end else begin
++        corrected_q[lane] <= group_read_done[GROUP] && lane_corrected[lane];
++      end
++    end
+   end
+ 
++  // buffer line of the flags: the read line of group 0, one cycle after the
++  // read and again with the flags
++  always_ff @(posedge clk) begin
++    done_line_q <= group_read_line[0];
++    corrected_line_q <= done_line_q;
++  end
++
++  assign corrected_lanes = corrected_q;
++  assign corrected_line = corrected_line_q;
++
+   // line timing, two cycles after the grant
+   always_ff @(posedge clk) begin
+     if (rst) begin
+diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
+--- a/rtl/ring_node.sv
++++ b/rtl/ring_node.sv
+@@ -24,7 +24,7 @@
+     localparam logic [1:0] STATUS_IN_RESET = 2'd1;
+     localparam logic [1:0] STATUS_NO_REGISTER = 2'd2;
+ 
+-    localparam logic [15:0] ID_VALUE = {8'h4D, 4'd1, 4'(ENTRIES_PER_LEVEL)};
++    localparam logic [15:0] ID_VALUE = {8'h4D, 4'd2, 4'(ENTRIES_PER_LEVEL)};
+ 
+     typedef enum logic [2:0] {
+         IDLE,
+diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
+--- a/rtl/ring_regs.sv
++++ b/rtl/ring_regs.sv
+@@ -31,7 +31,12 @@
+     output logic            sticky_valid,
+     output logic [43:6]     sticky_addr,
+     input  logic            error_held_more,
+-    input  logic            protocol_error_event
++    input  logic            protocol_error_event,
++
++    input  logic [15:0]     fill_corrected_lanes,
++    input  logic [4:0]      fill_corrected_line,
++    input  logic [15:0]     victim_corrected_lanes,
++    input  logic [4:0]      victim_corrected_line
+ );
+ 
+     localparam logic [3:0] SLOTS_MAX = 4'(ENTRIES_PER_LEVEL);
+@@ -123,6 +128,9 @@
+     logic select_err_addr2;
+     logic select_counter_low;
+     logic select_counter_high;
++    logic select_corr_fill;
++    logic select_corr_victim;
++    logic select_corr_first;
+     logic select_known;
+ 
+     assign select_ctrl = access_addr == 8'h10;
+@@ -135,9 +143,13 @@
+     assign select_err_addr2 = access_addr == 8'h17;
+     assign select_counter_low = access_addr[7:5] == 3'b010 && !access_addr[0];
+     assign select_counter_high = access_addr[7:5] == 3'b010 && access_addr[0];
++    assign select_corr_fill = access_addr == 8'h18;
++    assign select_corr_victim = access_addr == 8'h19;
++    assign select_corr_first = access_addr == 8'h1A;
+     assign select_known = select_ctrl || select_status || select_write_slots || select_err_inject
+                           || select_err_status || select_err_addr0 || select_err_addr1
+-                          || select_err_addr2 || select_counter_low || select_counter_high;
++                          || select_err_addr2 || select_counter_low || select_counter_high
++                          || select_corr_fill || select_corr_victim || select_corr_first;
+ 
+     logic write_strobe;
+     logic read_strobe;
+@@ -252,6 +264,92 @@
+ 
+     assign error_register_free = !sticky_valid;
+ 
++    // CORR_FILL, CORR_VICTIM and CORR_FIRST
++    // Each count adds the code words corrected in a cycle, one for each flagged lane, and
++    // stops at 16'hFFFF. A write clears what was counted before its cycle; corrections of
++    // that cycle are counted after the clear, so none is lost. The first record loads from
++    // the cycle's corrections while it is empty or being cleared: fill before victim, and
++    // the lowest-numbered lane.
++    function automatic logic [4:0] lanes_set(input logic [15:0] lanes);
++        logic [4:0] total;
++        total = 5'd0;
++        for (int lane = 0; lane < 16; lane++) begin
++            total = total + 5'(lanes[lane]);
++        end
++        return total;
++    endfunction
++
++    function automatic logic [3:0] lowest_lane(input logic [15:0] lanes);
++        logic [3:0] lane_index;
++        lane_index = 4'd0;
++        for (int lane = 15; lane >= 0; lane--) begin
++            if (lanes[lane]) begin
++                lane_index = 4'(lane);
++            end
++        end
++        return lane_index;
++    endfunction
++
++    function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [4:0] step);
++        logic [16:0] total;
++        total = {1'b0, count} + {12'd0, step};
++        return total[16] ? 16'hFFFF : total[15:0];
++    endfunction
++
++    logic [15:0] corr_fill_count;
++    logic [15:0] corr_victim_count;
++    logic        corr_first_valid;
++    logic        corr_first_kind;
++    logic [3:0]  corr_first_lane;
++    logic [4:0]  corr_first_line;
++    logic        clear_corr_fill;
++    logic        clear_corr_victim;
++    logic        clear_corr_first;
++    logic        fill_corrected_any;
++    logic        victim_corrected_any;
++
++    assign clear_corr_fill = write_strobe && select_corr_fill;
++    assign clear_corr_victim = write_strobe && select_corr_victim;
++    assign clear_corr_first = write_strobe && select_corr_first;
++    assign fill_corrected_any = |fill_corrected_lanes;
++    assign victim_corrected_any = |victim_corrected_lanes;
++
++    always_ff @(posedge clk) begin
++        if (rst) begin
++            corr_fill_count <= 16'd0;
++            corr_victim_count <= 16'd0;
++        end else begin
++            corr_fill_count <= saturating_add(clear_corr_fill ? 16'd0 : corr_fill_count,
++                                              lanes_set(fill_corrected_lanes));
++            corr_victim_count <= saturating_add(clear_corr_victim ? 16'd0 : corr_victim_count,
++                                                lanes_set(victim_corrected_lanes));
++        end
++    end
++
++    always_ff @(posedge clk) begin
++        if (rst) begin
++            corr_first_valid <= 1'b0;
++            corr_first_kind <= 1'b0;
++            corr_first_lane <= 4'd0;
++            corr_first_line <= 5'd0;
++        end else if ((!corr_first_valid || clear_corr_first) && fill_corrected_any) begin
++            corr_first_valid <= 1'b1;
++            corr_first_kind <= 1'b0;
++            corr_first_lane <= lowest_lane(fill_corrected_lanes);
++            corr_first_line <= fill_corrected_line;
++        end else if ((!corr_first_valid || clear_corr_first) && victim_corrected_any) begin
++            corr_first_valid <= 1'b1;
++            corr_first_kind <= 1'b1;
++            corr_first_lane <= lowest_lane(victim_corrected_lanes);
++            corr_first_line <= victim_corrected_line;
++        end else if (clear_corr_first) begin
++            corr_first_valid <= 1'b0;
++            corr_first_kind <= 1'b0;
++            corr_first_lane <= 4'd0;
++            corr_first_line <= 5'd0;
++        end
++    end
++
+     // counter snapshot
+     logic [15:0] snapshot_high;
+ 
+@@ -298,6 +396,15 @@
+         if (select_counter_high) begin
+             read_data = snapshot_high;
+         end
++        if (select_corr_fill) begin
++            read_data = corr_fill_count;
++        end
++        if (select_corr_victim) begin
++            read_data = corr_victim_count;
++        end
++        if (select_corr_first) begin
++            read_data[10:0] = {corr_first_line, corr_first_lane, corr_first_kind, corr_first_valid};
++        end
+     end
+ 
+     // acknowledge
+diff -ruN a/rtl/rottnest_mshr.sv b/rtl/rottnest_mshr.sv
+--- a/rtl/rottnest_mshr.sv
++++ b/rtl/rottnest_mshr.sv
+@@ -535,6 +535,10 @@
+   logic line_error;
+   logic unused_line_valid;
+   logic unused_line_corrected;
++  logic [15:0] fill_corrected_lanes;
++  logic [4:0] fill_corrected_line;
++  logic [15:0] victim_corrected_lanes;
++  logic [4:0] victim_corrected_line;
+   logic [1:0] victim_inject;
+   logic victim_inject_used;
+ 
+@@ -553,7 +557,9 @@
+     .line_valid(unused_line_valid),
+     .line_data(line_data),
+     .line_error(line_error),
+-    .line_corrected(unused_line_corrected)
++    .line_corrected(unused_line_corrected),
++    .corrected_lanes(fill_corrected_lanes),
++    .corrected_line(fill_corrected_line)
+   );
+ 
+   victim_path victim_buffer (
+@@ -572,7 +578,9 @@
+     .beat_last(beat_last),
+     .beat_data(beat_data),
+     .beat_strb(beat_strb),
+-    .beat_error(beat_error)
++    .beat_error(beat_error),
++    .corrected_lanes(victim_corrected_lanes),
++    .corrected_line(victim_corrected_line)
+   );
+ 
+   // fill output
+@@ -695,7 +703,11 @@
+     .sticky_valid(sticky_valid),
+     .sticky_addr(sticky_line),
+     .error_held_more(error_held_more),
+-    .protocol_error_event(protocol_error_event)
++    .protocol_error_event(protocol_error_event),
++    .fill_corrected_lanes(fill_corrected_lanes),
++    .fill_corrected_line(fill_corrected_line),
++    .victim_corrected_lanes(victim_corrected_lanes),
++    .victim_corrected_line(victim_corrected_line)
+   );
+ 
+ endmodule
+diff -ruN a/rtl/victim_path.sv b/rtl/victim_path.sv
+--- a/rtl/victim_path.sv
++++ b/rtl/victim_path.sv
+@@ -14,7 +14,9 @@
+   output logic         beat_last,
+   output logic [255:0] beat_data,
+   output logic [31:0]  beat_strb,
+-  output logic         beat_error
++  output logic         beat_error,
++  output logic [15:0]  corrected_lanes,
++  output logic [4:0]   corrected_line
+ );
+ 
+   localparam int GROUPS = 8;
+@@ -27,6 +29,12 @@
+   logic [1:0][GROUPS-1:0] group_read;
+   logic [GROUPS-1:0][4:0] group_drain_line;
+   logic [GROUPS-1:0] group_uncorrectable;
++  logic [GROUPS-1:0] group_corrected;
++  logic [GROUPS-1:0] group_read_out;
++  logic [GROUPS-1:0] group_read_out_high;
++  logic [1:0][GROUPS-1:0] corrected_q;
++  logic [4:0] high_line_q;
++  logic [4:0] corrected_line_q;
+   logic drain_granted_q;
+   logic first_beat_q;
+   logic second_beat_q;
+@@ -133,10 +141,26 @@
+     ) u_decode (
+       .code(read_code),
+       .data({dirty, beat_data[32*group +: 32]}),
+-      .corrected(),
++      .corrected(group_corrected[group]),
+       .uncorrectable(group_uncorrectable[group])
+     );
+ 
++    // A beat's lanes leave the macros while read_high_q (low lane) or
++    // select_high_q (high lane) is high; the corrected flag is registered
++    // next to the group, under the lane that it came from.
++    assign group_read_out[group] = read_high_q || select_high_q;
++    assign group_read_out_high[group] = select_high_q;
++
++    always_ff @(posedge clk) begin
++      if (rst) begin
++        corrected_q[0][group] <= 1'b0;
++        corrected_q[1][group] <= 1'b0;
++      end else begin
++        corrected_q[0][group] <= read_high_q && group_corrected[group];
++        corrected_q[1][group] <= select_high_q && group_corrected[group];
++      end
++    end
++
+     assign beat_strb[4*group +: 4] = group_uncorrectable[group] ? 4'd0 : dirty;
+   end
+ 
+@@ -159,6 +183,22 @@
+ 
+   assign inject_used = inject_now && (inject_flips != 2'd0);
+ 
++  // buffer line of the flags: the drain line of group 0 while its low lane
++  // is read out, kept for the high lane, since a new drain grant in that
++  // cycle loads the next line
++  always_ff @(posedge clk) begin
++    if (group_read_out[0] && !group_read_out_high[0]) begin
++      high_line_q <= group_drain_line[0];
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    corrected_line_q <= group_read_out_high[0] ? high_line_q : group_drain_line[0];
++  end
++
++  assign corrected_lanes = {corrected_q[1], corrected_q[0]};
++  assign corrected_line = corrected_line_q;
++
+   // beat timing
+   always_ff @(posedge clk) begin
+     if (rst) begin
