@@ -42,3 +42,11 @@ eco-sim: $(ECO_DIR)/src.done
 	poppy sim $(ECO_RTL) $(MACRO_MODEL) $(ECO_BENCH) -v $(CELL_MODELS) -I $(ECO_SRC)/tests/cases --top $(BENCH_TOP) \
 	    --seed $(or $(SEED),1) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) 2>&1 | tee $(ECO_DIR)/sim/$(TEST).log
 	tail -n 1 $(ECO_DIR)/sim/$(TEST).log | grep -q '^BENCH PASS'
+
+# the ECO's design description for sign-off: the release's, on the patched copy, with the
+# bench runs that the bench patch adds
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_BENCH_RUNS := +test=corrected
+
+$(ECO_DESIGN): design.json eco/design.py $(ECO_DIR)/src.done
+	python3 eco/design.py design.json $(ECO_SRC) $@ --runs $(ECO_BENCH_RUNS)
