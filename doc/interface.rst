@@ -905,22 +905,28 @@ above, and is not counted. Each field returns to 0 once it has been used.
 Corrected errors
 ~~~~~~~~~~~~~~~~
 
-A code word is read once for each fill that is not a replay, and once for
-each drained victim. Each lane whose word is corrected adds one to
+Each lane's code word is read once for each fill that is not a replay, and
+once for each drained victim. Each lane whose word is corrected adds one to
 ``CORR_FILL`` at a fill read or to ``CORR_VICTIM`` at a drain, so one read
-can add up to 16. A count stops at 0xFFFF. Lane ``j`` holds line bytes
-``4j`` to ``4j+3``, and leaves in beat ``j / 8`` of a drain. The buffer line
-is the MSHR number of a fill and the victim entry number of a drain.
+can add up to 16, and a count stops at 0xFFFF. Lane ``j`` holds line bytes
+``4j`` to ``4j+3`` and leaves in beat ``j / 8`` of a drain. The buffer line
+is the MSHR number of a fill and the victim entry number of a drain. A word
+with three or more flips can look like a single flip, and is then counted
+as corrected.
 
-``CORR_FIRST`` records the first correction after a core reset or after
-software last wrote it. Where corrections come in together, it takes a fill
-read ahead of a drain and the lowest-numbered lane. A write to a count or to
-``CORR_FIRST`` clears it, and a correction that meets the write is never
-lost: it is counted, or recorded, after the clear. A fill read is counted at
-the latest at the end of the first cycle in which its fill is presented on
-the port (``slc_fill_valid`` high), and each drain beat at the latest at the
-end of the first cycle in which its W beat is presented. A ring reset leaves
-the three registers unchanged.
+A fill's corrections are counted after its last R beat transfers, and at the
+latest by the end of the cycle after the first cycle in which the fill is
+presented (``slc_fill_valid`` high). A drain beat's corrections are counted
+after the victim transfers, and at the latest by the end of the cycle after
+the first cycle in which its W beat is presented (``axi_wvalid`` high).
+
+``CORR_FIRST`` records the first correction since the last core reset or
+write to it. Corrections counted in the same cycle are recorded fill first,
+then by the lowest lane. Where the windows of two corrections overlap,
+either can be the one recorded. A write to a count clears it, including the
+corrections counted since software last read it. A correction counted in
+the cycle of a clearing write is never lost: it is counted, or recorded,
+after the clear. A ring reset leaves the three registers unchanged.
 
 Interference counters
 ---------------------

@@ -572,31 +572,35 @@ revision 1 in ``ID``.
 
 A code word is corrected when the decoder finds an odd overall parity and a
 syndrome of a single flip (a data bit, a check bit or the parity bit). A word
-flagged uncorrectable is not counted. Each lane's flag is registered next to
-its lane, from the group's own copy of the read timing, because the 16 lanes
-are spread over about 375 um. The flags meet in the core register block one
-cycle later:
+flagged uncorrectable is not counted. The 16 lanes are spread over about
+375 um, so each lane's flag is registered next to its lane, from the group's
+own copy of the read timing. The flags of each buffer are then summed, and
+the sum, the lowest flagged lane and the buffer line are registered before
+they reach the counts at the west end:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 26 50
+   :widths: 24 28 24 24
 
    * - read
      - flags registered
+     - sum registered
      - counted
    * - fill, granted in cycle 1
      - end of 3 (16 lanes)
      - end of 4
+     - end of 5
    * - drain, granted in cycle ``d``
      - end of ``d+2`` (lanes 0 to 7), end of ``d+3`` (lanes 8 to 15)
      - end of ``d+3`` and ``d+4``
+     - end of ``d+4`` and ``d+5``
 
 A count adds every flagged lane of the cycle, so a fill read can add up to 16
 and a drain beat up to 8, and it stops at 65,535. A write to a count clears
 what was counted before its cycle, and the lanes flagged in that cycle are
 counted after the clear, so no correction is lost and none is counted twice.
 ``CORR_FIRST`` loads while it is empty, or in the cycle of a write to it,
-from the flags of that cycle: a fill ahead of a drain, and the
+from the sums of that cycle: a fill ahead of a drain, and the
 lowest-numbered lane. It then holds until software writes it. The buffer line
 that it records travels with the flags, because the read address copies may
 take the next read in the meantime.

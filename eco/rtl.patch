@@ -50,13 +50,12 @@ diff -ruN a/rtl/fill_path.sv b/rtl/fill_path.sv
    end
  
    // lane j is in group j mod 8 and is written by beat j / 8
-@@ -94,8 +104,28 @@
+@@ -94,8 +104,26 @@
        .corrected(lane_corrected[lane]),
        .uncorrectable(lane_uncorrectable[lane])
      );
 +
-+    // corrected flag, registered next to the lane in the cycle after the
-+    // line is read out, from its group's own copy of the read timing
++    // corrected flag, registered next to the lane
 +    always_ff @(posedge clk) begin
 +      if (rst) begin
 +        corrected_q[lane] <= 1'b0;
@@ -66,8 +65,7 @@ diff -ruN a/rtl/fill_path.sv b/rtl/fill_path.sv
 +    end
    end
  
-+  // buffer line of the flags: the read line of group 0, one cycle after the
-+  // read and again with the flags
++  // buffer line of the flags
 +  always_ff @(posedge clk) begin
 +    done_line_q <= group_read_line[0];
 +    corrected_line_q <= done_line_q;
@@ -133,16 +131,11 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
  
      logic write_strobe;
      logic read_strobe;
-@@ -252,6 +264,92 @@
+@@ -252,6 +264,119 @@
  
      assign error_register_free = !sticky_valid;
  
 +    // CORR_FILL, CORR_VICTIM and CORR_FIRST
-+    // Each count adds the code words corrected in a cycle, one for each flagged lane, and
-+    // stops at 16'hFFFF. A write clears what was counted before its cycle; corrections of
-+    // that cycle are counted after the clear, so none is lost. The first record loads from
-+    // the cycle's corrections while it is empty or being cleared: fill before victim, and
-+    // the lowest-numbered lane.
 +    function automatic logic [4:0] lanes_set(input logic [15:0] lanes);
 +        logic [4:0] total;
 +        total = 5'd0;
@@ -169,6 +162,42 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
 +        return total[16] ? 16'hFFFF : total[15:0];
 +    endfunction
 +
++    // corrections of a cycle, summed
++    // The flags come from lanes along the whole strip, so their sum is registered before
++    // it reaches the counts at this end.
++    logic [4:0] fill_step;
++    logic       fill_step_any;
++    logic [3:0] fill_step_lane;
++    logic [4:0] fill_step_line;
++    logic [4:0] victim_step;
++    logic       victim_step_any;
++    logic [3:0] victim_step_lane;
++    logic [4:0] victim_step_line;
++
++    always_ff @(posedge clk) begin
++        if (rst) begin
++            fill_step <= 5'd0;
++            fill_step_any <= 1'b0;
++            victim_step <= 5'd0;
++            victim_step_any <= 1'b0;
++        end else begin
++            fill_step <= lanes_set(fill_corrected_lanes);
++            fill_step_any <= |fill_corrected_lanes;
++            victim_step <= lanes_set(victim_corrected_lanes);
++            victim_step_any <= |victim_corrected_lanes;
++        end
++    end
++
++    always_ff @(posedge clk) begin
++        fill_step_lane <= lowest_lane(fill_corrected_lanes);
++        fill_step_line <= fill_corrected_line;
++        victim_step_lane <= lowest_lane(victim_corrected_lanes);
++        victim_step_line <= victim_corrected_line;
++    end
++
++    // counts and first record
++    // A write clears what was counted before its cycle. The corrections of that cycle are
++    // counted after the clear, so none is lost.
 +    logic [15:0] corr_fill_count;
 +    logic [15:0] corr_victim_count;
 +    logic        corr_first_valid;
@@ -178,24 +207,20 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
 +    logic        clear_corr_fill;
 +    logic        clear_corr_victim;
 +    logic        clear_corr_first;
-+    logic        fill_corrected_any;
-+    logic        victim_corrected_any;
++    logic        first_open;
 +
 +    assign clear_corr_fill = write_strobe && select_corr_fill;
 +    assign clear_corr_victim = write_strobe && select_corr_victim;
 +    assign clear_corr_first = write_strobe && select_corr_first;
-+    assign fill_corrected_any = |fill_corrected_lanes;
-+    assign victim_corrected_any = |victim_corrected_lanes;
++    assign first_open = !corr_first_valid || clear_corr_first;
 +
 +    always_ff @(posedge clk) begin
 +        if (rst) begin
 +            corr_fill_count <= 16'd0;
 +            corr_victim_count <= 16'd0;
 +        end else begin
-+            corr_fill_count <= saturating_add(clear_corr_fill ? 16'd0 : corr_fill_count,
-+                                              lanes_set(fill_corrected_lanes));
-+            corr_victim_count <= saturating_add(clear_corr_victim ? 16'd0 : corr_victim_count,
-+                                                lanes_set(victim_corrected_lanes));
++            corr_fill_count <= saturating_add(clear_corr_fill ? 16'd0 : corr_fill_count, fill_step);
++            corr_victim_count <= saturating_add(clear_corr_victim ? 16'd0 : corr_victim_count, victim_step);
 +        end
 +    end
 +
@@ -205,16 +230,16 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
 +            corr_first_kind <= 1'b0;
 +            corr_first_lane <= 4'd0;
 +            corr_first_line <= 5'd0;
-+        end else if ((!corr_first_valid || clear_corr_first) && fill_corrected_any) begin
++        end else if (first_open && fill_step_any) begin
 +            corr_first_valid <= 1'b1;
 +            corr_first_kind <= 1'b0;
-+            corr_first_lane <= lowest_lane(fill_corrected_lanes);
-+            corr_first_line <= fill_corrected_line;
-+        end else if ((!corr_first_valid || clear_corr_first) && victim_corrected_any) begin
++            corr_first_lane <= fill_step_lane;
++            corr_first_line <= fill_step_line;
++        end else if (first_open && victim_step_any) begin
 +            corr_first_valid <= 1'b1;
 +            corr_first_kind <= 1'b1;
-+            corr_first_lane <= lowest_lane(victim_corrected_lanes);
-+            corr_first_line <= victim_corrected_line;
++            corr_first_lane <= victim_step_lane;
++            corr_first_line <= victim_step_line;
 +        end else if (clear_corr_first) begin
 +            corr_first_valid <= 1'b0;
 +            corr_first_kind <= 1'b0;
@@ -226,9 +251,9 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
      // counter snapshot
      logic [15:0] snapshot_high;
  
-@@ -298,6 +396,15 @@
-         if (select_counter_high) begin
-             read_data = snapshot_high;
+@@ -292,6 +417,15 @@
+         if (select_err_addr2) begin
+             read_data[5:0] = sticky_addr[43:38];
          end
 +        if (select_corr_fill) begin
 +            read_data = corr_fill_count;
@@ -239,9 +264,9 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
 +        if (select_corr_first) begin
 +            read_data[10:0] = {corr_first_line, corr_first_lane, corr_first_kind, corr_first_valid};
 +        end
-     end
- 
-     // acknowledge
+         if (select_counter_low) begin
+             read_data = counter_value[15:0];
+         end
 diff -ruN a/rtl/rottnest_mshr.sv b/rtl/rottnest_mshr.sv
 --- a/rtl/rottnest_mshr.sv
 +++ b/rtl/rottnest_mshr.sv
@@ -310,8 +335,8 @@ diff -ruN a/rtl/victim_path.sv b/rtl/victim_path.sv
    logic [GROUPS-1:0][4:0] group_drain_line;
    logic [GROUPS-1:0] group_uncorrectable;
 +  logic [GROUPS-1:0] group_corrected;
-+  logic [GROUPS-1:0] group_read_out;
-+  logic [GROUPS-1:0] group_read_out_high;
++  logic low_lanes_out;
++  logic high_lanes_out;
 +  logic [1:0][GROUPS-1:0] corrected_q;
 +  logic [4:0] high_line_q;
 +  logic [4:0] corrected_line_q;
@@ -327,11 +352,11 @@ diff -ruN a/rtl/victim_path.sv b/rtl/victim_path.sv
        .uncorrectable(group_uncorrectable[group])
      );
  
-+    // A beat's lanes leave the macros while read_high_q (low lane) or
-+    // select_high_q (high lane) is high; the corrected flag is registered
-+    // next to the group, under the lane that it came from.
-+    assign group_read_out[group] = read_high_q || select_high_q;
-+    assign group_read_out_high[group] = select_high_q;
++    // corrected flags, registered next to the group under the lane they came from
++    if (group == 0) begin : g_line_timing
++      assign low_lanes_out = read_high_q;
++      assign high_lanes_out = select_high_q;
++    end
 +
 +    always_ff @(posedge clk) begin
 +      if (rst) begin
@@ -350,17 +375,17 @@ diff -ruN a/rtl/victim_path.sv b/rtl/victim_path.sv
  
    assign inject_used = inject_now && (inject_flips != 2'd0);
  
-+  // buffer line of the flags: the drain line of group 0 while its low lane
-+  // is read out, kept for the high lane, since a new drain grant in that
-+  // cycle loads the next line
++  // buffer line of the flags
++  // A drain granted while the low lanes are read out loads the next line, so the line is
++  // kept for the high lanes.
 +  always_ff @(posedge clk) begin
-+    if (group_read_out[0] && !group_read_out_high[0]) begin
++    if (low_lanes_out) begin
 +      high_line_q <= group_drain_line[0];
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    corrected_line_q <= group_read_out_high[0] ? high_line_q : group_drain_line[0];
++    corrected_line_q <= high_lanes_out ? high_line_q : group_drain_line[0];
 +  end
 +
 +  assign corrected_lanes = {corrected_q[1], corrected_q[0]};
