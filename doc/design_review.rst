@@ -267,3 +267,77 @@ Changes after the plan
        late; the power and ir checks of sign-off. No bench run fails with a
        gate left open or its test enable tied low, because the macro model
        ignores extra edges and no scan chain passes a macro.
+   * - C5
+     - Release 1.1's corrected-error report was read against the
+       requirements, the specification and the interface before it was
+       built, with cases at the limits below. The release bench on the
+       patched RTL fails ``+test=ring``, ``+test=core_reset`` and
+       ``+test=ring_reset``, because ``ID`` reads revision 2 and address
+       0x18 now answers with status 0, and no bench run reads the new
+       registers.
+     - serious
+     - The bench patch of the ECO checks revision 2, moves the absent
+       address to 0x1B, models the three registers and adds the run
+       ``+test=corrected``.
+     - every bench run of the ECO (planned)
+   * - C6
+     - A corrected lane 15 of a fill read in cycle 1 is registered next to
+       group 7 at the east end (x about 350 um) at the end of 3, and in
+       cycle 4 had to cross about 300 um to the counts at the west end
+       through a 16-input sum, a 17-bit add and the saturation and clear
+       selects: 700 to 800 ps or more of the 901 ps period by estimate.
+     - serious
+     - The sum of each buffer's flags, the lowest flagged lane and the
+       buffer line are registered before they reach the counts, so the
+       counts take a fill read at the end of 5 and a drain beat one cycle
+       later than the flags. The interface states the count windows in port
+       terms, which leave room for the stage.
+     - setup slack of the ECO's routed layout at SS (planned)
+   * - C7
+     - Placed at the centroid of all its pins, a lane's flag flop could be
+       pulled from its decoder towards the sum at the strip's centre. Its D
+       input settles as late as the uncorrectable flag, which leaves about
+       109 ps in the fill read stage.
+     - serious
+     - The ECO's placement takes each new cell to the pins that drive it
+       before the cells that it drives, so a flag flop sits at its lane's
+       decoder, and the stage reports each flag flop's distance to its
+       decoder.
+     - the ECO's placement report and setup slack at SS (planned)
+   * - C8
+     - The three new registers, decoded after the interference counters on
+       the core-register read mux, would have put three more multiplexer
+       levels on the counter value, which comes about 150 um from the
+       acknowledge register.
+     - minor
+     - The new registers come first on the read mux, and the counter value
+       stays on the last level.
+     - setup slack into ``registers.ack_rdata`` before and after the ECO
+       (planned)
+   * - C9
+     - "Corrections that come in together" and a count time with only an
+       upper bound could not be checked at the ports, since a fill waiting
+       in a skid place is counted before a drain whose W beat leaves first.
+     - minor
+     - The interface gives each correction a window in port terms (after
+       its last R beat or its victim's transfer, and by the end of the
+       cycle after its fill or W beat is first presented), and lets either
+       correction be recorded first where windows overlap.
+     - ``+test=corrected`` (planned)
+   * - C10
+     - A write clears a count, so a correction counted between software's
+       read and its clearing write is not reported.
+     - minor
+     - Kept, and stated in the interface. A write that subtracted the value
+       read would keep such corrections, at the cost of a subtractor in the
+       count path. The counts serve as a rate, and the first record still
+       names the cell.
+     - ``+test=corrected`` (planned)
+   * - C11
+     - The specification's flop counts and chain lengths are release 1.0's,
+       and nothing showed that the new flops join the scan chains.
+     - minor
+     - Release 1.1's counts are given in its run record. The ECO stitches
+       the new flops into the nearest chains.
+     - the scan flush and the four-state reset run on the ECO's routed
+       netlist (planned)
