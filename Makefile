@@ -28,7 +28,9 @@ include tools/tools.mk
 -include tools/gatesim.mk
 -include tools/routed.mk
 -include tools/views.mk
+-include tools/views_shift.mk
 -include tools/eco.mk
+-include tools/eco_layout.mk
 -include model/model.mk
 -include pictures.mk
 

@@ -657,9 +657,41 @@ latency disappears from its ports. Each output has two clock-to-output arcs,
 the early one marked with ``sdf_cond : "1'b1"``, and a timer takes the
 smaller for hold and the larger for setup. An output pin's capacitance is
 the block's wire to the pin (up to 5.9 fF), and the delay tables start
-at that load, so the top adds only its wire and loads. The views hold
-the functional mode. ``scan_en`` has no arc, and shift-mode timing of the
-block rests on its sign-off in that mode.
+at that load, so the top adds only its wire and loads. The functional views
+hold ``scan_en`` low and the shift views hold it high, so it has no arc in
+either.
+
+Shift-mode timing views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-shift`` writes a Liberty view of the scan shift mode at each
+corner, ``rottnest_mshr.shift_slow.lib`` (library
+``rottnest_mshr_shift_slow``) and ``rottnest_mshr.shift_fast.lib``
+(``rottnest_mshr_shift_fast``). Each is written by
+``scripts/views_shift.tcl`` in a session of its own, from the final
+database and the SPEF of the functional view of the same corner, because
+the parasitics do not depend on the mode. ``constraints/views_shift.sdc``
+sets both clocks to 10 ns, holds ``scan_en`` and both resets high and keeps
+the macros' extra 5% derate. Like ``constraints/views.sdc`` it leaves out
+drive, load, port delays, clock uncertainty and the common variation, and
+it has no ``set_driving_cell``.
+
+A top uses the shift views in its shift-mode analysis in place of the
+functional views, with propagated clocks. The cell is ``rottnest_mshr`` in
+both, so a session loads the views of one mode only. ``rst_n`` and
+``ring_rst_n`` have no arc in the shift views, and the top must hold them
+inactive while the chains shift. The other ports keep the arcs of the
+functional views, within 0.8 ps, because every clock gate is open in shift
+and the scan flops check their data input in either mode.
+
+OpenSTA passes no rising edge through a clock gate whose test enable is held
+high, and in shift mode it left 12,542 of the 15,362 register clock pins
+unclocked. The layout tool passes that edge, so it writes the views and
+times the block for the comparison below, and OpenSTA reads the views back.
+Both steps stop if any register clock pin lacks either clock edge. In
+functional mode the layout tool's timing of the block was never more than
+0.28 ps kinder than OpenSTA's and was harsher at up to 37 ports by up to
+20.9 ps, which is also where the functional views are pessimistic.
 
 Liberty against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -756,6 +788,39 @@ A copy of the slow view with the late clock-to-output arc of
 ``axi_rdata[3]`` moved one track east and the M3 obstruction cut to half the
 outline failed with 7 findings.
 
+The shift views are compared with the block's own timing in shift mode by
+``make views-shift-check``, under the rules of the functional comparison.
+The figures below come from ``make views-shift views-shift-check`` on the
+final database of ``route-09``.
+
+.. list-table:: Shift views against the block (view slack minus block slack, ps)
+   :header-rows: 1
+   :widths: 16 16 20 24 24
+
+   * - corner
+     - checks
+     - kinder than 1 ps
+     - kindest
+     - most pessimistic
+   * - SS
+     - 8,332
+     - 0
+     - +0.66 (``slc_miss_addr[9]`` setup)
+     - -1.01 (``slc_fill_target_kind[7]`` late)
+   * - FF
+     - 8,332
+     - 0
+     - +0.67 (``slc_miss_addr[9]`` setup)
+     - -0.57 (``slc_fill_target_tag[13]`` late)
+
+The 8,332 checks are the functional 8,336 without the four checks of the
+resets. A copy of the slow shift view with the late clock-to-output arc of
+``scan_out[4]`` made 20 ps faster failed at 19.05 ps (bare) and 19.89 ps
+(loaded). A shift view written from ``constraints/views.sdc`` passed,
+because it differs only in the recovery arcs of the two resets and by up to
+0.79 ps in the clock tree arcs, so the comparison does not tell the two
+modes apart.
+
 Not checked
 -----------
 
@@ -772,6 +837,9 @@ Not checked
   abstract's obstructions were not tried.
 * The abstract and the GDS were not run through DRC or LVS as part of a top.
 * The constraints of each mode written with the views were not checked.
+* The shift views were compared with the layout tool's own timing of the
+  block, which also wrote them, not with OpenSTA's or with sign-off's timing
+  of the shift mode.
 * The static drop was judged with ideal supplies at the block's M9 pins. The
   top's grid, and the drop that it adds, were not analysed.
 * That scan shift opens the macro clock gates rests on the routed netlist,

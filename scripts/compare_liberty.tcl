@@ -10,8 +10,34 @@ if {[info exists ::env(INTEGRATION_DIR)]} {
 }
 set corner $::env(CORNER)
 set side $::env(SIDE)
-set view_lib $views_dir/$design.$corner.lib
-set report_file $out_dir/compare_liberty.$corner.rpt
+
+# functional or shift mode, each with the constraints that its views were written from
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+switch $mode {
+  func {
+    set view_name $corner
+    set view_sdc constraints/views.sdc
+    set mode_text ""
+    set scan_enable 0
+    set periods [dict create $core_clock_port 901.0 $ring_clock_port 5000.0]
+  }
+  shift {
+    set view_name shift_$corner
+    set view_sdc constraints/views_shift.sdc
+    set mode_text " in shift mode"
+    set scan_enable 1
+    set periods [dict create $core_clock_port 10000.0 $ring_clock_port 10000.0]
+  }
+  default {
+    error "unknown mode $mode"
+  }
+}
+
+set view_lib $views_dir/$design.$view_name.lib
+set report_file $out_dir/compare_liberty.$view_name.rpt
 if {[info exists ::env(VIEW_LIB)]} {
   set view_lib $::env(VIEW_LIB)
   set report_file [file rootname $view_lib].compare.rpt
@@ -27,7 +53,6 @@ set tolerance 1.0
 # constraints of the block see it
 set conditions {bare {0 0} loaded {20 5}}
 set ring_ports {ring_in_* ring_out_* ring_rst_n {scan_in\[0\]}}
-set periods [dict create $core_clock_port 901.0 $ring_clock_port 5000.0]
 
 # Each port is timed from its own clock at zero external delay, so that slack at the port
 # carries the block's requirement there. The same clocks and relations serve both sides.
@@ -67,7 +92,7 @@ proc slack_of {port property} {
   return [format %.2f $value]
 }
 
-# scan_en is held low by the constraints of the views, which hold the functional mode only
+# scan_en is held by the constraints of each mode, so it has no arc
 proc time_ports {transition load} {
   global core_clock_port ring_clock_port scan_enable_port
   set_input_transition $transition [all_inputs]
@@ -84,6 +109,22 @@ proc time_ports {transition load} {
   return $rows
 }
 
+# Both edges of the clock must reach every register, or the ports behind it go untimed. The
+# open timer passes no rising edge through a clock gate whose test enable is held high.
+proc unclocked_registers {} {
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_max_$edge]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
 # block: the routed netlist with its parasitics, the constraints that the views were written with
 # The timer reduces each net's parasitics with the port load of the moment and keeps the
 # result, so the load is set before the parasitics are read and each condition has a session.
@@ -97,13 +138,19 @@ if {$side eq "block"} {
   link_design $design
   set_load $load [all_outputs]
   read_spef $views_dir/$design.$corner.spef
-  read_sdc constraints/views.sdc
+  read_sdc $view_sdc
   constrain_ports
 
+  set unclocked [unclocked_registers]
+  puts "register clock pins without both clock edges: $unclocked"
+  if {$unclocked > 0} {
+    error "$unclocked register clock pins see only one clock edge"
+  }
+
   set rows [time_ports $transition $load]
-  set block_table $out_dir/liberty_block.$corner.$condition.txt
+  set block_table $out_dir/liberty_block.$view_name.$condition.txt
   set file [open $block_table w]
-  puts $file "# $corner corner, $condition, $netlist, [file tail $views_dir/$design.$corner.spef]"
+  puts $file "# $corner corner$mode_text, $condition, $netlist, [file tail $views_dir/$design.$corner.spef]"
   foreach row $rows {
     puts $file [join $row " "]
   }
@@ -130,7 +177,7 @@ if {$side eq "view"} {
   if {[llength $names] == 0} {
     error "no port declarations in $netlist"
   }
-  set wrapper $out_dir/liberty_wrapper.$corner.v
+  set wrapper $out_dir/liberty_wrapper.$view_name.v
   set file [open $wrapper w]
   puts $file "module view_compare ([join $names {, }]);"
   puts $file [join $declarations "\n"]
@@ -154,7 +201,7 @@ if {$side eq "view"} {
   create_clock -name $core_clock_port -period [dict get $periods $core_clock_port] [get_ports $core_clock_port]
   create_clock -name $ring_clock_port -period [dict get $periods $ring_clock_port] [get_ports $ring_clock_port]
   set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports $scan_enable_port]
+  set_case_analysis $scan_enable [get_ports $scan_enable_port]
   set_false_path -hold -from [get_ports $async_inputs]
   constrain_ports
 
@@ -175,7 +222,7 @@ if {$side eq "view"} {
   set kindest [dict create]
   set block_rows [dict create]
   foreach condition [dict keys $conditions] {
-    set block_table $out_dir/liberty_block.$corner.$condition.txt
+    set block_table $out_dir/liberty_block.$view_name.$condition.txt
     if {![file exists $block_table]} {
       error "no block timing in $block_table"
     }
@@ -237,8 +284,8 @@ if {$side eq "view"} {
   }
 
   set report [open $report_file w]
-  puts $report "Liberty view $view_lib against the block's own timing at the $corner corner"
-  puts $report "block: $netlist with [file tail $views_dir/$design.$corner.spef], constraints/views.sdc"
+  puts $report "Liberty view $view_lib against the block's own timing at the $corner corner$mode_text"
+  puts $report "block: $netlist with [file tail $views_dir/$design.$corner.spef], $view_sdc"
   puts $report "conditions (input transition ps, output load fF): [join [dict values $conditions] {, }]"
   puts $report "checks compared: $compared, tolerance $tolerance ps"
   puts $report ""
@@ -271,8 +318,8 @@ if {$side eq "view"} {
     error "no check was compared"
   }
   if {[llength $kinder_than_block] > 0 || [llength $missing] > 0} {
-    puts "compare liberty $corner: FAIL"
+    puts "compare liberty $view_name: FAIL"
     exit 1
   }
-  puts "compare liberty $corner: pass"
+  puts "compare liberty $view_name: pass"
 }
