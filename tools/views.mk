@@ -17,7 +17,7 @@ views-check: $(INTEGRATION_DIR)/compare_liberty.slow.verdict $(INTEGRATION_DIR)/
 $(VIEWS_DIR)/manifest.txt: $(VIEWS_DIR)/checked
 	{ echo "layout run: $(LAYOUT_RUN)"; echo "commit: $$(git rev-parse HEAD)"; \
 	  echo "database:"; sha256sum $(VIEWS_DATABASE) $(ROUTED_LAYOUT_DIR)/final.def; \
-	  echo "views:"; sha256sum $(filter-out %.gds,$(VIEWS)) $(VIEWS_GDS); } > $@.tmp
+	  echo "views:"; sha256sum $(filter-out %.gds,$(VIEWS)) $(SHIFT_VIEWS) $(VIEWS_GDS); } > $@.tmp
 	mv $@.tmp $@
 	cat $@
 
