@@ -39,14 +39,21 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # one bench run of the patched RTL and bench, for example make eco-sim TEST=corrected SEED=2
 eco-sim: $(ECO_DIR)/src.done
 	mkdir -p $(ECO_DIR)/sim
-	poppy sim $(ECO_RTL) $(MACRO_MODEL) $(ECO_BENCH) -v $(CELL_MODELS) -I $(ECO_SRC)/tests/cases --top $(BENCH_TOP) \
-	    --seed $(or $(SEED),1) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) 2>&1 | tee $(ECO_DIR)/sim/$(TEST).log
+	poppy sim $(ECO_RTL) $(MACRO_MODEL) +define+WHITE_BOX $(ECO_BENCH) -v $(CELL_MODELS) -I $(ECO_SRC)/tests/cases \
+	    --top $(BENCH_TOP) --seed $(or $(SEED),1) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) 2>&1 | tee $(ECO_DIR)/sim/$(TEST).log
 	tail -n 1 $(ECO_DIR)/sim/$(TEST).log | grep -q '^BENCH PASS'
 
-# the ECO's design description for sign-off: the release's, on the patched copy, with the
-# bench runs that the bench patch adds
+# the white-box run at two seeds
+.PHONY: eco-white-box
+eco-white-box: $(ECO_DIR)/src.done
+	for seed in 1 2; do $(MAKE) --no-print-directory eco-sim TEST=corrected SEED=$$seed > $(ECO_DIR)/white_box.$$seed.log 2>&1 || \
+	    { tail -n 20 $(ECO_DIR)/white_box.$$seed.log; exit 1; }; tail -n 1 $(ECO_DIR)/white_box.$$seed.log; done
+
+# the ECO's design description for sign-off: the release's, on the patched copy
+# Its twelve runs check the new registers from the ports. The run that looks inside the
+# block (+test=corrected) needs WHITE_BOX and is run by eco-sim and eco-white-box only.
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_BENCH_RUNS := +test=corrected
+ECO_BENCH_RUNS :=
 
 $(ECO_DESIGN): design.json eco/design.py $(ECO_DIR)/src.done
 	python3 eco/design.py design.json $(ECO_SRC) $@ --runs $(ECO_BENCH_RUNS)
