@@ -2,7 +2,8 @@ TOP := rottnest_mshr
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv sim model signoff signoff-sources early ci placed-slack routed-slack FORCE
+.PHONY: all synth equiv sim model signoff signoff-release signoff-eco1 signoff-sources eco1-early eco1-sources early ci \
+    placed-slack routed-slack FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -30,6 +31,7 @@ include tools/tools.mk
 -include tools/views.mk
 -include tools/views_shift.mk
 -include tools/eco.mk
+-include tools/eco_patch.mk
 -include tools/eco_layout.mk
 -include model/model.mk
 -include pictures.mk
@@ -44,8 +46,21 @@ SIGNOFF := signoff run -j 4
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 LAYOUT_FINAL_TARGET ?= $(if $(LAYOUT_DIR),final)
 
-signoff: $(SYNTH_NETLIST) $(LAYOUT_FINAL_TARGET)
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
+
+# The release and its ECO are judged side by side, each run writing its own log.
+signoff: $(SYNTH_NETLIST) $(LAYOUT_FINAL_TARGET) $(ECO_SIGNOFF_INPUTS)
+	mkdir -p build/signoff
+	$(SIGNOFF) $(SIGNOFF_CONFIG) > build/signoff/release.log 2>&1 & release=$$!; \
+	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) > build/signoff/eco1.log 2>&1 & eco=$$!; \
+	status=0; wait $$release || status=1; wait $$eco || status=1; \
+	tail -n 1 build/signoff/release.log build/signoff/eco1.log; exit $$status
+
+signoff-release: $(SYNTH_NETLIST) $(LAYOUT_FINAL_TARGET)
 	$(SIGNOFF) $(SIGNOFF_CONFIG)
+
+signoff-eco1: $(ECO_SIGNOFF_INPUTS)
+	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG)
 
 # runs of a part of sign-off each write to a folder of their own
 early: $(EARLY_INPUT)
@@ -53,6 +68,12 @@ early: $(EARLY_INPUT)
 
 signoff-sources:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/sources
+
+eco1-early: $(ECO_LAYOUT_DIR)/final.def
+	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) --early $< --out build/signoff/eco1-early
+
+eco1-sources: $(ECO_DESIGN)
+	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco1-sources
 
 # continuous integration
 # The source checks share no file with the layout, so they run beside the flow, whose steps
