@@ -1,0 +1,89 @@
+# Release 1.1: the functional ECO on the released routed database (before fill)
+# Each stage reruns when the content of its inputs changes, through a stamp of their
+# checksums, as the release's stages do.
+.DELETE_ON_ERROR:
+.PHONY: eco-place eco-route eco-final
+
+ECO_RELEASE_DIR := build/layout
+ECO_LAYOUT_DIR := build/eco/layout
+ECO_PATCH_TCL ?= build/eco/patch/patch.tcl
+ECO_THREADS ?= 4
+ECO_ROUTE_THREADS ?= 8
+ECO_LAYOUT_TOOL := laypnr -exit -no_splash -threads $(ECO_THREADS)
+ECO_ROUTE_TOOL := laypnr -exit -no_splash -threads $(ECO_ROUTE_THREADS)
+ECO_SCRIPTS := eco/eco1.tcl eco/eco1_settings.tcl flow/settings.tcl
+
+# edits, scan, clock pins and placement
+$(ECO_LAYOUT_DIR)/eco_place.inputs: $(ECO_SCRIPTS) $(ECO_PATCH_TCL) $(ECO_RELEASE_DIR)/6_route.odb FORCE | $(ECO_PATCH_DIR)/checked
+	@mkdir -p $(@D)
+	@$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_LAYOUT_DIR)/eco_4_place.odb: $(ECO_LAYOUT_DIR)/eco_place.inputs
+	ECO_STAGE=place ECO_PATCH=$(ECO_PATCH_TCL) ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+	    $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_DIR)/eco_place.log eco/eco1.tcl
+
+$(ECO_LAYOUT_DIR)/eco_4_place.nets: $(ECO_LAYOUT_DIR)/eco_4_place.odb ;
+
+# incremental routing and repair
+$(ECO_LAYOUT_DIR)/6_route.inputs: $(ECO_SCRIPTS) $(LAYOUT_SDC) $(ECO_LAYOUT_DIR)/eco_4_place.odb $(ECO_LAYOUT_DIR)/eco_4_place.nets FORCE
+	@$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_LAYOUT_DIR)/6_route.odb: $(ECO_LAYOUT_DIR)/6_route.inputs
+	ECO_STAGE=route ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+	    $(ECO_ROUTE_TOOL) -log $(ECO_LAYOUT_DIR)/6_route.log eco/eco1.tcl
+
+# fill, final netlist, DEF and GDS by the release's own finishing stage
+$(ECO_LAYOUT_DIR)/7_final.inputs: flow/finish.tcl flow/merge_gds.py flow/settings.tcl $(ECO_LAYOUT_DIR)/6_route.odb FORCE
+	@$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_LAYOUT_DIR)/final.def: $(ECO_LAYOUT_DIR)/7_final.inputs
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_DIR)/7_final.log flow/finish.tcl
+
+$(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.v: $(ECO_LAYOUT_DIR)/final.def ;
+
+eco-place: $(ECO_LAYOUT_DIR)/eco_4_place.odb
+eco-route: $(ECO_LAYOUT_DIR)/6_route.odb
+eco-final: $(ECO_LAYOUT_DIR)/final.gds
+
+# what the ECO's sign-off run reads, built by make signoff
+ECO_SIGNOFF_INPUTS := $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) $(ECO_LAYOUT_DIR)/final.gds
+
+# worst setup and hold slack after the ECO's routing, held to signoff/pending as the
+# release's are
+.PHONY: eco-routed-slack eco-equiv eco-equiv-routed eco-gatesim
+eco-routed-slack: $(ECO_LAYOUT_DIR)/6_route.odb
+	@for check in max min; do \
+	    case $$check in max) key=eco1_routed_setup_slack ;; min) key=eco1_routed_hold_slack ;; esac; \
+	    slack=$$(sed -n "s/^worst slack $$check //p" $(ECO_LAYOUT_DIR)/6_route.log | tail -n 1); \
+	    test -n "$$slack"; \
+	    echo "worst $$check slack after the ECO's routing: $$slack ps"; \
+	    if awk "BEGIN { exit !($$slack < 0) }"; then \
+	        grep -q "^$$key " signoff/pending || { echo "not listed in signoff/pending"; exit 1; }; \
+	    else \
+	        ! grep -q "^$$key " signoff/pending || { echo "met, so its signoff/pending row must go"; exit 1; }; \
+	    fi; \
+	done
+
+# the ECO's synthesized netlist against the patched RTL, and its routed netlist against that
+ECO_RTL_EQUIV_DIR := $(ECO_SYNTH_DIR)/equiv
+
+eco-equiv: $(ECO_RTL_EQUIV_DIR)/verdict
+
+$(ECO_RTL_EQUIV_DIR)/verdict: $(ECO_SYNTH_NETLIST) tools/equiv/$(TOP).yaml
+	rm -rf $(ECO_RTL_EQUIV_DIR)
+	mkdir -p $(ECO_RTL_EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) -G ENTRIES_PER_LEVEL=8 $(addprefix --lib ,$(EQUIV_LIBERTY) $(MACRO_LIBERTY)) \
+	    --findings $(ECO_RTL_EQUIV_DIR)/in/ref.found -o $(ECO_RTL_EQUIV_DIR)/in/ref.v $(ECO_RTL) 2> $(ECO_RTL_EQUIV_DIR)/ref.log
+	cp $(ECO_SYNTH_NETLIST) $(ECO_RTL_EQUIV_DIR)/in/net.v
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_RTL_EQUIV_DIR)/in/stages
+	{ cat tools/equiv/$(TOP).yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBERTY) $(MACRO_LIBERTY)))]"; } > $(ECO_RTL_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(ECO_RTL_EQUIV_DIR))" && /usr/bin/time -f 'wall %e s, peak %M kB' -o time.txt eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; grep 'Verdict' eqcheck.log; cat time.txt; exit $$status
+	grep -o 'Verdict: [A-Z ]*' $(ECO_RTL_EQUIV_DIR)/eqcheck.log > $@
+
+eco-equiv-routed: eco-equiv $(ECO_LAYOUT_DIR)/final.v
+	$(MAKE) --no-print-directory eco-patch-equiv ECO_EQUIV_NETLIST=$(ECO_LAYOUT_DIR)/final.v ECO_EQUIV_DIR=$(ECO_DIR)/routed_equiv
+
+# the scan flush and the four-state reset run on the ECO's routed netlist
+eco-gatesim: $(ECO_LAYOUT_DIR)/final.v
+	$(MAKE) --no-print-directory scan-flush reset-x GATESIM_SOURCE=$(ECO_LAYOUT_DIR)/final.v GATESIM_DIR=$(ECO_DIR)/gatesim
