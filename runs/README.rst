@@ -32,6 +32,7 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``route-09``    ``19c053f``  GDS             +39.1     0           +10.2      0         0      16,497
 ``record-01``   ``19c053f``  partial run     +60.6     0           +7.4       n/a       n/a    16,391
 ``signoff-07``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
+``signoff-08``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -57,6 +58,10 @@ port bits traced in the functional session at SS; ``record-01`` ran size,
 placement, routing, power and slack with ``--record`` on ``route-09`` and
 wrote ``runs/signoff.csv`` at ``daba594``. Both are recorded in
 ``signoff-07.rst``.
+
+``signoff-08`` gave every tool four hours and was stopped in the constraint
+audit after 107 minutes, with every other check passed and no verdict
+written; its slack and area are sign-off's, as in ``signoff-07``.
 
 ``signoff-07`` is the whole run of release 1.0, in a clean checkout of
 ``daba594`` (``signoff-07.rst``, ``release-1.0.rst``).

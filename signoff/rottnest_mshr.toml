@@ -1,7 +1,7 @@
 include = "signoff/rottnest_mshr.limits.toml"
-# every tool may take four hours: the constraint audit traces each of the 2,146 port bits twice at
-# about 2.4 s a bit on a quiet machine (1,494 bits in 60 minutes in a clean-checkout run of
-# 3bc9118), about three hours a session, over the one-hour default
+# every tool may take four hours: the constraint audit traces each of the 2,146 port bits twice,
+# which took about 2.4 s a bit in a clean-checkout run of 3bc9118 (three hours a session) but
+# 19 to 20 s a bit in signoff-08, whose sessions would need about 23 hours
 patience = 4
 design = "design.json"
 
