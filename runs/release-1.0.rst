@@ -21,8 +21,8 @@ failed.
 open row       reason and stand-in
 =============  ================================================================
 sdc            the whole run's constraint audit traces each of the 2,146 port
-               bits on its own, at 12 to 20 s a bit, and its sessions end at the
-               60-minute limit (161 and 180 bits in ``signoff-07``); the early
+               bits on its own, twice, at 19 to 20 s a bit on an idle machine
+               (``signoff-08``), so a session needs about 23 hours; the early
                run on the final DEF, in CI, passes sdc, constrained and
                exceptions with the bits of a bus traced together
 constrained    decided in the same audit sessions; the same stand-in

@@ -31,7 +31,10 @@ each port bit on its own and ended at the 60-minute limit, the functional
 session at SS after 161 of the 2,146 port bits and the shift session after
 180, about 20 s a bit with the rest of the run beside them. A run of the
 four checks alone with sign-off 1.6d on ``route-06`` (``audit-01``) did 80
-bits in 16 minutes (12 s a bit), so a session would need seven to twelve hours. The
+bits in 16 minutes (12 s a bit), so a session would need seven to twelve hours.
+Those counts are rows of the sessions' tables, which are written in blocks of
+42 bits, so they lag the bits traced by up to one block. ``signoff-08``
+measured the rate between blocks: 19 to 20 s a bit on an idle machine. The
 early run on the final DEF stands in, in CI, and passed sdc (21 items),
 constrained (19) and exceptions (3) on ``route-09`` in 11 minutes (CI at
 ``cd99017``).

@@ -38,15 +38,16 @@ release in `runs/release-1.0.rst`.
 
 Four checks stay open as rows of `signoff/pending` whose reason starts with
 'tool:'. Sign-off's constraint audit (sdc, constrained, exceptions and
-clocks) traces each of the 2,146 port bits on its own, at 12 to 20 s a bit,
-so each of its sessions would take seven hours or more and ends at its
-60-minute limit (161 and 180 bits in the sessions of `signoff-07`; 80 bits
-in 16 minutes in a run of these checks alone with sign-off 1.6d).
+clocks) traces each of the 2,146 port bits on its own, twice. With four
+hours a tool (`signoff-08`, clean checkout of `ba58f1c`) every other check
+passed again, while the audit traced 19 to 20 s a bit with nothing else on
+the machine, so a session would need about 23 hours; the run was stopped
+and is recorded in `runs/signoff-08.rst`.
 Two own runs stand in, both in CI on the layout that is signed off: the
 early sign-off run on the final DEF, which traces the bits of a bus together
 and passes sdc, constrained and exceptions, and `make clock-report` for the
 clock targets. They are weaker than the whole audit would be. This is a
-limit of the sign-off command, not a miss of the design.
+limit of the sign-off command as it runs here, not a miss of the design.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at `cd99017`: 20
 steps passed and none failed, in 24 minutes, and it rebuilt the final DEF of
