@@ -341,3 +341,18 @@ Changes after the plan
        the new flops into the nearest chains.
      - the scan flush and the four-state reset run on the ECO's routed
        netlist (planned)
+   * - C12
+     - In the ECO's first trial layouts the new logic missed setup at SS by
+       200 to 640 ps. The copied core-register read multiplexer ran from the
+       address register through the released decode and a chain of priority
+       selects, and each count ran from the address decode through the clear
+       select into a 16-bit add with a ripple carry, all in cells of the
+       smallest size spread over the new rows.
+     - serious
+     - The selects of the read multiplexer, of the answer's status and of
+       the new registers' clears are registered when the access starts, the
+       read data is an OR of registers gated by exclusive selects, the clear
+       selects after the add, and the add takes the upper bits' increment
+       from the count alone. The ports see no change.
+     - every bench run of the ECO; setup slack of the ECO's routed layout
+       at SS (planned)

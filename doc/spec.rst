@@ -1441,3 +1441,54 @@ scripts cover the rest, and each runs in CI:
 
 Each was seen to fail on a bad input; the gate-level runs have negative
 runs of their own in CI (a broken chain, resets never asserted).
+
+Release 1.1 as an ECO
+---------------------
+
+Release 1.1 adds the corrected-error report to the routed layout of release
+1.0 by a functional ECO. The RTL, constraints, flow and sign-off
+configuration of release 1.0 stay as they are, and ``make`` still rebuilds
+its layout. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy
+under ``build/eco/src``, whose synthesis is the ECO's netlist for
+equivalence. Besides the report, the patch registers the selects of the
+core-register read multiplexer and of the three new registers' clears when
+an access starts, and ORs the read data under exclusive selects, because in
+the ECO's layout the address decode ahead of the multiplexer missed setup by
+up to 240 ps. The function at the ports is unchanged by that.
+
+No tool computes a functional patch. ``eco/netlist_patch.py`` compares the
+ECO's synthesized netlist with the released routed netlist before fill. It
+simulates both on the same random values of every register, port and macro
+output (8,192 even patterns, and blocks biased towards zeros and towards
+ones), and copies the fan-in of each new register and of each register,
+port or macro pin whose function changed, stopping at any released net that
+already carries the needed value or its complement. Functions with fewer
+than 2% ones or zeros are copied, not tapped, because chance matches among
+them are likely. A self-check on fresh patterns, and the equivalence of the
+patched netlist with the ECO's netlist, guard against a wrong tap.
+
+``eco/eco1.tcl`` applies the patch to the released routed database:
+
+#. the edits, and removal of the released cells left without loads;
+#. scan: each new flop becomes a scan flop and joins the nearest chain
+   that is not longer than the shortest plus two;
+#. clock: each new flop hangs on the nearest leaf of the core clock tree
+   that drives registers alone, at most four new flops a leaf;
+#. placement: a new cell starts at the centroid of the pins that it
+   connects to, a flop at that of the cells that drive it, leaving out
+   widely buffered values such as the core reset; the detailed placer then
+   legalizes the new cells with every released cell locked, and the stage
+   fails if a released cell moved;
+#. each new pin on a buffered released value moves to the copy in that
+   value's buffer tree whose driver is nearest;
+#. incremental global and detailed routing of the changed nets;
+#. repair on extracted wires with every released cell held in place and
+   size: design rules and setup on the new logic, and hold with a 12 ps
+   margin, which is the release's 16 ps less the 3.8 ps that detailed
+   routing took from global routing (see `Hold`_), since this repair runs
+   after detailed routing; then routing of the nets that repair changed.
+
+The release's finishing stage then fills the rows and writes DEF, GDS and
+the netlist. The ECO's sign-off configuration, ``signoff/rottnest_mshr_eco1.toml``,
+includes the same locked limits and freezes the ports, pins, outline and
+the place of every released cell against the released database.
