@@ -77,14 +77,23 @@ eco1-sources: $(ECO_DESIGN)
 
 # continuous integration
 # The source checks share no file with the layout, so they run beside the flow, whose steps
-# run in order up to the final layout. The checks of the final layout then run in lanes side
-# by side, the steps of a lane in order. The early run judges the final layout's constraints.
-CI_BESIDE := signoff-sources
+# run in order up to the routed layout. The ECO starts from that database in a lane of its
+# own while the release is finished, and the checks of the release's final layout then run
+# in lanes side by side, the steps of a lane in order. The early runs judge the final
+# layouts' constraints.
+CI_BESIDE := signoff-sources eco1-sources eco-white-box
 CI_STEPS := synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) equiv $(FLOORPLAN_CHECK_TARGET) \
-    $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET) $(LAYOUT_FINAL_STEPS)
+    $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET)
+CI_FINAL_STEPS := $(LAYOUT_FINAL_STEPS)
+CI_ECO_STEPS := eco-synth eco-patch eco-place eco-route eco-routed-slack eco-final eco-checks
 CI_LANES := early $(subst $(space),+,$(strip $(GATESIM_STEPS))) equiv-routed \
     $(subst $(space),+,$(strip views $(VIEWS_CHECK_STEPS)))
 CI_DIR := build/ci
+
+# the ECO's checks of its final layout, side by side
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) --no-print-directory -j 3 eco1-early eco-equiv-routed eco-gatesim
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -109,11 +118,15 @@ ci:
 	for step in $(CI_STEPS); do \
 	    run $$step; report $$step; \
 	done; \
+	run $(CI_ECO_STEPS) & \
+	for step in $(CI_FINAL_STEPS); do \
+	    run $$step; report $$step; \
+	done; \
 	for lane in $(CI_LANES); do \
 	    run $${lane//+/ } & \
 	done; \
 	wait; \
-	for step in $(subst +, ,$(CI_LANES)) $(CI_BESIDE); do \
+	for step in $(subst +, ,$(CI_LANES)) $(CI_ECO_STEPS) $(CI_BESIDE); do \
 	    report $$step; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \

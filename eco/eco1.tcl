@@ -171,6 +171,47 @@ if {$stage eq "place"} {
   foreach inst $flops {
     dict set flop_set $inst 1
   }
+  # A released net that is one copy of a widely buffered value, such as a leaf of the core
+  # reset, says nothing about where a new cell belongs either.
+  set wide_nets [dict create]
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $wide_nets [$net getName]]} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [dict exists $new_set [$driver getInst]]} {
+        continue
+      }
+      set root $net
+      for {set depth 0} {$depth < 8} {incr depth} {
+        set source [driver_of $root]
+        if {$source eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$source getInst] getMaster] getName]]} {
+          break
+        }
+        set input ""
+        foreach pin [[$source getInst] getITerms] {
+          if {[$pin isInputSignal]} {
+            set input $pin
+            break
+          }
+        }
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+          break
+        }
+        set root [$input getNet]
+      }
+      set sinks 0
+      foreach copy [concat [same_value_nets $root $new_set] [same_value_nets $root $new_set 1]] {
+        incr sinks [llength [$copy getITerms]]
+      }
+      if {$sinks > $seed_pin_limit} {
+        dict set wide_nets [$net getName] 1
+      }
+    }
+  }
+  puts "released nets left out of the seeds as widely buffered values: [dict size $wide_nets]"
   set seeds [dict create]
   for {set round 0} {$round < $seed_rounds} {incr round} {
     foreach inst $new_cells {
@@ -183,6 +224,9 @@ if {$stage eq "place"} {
           continue
         }
         if {[dict exists $flop_set $inst] && [$iterm isOutputSignal]} {
+          continue
+        }
+        if {[dict exists $wide_nets [$net getName]]} {
           continue
         }
         set others [$net getITerms]
@@ -513,7 +557,8 @@ if {$stage eq "place"} {
   puts [format "new cells placed: %d, %.2f um from their seeds on average, %.2f at most" \
     [llength $new_cells] [expr {$total / max(1, [llength $new_cells])}] $largest]
 
-  # distance of each new flop from the released cells that feed its D input
+  # distance of each new flop from the released cells that feed its D input, leaving out
+  # widely buffered values such as the core reset
   set distances {}
   foreach inst $flops {
     lassign [centre $inst] x0 y0
@@ -523,7 +568,7 @@ if {$stage eq "place"} {
     set seen [dict create]
     while {[llength $pending] > 0} {
       set pending [lassign $pending net]
-      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]] || [dict exists $wide_nets [$net getName]]} {
         continue
       }
       dict set seen [$net getName] 1
@@ -550,6 +595,57 @@ if {$stage eq "place"} {
     puts [format "  %7.2f um %s" {*}$entry]
   }
 
+  # taps moved to the nearest copy of their value
+  # The patch taps the first net of a buffered signal, such as the core reset at its
+  # register. Each new pin takes instead the copy in that net's buffer tree whose driver is
+  # nearest, so that no root net gathers loads from the whole strip.
+  set moved_taps 0
+  set tap_load [dict create]
+  foreach inst $new_cells {
+    lassign [centre $inst] x0 y0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {CLK SI SE}} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [dict exists $new_set [$driver getInst]]} {
+        continue
+      }
+      set best $net
+      set best_distance ""
+      foreach copy [same_value_nets $net $new_set] {
+        set copy_driver [driver_of $copy]
+        if {$copy_driver eq "NULL"} {
+          continue
+        }
+        set added [expr {[dict exists $tap_load [$copy getName]] ? [dict get $tap_load [$copy getName]] : 0}]
+        if {$copy ne $net && $added >= $tap_limit} {
+          continue
+        }
+        lassign [centre [$copy_driver getInst]] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+      dict incr tap_load [$best getName]
+      if {[dict exists $wide_nets [$net getName]]} {
+        dict set wide_nets [$best getName] 1
+      }
+      if {$best ne $net} {
+        attach $iterm $best
+        dict set touched_nets [$net getName] 1
+        incr moved_taps
+      }
+    }
+  }
+  puts "new pins moved to a nearer copy of their tapped net: $moved_taps"
+
   # 5. the database for routing, with the nets whose pins changed
   write_db $eco_dir/eco_4_place.odb
   write_def $eco_dir/eco_4_place.def
@@ -561,6 +657,9 @@ if {$stage eq "place"} {
   }
   set file [open $eco_dir/eco_4_place.nets w]
   puts $file [join $changed \n]
+  close $file
+  set file [open $eco_dir/eco_4_place.cells w]
+  puts $file [join [lsort [lmap inst $new_cells {$inst getName}]] \n]
   close $file
   puts "nets with changed pins: [llength $changed]"
 }
@@ -621,14 +720,42 @@ if {$stage eq "route"} {
   # setup and hold repair on extracted wires
   # Repair moves no cell that stood before it, takes no buffer out and rebuilds no logic,
   # so that the layout keeps to the release's cells and places.
+  # Released cells are held in place, so repair buffers and sizes the new logic, buffers
+  # released nets where hold asks for it, and sizes released cells only where they fit.
   set before [cell_places]
+  set file [open $eco_dir/eco_4_place.cells]
+  set new_names [dict create]
+  foreach name [split [string trim [read $file]] \n] {
+    dict set new_names $name 1
+  }
+  close $file
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]]} {
+      dict set statuses $inst [$inst getPlacementStatus]
+      if {[$inst getPlacementStatus] in {PLACED SUGGESTED}} {
+        $inst setPlacementStatus FIRM
+      }
+    }
+  }
+  puts "cells held during repair: [dict size $statuses], new cells free: [dict size $new_names]"
   global_route -start_incremental
-  repair_timing -setup -skip_cell_moves -skip_remap -skip_buffer_removal -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-  restore_sizes $before
-  legalize_new_cells $before
+  repair_design
+  repair_timing -setup -skip_cell_moves
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  set released [dict create]
+  dict for {name place} $before {
+    if {![dict exists $new_names $name]} {
+      dict set released $name $place
+    }
+  }
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  restore_sizes $released
+  legalize_new_cells $released
   check_placement -verbose
-  check_released $before {}
+  check_released $released {}
   set repaired [changed_nets $before]
   foreach net $repaired {
     if {[$net getWire] ne "NULL"} {

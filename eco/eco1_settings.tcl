@@ -17,6 +17,14 @@ if {[info exists ::env(ECO_PATCH)]} {
 set seed_rounds 30
 set seed_pin_limit 32
 
+# new pins that a released net may take when a nearer copy of its value is found
+set tap_limit 4
+
+# hold margin of the ECO's repair, which runs on extracted wires after detailed routing
+# The release's 16 ps holds 6 ps for the top, 2.9 ps between the flow and sign-off, 3.3 ps
+# of spread and 3.8 ps lost from global to detailed routing. The last does not apply here.
+set eco_hold_margin 12
+
 # scan
 # A chain takes a new flop only while it is shorter than the shortest chain plus this.
 set chain_tolerance 2
@@ -146,6 +154,35 @@ proc changed_nets {before} {
   return $result
 }
 
+# timing figures of each corner
+proc report_corners {} {
+  foreach corner {slow fast} {
+    puts [format "%s corner: worst setup slack %.1f, worst hold slack %.1f" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+# every released cell held in place around a legalization
+proc legalize_new_cells {released} {
+  set statuses [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $released [$inst getName]]} {
+      dict set statuses $inst [$inst getPlacementStatus]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+}
+
 # Repair may size a cell that stood before it, which keeps its place. Where the larger
 # cell no longer fits between its neighbours it gets its old master back, because a
 # legalization would have to move it.
@@ -183,35 +220,6 @@ proc restore_sizes {before} {
   puts "cells resized by repair: [llength $resized], of them given their old size back: $restored"
 }
 
-# timing figures of each corner
-proc report_corners {} {
-  foreach corner {slow fast} {
-    puts [format "%s corner: worst setup slack %.1f, worst hold slack %.1f" $corner \
-      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-  }
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
-}
-
-# every released cell held in place around a legalization
-proc legalize_new_cells {released} {
-  set statuses [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $released [$inst getName]]} {
-      dict set statuses $inst [$inst getPlacementStatus]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-    }
-  }
-  detailed_placement
-  dict for {inst status} $statuses {
-    $inst setPlacementStatus $status
-  }
-}
-
 # A released cell that moved, turned or vanished fails the stage. Cells that the patch
 # removes are expected to be gone.
 proc check_released {released removed} {
@@ -233,4 +241,43 @@ proc check_released {released removed} {
   if {[llength $moved] > 0 || [llength $missing] > 0} {
     error "released cells moved ([lrange $moved 0 4]) or gone ([lrange $missing 0 4])"
   }
+}
+
+# nets that carry the same value as a net (or its complement), through the buffers and
+# inverters of its released fan-out tree
+proc same_value_nets {net new_set {want_inverted 0}} {
+  set found [expr {$want_inverted ? {} : [list $net]}]
+  set pending [list [list $net 0 0]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry current inverted depth
+    if {$depth >= 8} {
+      continue
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $new_set $inst]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set flips 0
+      } elseif {[regexp {^INV} $master]} {
+        set flips 1
+      } else {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set next [$output getNet]
+          set next_inverted [expr {$inverted ^ $flips}]
+          if {$next_inverted == $want_inverted} {
+            lappend found $next
+          }
+          lappend pending [list $next $next_inverted [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
 }

@@ -106,32 +106,67 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
  );
  
      localparam logic [3:0] SLOTS_MAX = 4'(ENTRIES_PER_LEVEL);
-@@ -123,6 +128,9 @@
-     logic select_err_addr2;
+@@ -118,26 +123,14 @@
+     logic select_write_slots;
+     logic select_err_inject;
+     logic select_err_status;
+-    logic select_err_addr0;
+-    logic select_err_addr1;
+-    logic select_err_addr2;
      logic select_counter_low;
-     logic select_counter_high;
-+    logic select_corr_fill;
-+    logic select_corr_victim;
-+    logic select_corr_first;
-     logic select_known;
+-    logic select_counter_high;
+-    logic select_known;
  
      assign select_ctrl = access_addr == 8'h10;
-@@ -135,9 +143,13 @@
-     assign select_err_addr2 = access_addr == 8'h17;
+     assign select_status = access_addr == 8'h11;
+     assign select_write_slots = access_addr == 8'h12;
+     assign select_err_inject = access_addr == 8'h13;
+     assign select_err_status = access_addr == 8'h14;
+-    assign select_err_addr0 = access_addr == 8'h15;
+-    assign select_err_addr1 = access_addr == 8'h16;
+-    assign select_err_addr2 = access_addr == 8'h17;
      assign select_counter_low = access_addr[7:5] == 3'b010 && !access_addr[0];
-     assign select_counter_high = access_addr[7:5] == 3'b010 && access_addr[0];
-+    assign select_corr_fill = access_addr == 8'h18;
-+    assign select_corr_victim = access_addr == 8'h19;
-+    assign select_corr_first = access_addr == 8'h1A;
-     assign select_known = select_ctrl || select_status || select_write_slots || select_err_inject
-                           || select_err_status || select_err_addr0 || select_err_addr1
+-    assign select_counter_high = access_addr[7:5] == 3'b010 && access_addr[0];
+-    assign select_known = select_ctrl || select_status || select_write_slots || select_err_inject
+-                          || select_err_status || select_err_addr0 || select_err_addr1
 -                          || select_err_addr2 || select_counter_low || select_counter_high;
-+                          || select_err_addr2 || select_counter_low || select_counter_high
-+                          || select_corr_fill || select_corr_victim || select_corr_first;
  
      logic write_strobe;
      logic read_strobe;
-@@ -252,6 +264,119 @@
+@@ -147,6 +140,32 @@
+ 
+     assign counter_index = access_addr[4:1];
+ 
++    // registered selects
++    // The read multiplexer, the answer's status and the clears of the corrected-error
++    // registers take their selects from registers loaded with the access, so that the
++    // address decode stays off the paths into the answer registers and the counts.
++    logic [12:0] access_select;
++    logic        access_known;
++
++    always_ff @(posedge clk) begin
++        if (start) begin
++            access_known <= (req_addr >= 8'h10 && req_addr <= 8'h1A) || req_addr[7:5] == 3'b010;
++            access_select <= {req_addr[7:5] == 3'b010 && req_addr[0],
++                            req_addr[7:5] == 3'b010 && !req_addr[0],
++                            req_addr == 8'h1A,
++                            req_addr == 8'h19,
++                            req_addr == 8'h18,
++                            req_addr == 8'h17,
++                            req_addr == 8'h16,
++                            req_addr == 8'h15,
++                            req_addr == 8'h14,
++                            req_addr == 8'h13,
++                            req_addr == 8'h12,
++                            req_addr == 8'h11,
++                            req_addr == 8'h10};
++        end
++    end
++
+     // CTRL
+     always_ff @(posedge clk) begin
+         if (rst) begin
+@@ -252,6 +271,129 @@
  
      assign error_register_free = !sticky_valid;
  
@@ -156,10 +191,19 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
 +        return lane_index;
 +    endfunction
 +
++    // The step is added to the low five bits, and the carry selects the upper bits' increment,
++    // which comes from the count alone.
 +    function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [4:0] step);
-+        logic [16:0] total;
-+        total = {1'b0, count} + {12'd0, step};
-+        return total[16] ? 16'hFFFF : total[15:0];
++        logic [5:0] low;
++        logic [10:0] upper;
++        logic [15:0] total;
++        low = {1'b0, count[4:0]} + {1'b0, step};
++        upper = low[5] ? count[15:5] + 11'd1 : count[15:5];
++        total = {upper, low[4:0]};
++        if (low[5] && (&count[15:5])) begin
++            total = 16'hFFFF;
++        end
++        return total;
 +    endfunction
 +
 +    // corrections of a cycle, summed
@@ -197,7 +241,8 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
 +
 +    // counts and first record
 +    // A write clears what was counted before its cycle. The corrections of that cycle are
-+    // counted after the clear, so none is lost.
++    // counted after the clear, so none is lost. The clear selects after the adder, which
++    // keeps the register decode off the carry chain.
 +    logic [15:0] corr_fill_count;
 +    logic [15:0] corr_victim_count;
 +    logic        corr_first_valid;
@@ -209,9 +254,9 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
 +    logic        clear_corr_first;
 +    logic        first_open;
 +
-+    assign clear_corr_fill = write_strobe && select_corr_fill;
-+    assign clear_corr_victim = write_strobe && select_corr_victim;
-+    assign clear_corr_first = write_strobe && select_corr_first;
++    assign clear_corr_fill = write_strobe && access_select[8];
++    assign clear_corr_victim = write_strobe && access_select[9];
++    assign clear_corr_first = write_strobe && access_select[10];
 +    assign first_open = !corr_first_valid || clear_corr_first;
 +
 +    always_ff @(posedge clk) begin
@@ -219,8 +264,8 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
 +            corr_fill_count <= 16'd0;
 +            corr_victim_count <= 16'd0;
 +        end else begin
-+            corr_fill_count <= saturating_add(clear_corr_fill ? 16'd0 : corr_fill_count, fill_step);
-+            corr_victim_count <= saturating_add(clear_corr_victim ? 16'd0 : corr_victim_count, victim_step);
++            corr_fill_count <= clear_corr_fill ? 16'(fill_step) : saturating_add(corr_fill_count, fill_step);
++            corr_victim_count <= clear_corr_victim ? 16'(victim_step) : saturating_add(corr_victim_count, victim_step);
 +        end
 +    end
 +
@@ -251,22 +296,70 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
      // counter snapshot
      logic [15:0] snapshot_high;
  
-@@ -292,6 +417,15 @@
-         if (select_err_addr2) begin
-             read_data[5:0] = sticky_addr[43:38];
-         end
-+        if (select_corr_fill) begin
-+            read_data = corr_fill_count;
-+        end
-+        if (select_corr_victim) begin
-+            read_data = corr_victim_count;
-+        end
-+        if (select_corr_first) begin
-+            read_data[10:0] = {corr_first_line, corr_first_lane, corr_first_kind, corr_first_valid};
-+        end
-         if (select_counter_low) begin
-             read_data = counter_value[15:0];
-         end
+@@ -264,40 +406,23 @@
+     end
+ 
+     // read data
++    // The selects are exclusive, so each register is gated by its own and the results are ORed.
+     logic [15:0] read_data;
+ 
+     always_comb begin
+-        read_data = 16'd0;
+-        if (select_ctrl) begin
+-            read_data[0] = counters_freeze;
+-        end
+-        if (select_status) begin
+-            read_data[2:0] = {sticky_valid, protocol_error, core_reset_seen};
+-        end
+-        if (select_write_slots) begin
+-            read_data = write_slots;
+-        end
+-        if (select_err_inject) begin
+-            read_data[3:0] = {victim_inject, fill_inject};
+-        end
+-        if (select_err_status) begin
+-            read_data[5:0] = {error_held_more, error_level, error_kind, sticky_valid};
+-        end
+-        if (select_err_addr0) begin
+-            read_data = sticky_addr[21:6];
+-        end
+-        if (select_err_addr1) begin
+-            read_data = sticky_addr[37:22];
+-        end
+-        if (select_err_addr2) begin
+-            read_data[5:0] = sticky_addr[43:38];
+-        end
+-        if (select_counter_low) begin
+-            read_data = counter_value[15:0];
+-        end
+-        if (select_counter_high) begin
+-            read_data = snapshot_high;
+-        end
++        read_data = ({16{access_select[0]}} & {15'd0, counters_freeze})
++                    | ({16{access_select[1]}} & {13'd0, sticky_valid, protocol_error, core_reset_seen})
++                    | ({16{access_select[2]}} & write_slots)
++                    | ({16{access_select[3]}} & {12'd0, victim_inject, fill_inject})
++                    | ({16{access_select[4]}} & {10'd0, error_held_more, error_level, error_kind, sticky_valid})
++                    | ({16{access_select[5]}} & sticky_addr[21:6])
++                    | ({16{access_select[6]}} & sticky_addr[37:22])
++                    | ({16{access_select[7]}} & {10'd0, sticky_addr[43:38]})
++                    | ({16{access_select[8]}} & corr_fill_count)
++                    | ({16{access_select[9]}} & corr_victim_count)
++                    | ({16{access_select[10]}} & {5'd0, corr_first_line, corr_first_lane, corr_first_kind, corr_first_valid})
++                    | ({16{access_select[11]}} & counter_value[15:0])
++                    | ({16{access_select[12]}} & snapshot_high);
+     end
+ 
+     // acknowledge
+@@ -317,7 +442,7 @@
+         if (stale) begin
+             ack_status <= STATUS_IN_RESET;
+             ack_rdata <= 16'd0;
+-        end else if (busy && !select_known) begin
++        end else if (busy && !access_known) begin
+             ack_status <= STATUS_NO_REGISTER;
+             ack_rdata <= 16'd0;
+         end else if (busy && access_write) begin
 diff -ruN a/rtl/rottnest_mshr.sv b/rtl/rottnest_mshr.sv
 --- a/rtl/rottnest_mshr.sv
 +++ b/rtl/rottnest_mshr.sv
