@@ -47,7 +47,7 @@ eco-sim: $(ECO_DIR)/src.done
 .PHONY: eco-white-box
 eco-white-box: $(ECO_DIR)/src.done
 	for seed in 1 2; do $(MAKE) --no-print-directory eco-sim TEST=corrected SEED=$$seed > $(ECO_DIR)/white_box.$$seed.log 2>&1 || \
-	    { tail -n 20 $(ECO_DIR)/white_box.$$seed.log; exit 1; }; tail -n 1 $(ECO_DIR)/white_box.$$seed.log; done
+	    { tail -n 20 $(ECO_DIR)/white_box.$$seed.log; exit 1; }; echo "seed $$seed: $$(tail -n 1 $(ECO_DIR)/sim/corrected.log)"; done
 
 # the ECO's design description for sign-off: the release's, on the patched copy
 # Its twelve runs check the new registers from the ports. The run that looks inside the

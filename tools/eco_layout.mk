@@ -22,10 +22,11 @@ $(ECO_LAYOUT_DIR)/eco_4_place.odb: $(ECO_LAYOUT_DIR)/eco_place.inputs
 	ECO_STAGE=place ECO_PATCH=$(ECO_PATCH_TCL) ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
 	    $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_DIR)/eco_place.log eco/eco1.tcl
 
-$(ECO_LAYOUT_DIR)/eco_4_place.nets: $(ECO_LAYOUT_DIR)/eco_4_place.odb ;
+$(ECO_LAYOUT_DIR)/eco_4_place.nets $(ECO_LAYOUT_DIR)/eco_4_place.cells: $(ECO_LAYOUT_DIR)/eco_4_place.odb ;
 
 # incremental routing and repair
-$(ECO_LAYOUT_DIR)/6_route.inputs: $(ECO_SCRIPTS) $(LAYOUT_SDC) $(ECO_LAYOUT_DIR)/eco_4_place.odb $(ECO_LAYOUT_DIR)/eco_4_place.nets FORCE
+$(ECO_LAYOUT_DIR)/6_route.inputs: $(ECO_SCRIPTS) $(LAYOUT_SDC) $(ECO_LAYOUT_DIR)/eco_4_place.odb $(ECO_LAYOUT_DIR)/eco_4_place.nets \
+    $(ECO_LAYOUT_DIR)/eco_4_place.cells FORCE
 	@$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_LAYOUT_DIR)/6_route.odb: $(ECO_LAYOUT_DIR)/6_route.inputs
