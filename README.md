@@ -49,6 +49,17 @@ and passes sdc, constrained and exceptions, and `make clock-report` for the
 clock targets. They are weaker than the whole audit would be. This is a
 limit of the sign-off command as it runs here, not a miss of the design.
 
+Release 1.1, which adds a report of corrected ECC errors (registers
+`CORR_FILL`, `CORR_VICTIM` and `CORR_FIRST`, `ID` revision 2), is in
+progress as a functional ECO on the routed database of release 1.0, which
+stays as it is and is still rebuilt by `make`. The RTL and bench changes are
+patches in `eco/`, applied to a copy under `build/eco`, and the ECO stage is
+`eco/eco1.tcl`. Its layout `eco-01` (commit `bcf44b0`, record
+`runs/eco-01.rst`) routes clean with no released cell moved, but misses
+setup at SS by 149.6 ps in the flow's timing, so the ECO is listed in
+`signoff/pending` and 1.1 is not released. `make signoff` judges the release
+and the ECO side by side.
+
 CI (`.ci/run` on a clean clone with an empty HOME) passed at `cd99017`: 20
 steps passed and none failed, in 24 minutes, and it rebuilt the final DEF of
 `route-09` to the same checksum (sha256 `5e17116c`).
