@@ -33,7 +33,7 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``record-01``   ``19c053f``  partial run     +60.6     0           +7.4       n/a       n/a    16,391
 ``signoff-07``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
 ``signoff-08``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
-``eco-01``      ``bcf44b0``  GDS             -149.6    -5,098      +12.3      0         0      13,347
+``eco-01``      ``bcf44b0``  GDS             -149.6    -5,098      +12.3      0         0      16,722
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -61,9 +61,8 @@ wrote ``runs/signoff.csv`` at ``daba594``. Both are recorded in
 ``signoff-07.rst``.
 
 ``eco-01`` is release 1.1's ECO on the routed database of ``route-09``,
-made at ``bcf44b0`` from the RTL of ``19c053f`` with ``eco/rtl.patch``; its
-area is the standard cells' without the macros. ``signoff-08`` gave every
-tool four hours and was stopped in the constraint
+made at ``bcf44b0`` from the RTL of ``19c053f`` with ``eco/rtl.patch``.
+``signoff-08`` gave every tool four hours and was stopped in the constraint
 audit after 107 minutes, with every other check passed and no verdict
 written; its slack and area are sign-off's, as in ``signoff-07``.
 
