@@ -3,6 +3,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv sim model signoff signoff-release signoff-eco1 signoff-sources eco1-early eco1-sources early ci \
+    eco-frozen-table eco-frozen-check \
     placed-slack routed-slack FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -72,6 +73,13 @@ signoff-sources:
 eco1-early: $(ECO_LAYOUT_DIR)/final.def
 	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) --early $< --out build/signoff/eco1-early
 
+# the ECO's frozen table lists the released cells that its patch removes
+eco-frozen-table: $(ECO_PATCH)
+	python3 eco/frozen_table.py $(ECO_PATCH) signoff/$(TOP)_eco1.frozen.toml
+
+eco-frozen-check: $(ECO_PATCH)
+	python3 eco/frozen_table.py $(ECO_PATCH) signoff/$(TOP)_eco1.frozen.toml --check
+
 eco1-sources: $(ECO_DESIGN)
 	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco1-sources
 
@@ -85,7 +93,7 @@ CI_BESIDE := signoff-sources eco1-sources eco-white-box
 CI_STEPS := synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) equiv $(FLOORPLAN_CHECK_TARGET) \
     $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET)
 CI_FINAL_STEPS := $(LAYOUT_FINAL_STEPS)
-CI_ECO_STEPS := eco-synth eco-patch eco-place eco-route eco-routed-slack eco-final eco-checks
+CI_ECO_STEPS := eco-synth eco-patch eco-frozen-check eco-place eco-route eco-routed-slack eco-final eco-checks
 CI_LANES := early $(subst $(space),+,$(strip $(GATESIM_STEPS))) equiv-routed \
     $(subst $(space),+,$(strip views $(VIEWS_CHECK_STEPS)))
 CI_DIR := build/ci

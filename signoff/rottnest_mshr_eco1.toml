@@ -1,4 +1,4 @@
-include = "signoff/rottnest_mshr.limits.toml"
+include = ["signoff/rottnest_mshr.limits.toml", "signoff/rottnest_mshr_eco1.frozen.toml"]
 name = "rottnest_mshr-eco1"
 # the same four hours for every tool as the release, for the constraint audit
 patience = 4
@@ -12,11 +12,6 @@ layout = "build/eco/layout"
 synth = "build/eco/synth/rottnest_mshr.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-[frozen]
-start = "build/layout/6_route.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on release 1.0's routed database before fill: new cells go into free rows, and no released cell moves"
 
 [[mode]]
 name = "func"
