@@ -1489,6 +1489,15 @@ patched netlist with the ECO's netlist, guard against a wrong tap.
    after detailed routing; then routing of the nets that repair changed.
 
 The release's finishing stage then fills the rows and writes DEF, GDS and
-the netlist. The ECO's sign-off configuration, ``signoff/rottnest_mshr_eco1.toml``,
+the netlist.
+
+The ECO's targets are the release's, setup at every corner and hold with
+the top's 6 ps at FF among them, and two of its own. Cells added may be at
+most 3,000: the patch's cells (939 in ``eco-01``), one repair buffer for
+every eight of them, and hold buffers for released paths whose wires the
+router moved around the new cells, up to about 1,900. Nets rerouted may be
+at most 15,000, about 15% of the block's 98,000 nets, which covers the nets
+of the new cells and the hold buffers and the released nets that the router
+moved aside. The ECO's sign-off configuration, ``signoff/rottnest_mshr_eco1.toml``,
 includes the same locked limits and freezes the ports, pins, outline and
 the place of every released cell against the released database.

@@ -76,3 +76,20 @@ reason = "QoS carries 3 minus a two-bit level, so its upper two bits are always 
 what = "latch"
 names = ["scan_lockup_ring"]
 reason = "the lockup latch between the ring flops and the core flops of scan chain 0"
+
+# the ECO's own targets (Release 1.1 as an ECO, in the specification)
+[[goal]]
+figure = "cells_added"
+max = 3000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 15000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
