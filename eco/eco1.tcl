@@ -323,8 +323,9 @@ if {$stage eq "place"} {
   }
 
   # chains as the database holds them, traced from each scan output back to its input
-  # For each flop the pin that carries its QN on along the chain is kept: the SI of the
-  # next flop, or the first of the hold buffers before it.
+  # For each flop the SI pin of the next flop is kept. A new flop goes in at that pin, and
+  # the buffers between the two stay as they are, because a buffer of the chain may also
+  # drive functional loads.
   set chains {}
   set next_pin [dict create]
   set ring_flops [dict create]
@@ -333,6 +334,7 @@ if {$stage eq "place"} {
     set net [$via getNet]
     set order {}
     set lockup -1
+    set next_si ""
     while 1 {
       set port ""
       foreach bterm [$net getBTerms] {
@@ -353,9 +355,12 @@ if {$stage eq "place"} {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master]} {
-        dict set next_pin $inst $via
+        if {$next_si ne ""} {
+          dict set next_pin $inst $next_si
+        }
         lappend order $inst
         set via [$inst findITerm SI]
+        set next_si $via
       } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         set via [$inst findITerm A]
       } elseif {$master eq $lockup_master} {
@@ -412,7 +417,7 @@ if {$stage eq "place"} {
     lassign $best previous x y chain
     set pin [dict get $next_pin $previous]
     set qn [[$flop findITerm QN] getNet]
-    attach [$flop findITerm SI] [[$previous findITerm QN] getNet]
+    attach [$flop findITerm SI] [$pin getNet]
     attach $pin $qn
     attach [$flop findITerm SE] [[$previous findITerm SE] getNet]
     dict set next_pin $flop $pin
