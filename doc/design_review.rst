@@ -356,3 +356,15 @@ Changes after the plan
        from the count alone. The ports see no change.
      - every bench run of the ECO; setup slack of the ECO's routed layout
        at SS (planned)
+   * - C13
+     - The ECO's scan step put each new flop into its chain at the first pin
+       after the flop before it. Where that pin was the input of a chain
+       buffer that also drove functional loads, the loads took the new
+       flop's output: in ``eco-01`` the interference counters, the W queue
+       data and the victim state had other next states than the patched RTL.
+     - serious
+     - A new flop goes in at the next flop's scan input, and the chain's
+       buffers stay as they are.
+     - routed equivalence in CI (NOT-EQUIVALENT on ``eco-01``) and
+       sign-off's equiv check (1,236 registers differed on ``eco-01``);
+       both on ``eco-02`` (planned)
