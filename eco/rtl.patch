@@ -138,9 +138,9 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
      assign counter_index = access_addr[4:1];
  
 +    // registered selects
-+    // The read multiplexer, the answer's status and the clears of the corrected-error
-+    // registers take their selects from registers loaded with the access, so that the
-+    // address decode stays off the paths into the answer registers and the counts.
++    // The read multiplexer and the answer's status take their selects from registers loaded
++    // with the access, so that the address decode stays off the paths into the answer
++    // registers.
 +    logic [12:0] access_select;
 +    logic        access_known;
 +
@@ -166,7 +166,7 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
      // CTRL
      always_ff @(posedge clk) begin
          if (rst) begin
-@@ -252,6 +271,129 @@
+@@ -252,6 +271,142 @@
  
      assign error_register_free = !sticky_valid;
  
@@ -239,6 +239,19 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
 +        victim_step_line <= victim_corrected_line;
 +    end
 +
++    // clears of the corrected-error registers
++    // A clear is registered with the access, so that it is high in the write's own cycle
++    // straight from a register next to the counts.
++    logic [2:0] clear_q;
++
++    always_ff @(posedge clk) begin
++        if (rst) begin
++            clear_q <= 3'd0;
++        end else begin
++            clear_q <= {3{start && req_write}} & {req_addr == 8'h1A, req_addr == 8'h19, req_addr == 8'h18};
++        end
++    end
++
 +    // counts and first record
 +    // A write clears what was counted before its cycle. The corrections of that cycle are
 +    // counted after the clear, so none is lost. The clear selects after the adder, which
@@ -254,9 +267,9 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
 +    logic        clear_corr_first;
 +    logic        first_open;
 +
-+    assign clear_corr_fill = write_strobe && access_select[8];
-+    assign clear_corr_victim = write_strobe && access_select[9];
-+    assign clear_corr_first = write_strobe && access_select[10];
++    assign clear_corr_fill = clear_q[0];
++    assign clear_corr_victim = clear_q[1];
++    assign clear_corr_first = clear_q[2];
 +    assign first_open = !corr_first_valid || clear_corr_first;
 +
 +    always_ff @(posedge clk) begin
@@ -296,7 +309,7 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
      // counter snapshot
      logic [15:0] snapshot_high;
  
-@@ -264,40 +406,23 @@
+@@ -264,40 +419,23 @@
      end
  
      // read data
@@ -351,7 +364,7 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
      end
  
      // acknowledge
-@@ -317,7 +442,7 @@
+@@ -317,7 +455,7 @@
          if (stale) begin
              ack_status <= STATUS_IN_RESET;
              ack_rdata <= 16'd0;
