@@ -829,25 +829,25 @@ Release 1.1 adds the corrected-error report: the registers ``CORR_FILL``
 ``ID`` (*Rottnest-MSHR interface*, Registers and Corrected errors). The
 ports, pins, outline, grid and the place of every released cell are those
 of release 1.0, so a top that has placed release 1.0 keeps its floorplan.
-The ECO's layout ``eco-02`` changes the block as follows (run record
-``runs/eco-02.rst``):
+The ECO's layout ``eco-03`` changes the block as follows (run record
+``runs/eco-03.rst``):
 
 =============================  ===============  ===============
-item                           release 1.0      eco-02
+item                           release 1.0      eco-03
 =============================  ===============  ===============
-standard cells                 92,981           95,590
-cell area                      13,122.5 um2     13,347.1 um2
+standard cells                 92,981           95,581
+cell area                      13,122.5 um2     13,346.2 um2
 scan chain lengths             958 to 959       966 to 968
-flops                          15,330           15,477
-clock insertion at SS          369.2 ps         371.6 ps
-clock skew                     50.1 ps          51.0 ps
+flops                          15,330           15,480
+clock insertion at SS          369.2 ps         372.4 ps
+clock skew                     50.1 ps          51.9 ps
 =============================  ===============  ===============
 
-The ECO added 939 cells of logic, 117 repair buffers and 1,832 hold
+The ECO added 950 cells of logic, 92 repair buffers and 1,837 hold
 buffers, removed 279 released cells left without loads, and rerouted
-12,454 nets by its routing stage's count. The new flops hang on existing leaves of the core clock tree,
+12,498 nets by its routing stage's count. The new flops hang on existing leaves of the core clock tree,
 at most four a leaf. Release 1.1 is not released: its setup at SS is not
-met (-217.0 ps in the flow's timing of ``eco-02``), and its views have not
+met (-54.3 ps in the flow's timing of ``eco-03``), and its views have not
 been written.
 
 Not checked

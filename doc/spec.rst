@@ -1493,7 +1493,7 @@ the netlist.
 
 The ECO's targets are the release's, setup at every corner and hold with
 the top's 6 ps at FF among them, and two of its own. Cells added may be at
-most 3,000: the patch's cells (939 in ``eco-02``), one repair buffer for
+most 3,000: the patch's cells (950 in ``eco-03``), one repair buffer for
 every eight of them, and hold buffers for released paths whose wires the
 router moved around the new cells, up to about 1,900. Nets rerouted may be
 at most 15,000, about 15% of the block's 98,000 nets, which covers the nets

@@ -35,6 +35,7 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``signoff-08``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
 ``eco-01``      ``bcf44b0``  GDS             -149.6    -5,098      +12.3      0         0      16,722
 ``eco-02``      ``cb10818``  GDS             -217.0    -5,465      +12.3      0         0      16,722
+``eco-03``      ``48f2107``  GDS             -54.3     -1,000      +11.9      0         0      16,721
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -61,10 +62,10 @@ placement, routing, power and slack with ``--record`` on ``route-09`` and
 wrote ``runs/signoff.csv`` at ``daba594``. Both are recorded in
 ``signoff-07.rst``.
 
-``eco-01`` and ``eco-02`` are release 1.1's ECO on the routed database of
+``eco-01`` to ``eco-03`` are release 1.1's ECO on the routed database of
 ``route-09``, made from the RTL of ``19c053f`` with ``eco/rtl.patch``;
-``eco-01`` was not equivalent to the patched RTL, and both are recorded in
-``eco-02.rst``.
+``eco-01`` was not equivalent to the patched RTL, and all three are recorded
+in ``eco-03.rst``.
 ``signoff-08`` gave every tool four hours and was stopped in the constraint
 audit after 107 minutes, with every other check passed and no verdict
 written; its slack and area are sign-off's, as in ``signoff-07``.

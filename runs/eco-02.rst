@@ -1,87 +1,0 @@
-ECO 2: release 1.1's corrected-error report on the routed database of route 9
-============================================================================
-
-``eco-02`` is the ECO of release 1.1 made by ``make eco-final`` at
-``cb10818`` from the routed database of ``route-09`` before fill (final DEF
-sha256 ``5e17116c`` after the release's own finish). The patched RTL
-synthesizes to 71,672 cells with 147 new registers. Synthesis, the patch of
-the routed netlist, the edits and placement, routing with repair, and the
-release's finishing stage took about 1, 2, 1, 11 and 3 minutes with 4
-threads (8 for routing).
-
-``eco-01``, made the same way at ``bcf44b0``, was not equivalent to the
-patched RTL. Its scan step put each new flop into a chain at the first pin
-after the flop before it, which was in places the input of a buffer that
-also drove functional loads, so those loads took the new flop's output.
-CI's routed equivalence check ended NOT-EQUIVALENT on it, and sign-off's
-equiv check found 1,236 registers whose next state differed (counters, W
-queue data, victim state). The stage now inserts at the next flop's scan
-input and leaves the chain's buffers alone.
-
-.. code-block:: text
-
-   new cells 939, taps 540, inverted taps 17, re-pointed pins 19, removed cells 279
-   self-check PASS on 36853 points
-   scan chain lengths 966 to 968
-   clock pins of 147 new flops on leaves, the farthest 22.9 um from its leaf's sinks
-   released cells checked: 96656, moved 0, gone 0, removed by the patch 279
-   new pins moved to a nearer copy of their tapped net: 59
-   [INFO RSZ-0032] Inserted 1832 hold buffers.
-   after repair:
-   slow corner: worst setup slack -217.0, worst hold slack 38.8
-   fast corner: worst setup slack 197.4, worst hold slack 12.3
-   nets rerouted: 12454, unrouted nets: 0, router violations: 0
-
-The patch adds 939 cells (147 flops, 775 copied gates, 17 inverters for
-taps of a complement) and takes out 279 released cells that it leaves
-without loads, most of them the old read multiplexer. Repair added 117
-buffers for slew and capacitance and 1,832 hold buffers. No released cell
-moved.
-
-=============================  ===============  ===============
-figure                         route-09         eco-02
-=============================  ===============  ===============
-standard cells                 92,981           95,590
-cell area                      13,122.5 um2     13,347.1 um2
-utilization, taps and macros   70.0%            70.9%
-SLVT share                     13.8%            13.4%
-hold buffers, share of area    4.45%            5.18%
-scan chain lengths             958 to 959       966 to 968
-setup, flow, SS                +39.1 ps         -217.0 ps
-hold, flow, FF                 +10.2 ps         +12.3 ps
-clock insertion, SS            369.2 ps         371.6 ps
-clock skew                     50.1 ps          51.0 ps
-router violations              0                0
-=============================  ===============  ===============
-
-The ECO's setup is not met. The worst paths run from the access registers
-through the released write-strobe decode into the enables of the new
-counts, and from the victim flags into their sums, in gates of the
-smallest size: repair holds every released cell in place and size, and the
-new cells found no free sites to grow into, so it stopped short
-(RSZ-0062). The released paths' hold fell by up to 11 ps where the
-incremental router moved their wires around the new cells, which is why
-hold repair added 1,832 buffers and rerouted most of the 12,454 nets.
-
-Trial layouts
--------------
-
-Nine layouts of uncommitted states of the patch and the stage came before
-``eco-01``, each from the same released database, with the scan step of
-``eco-01``. They are not
-reproducible from the repository, and only their findings are kept:
-
-* the first tapped the core reset at its register, which then drove 156 fF
-  at a 2 ns slew (-829.7 ps); each new pin now takes the nearest copy of a
-  buffered value, and such values no longer draw the new cells' seeds;
-* a lane's flag flop was seeded from all its pins and landed about 80 um
-  from its decoder; flops are now drawn by the cells that drive them;
-* repair that could size released cells moved 91 of them and failed the
-  stage; released cells are now held in place and size during repair;
-* the read multiplexer and the counts missed by 640 ps (C12 of the design
-  review); the registered selects and the restructured add brought the miss
-  to between 27 and 276 ps over the last four trials, the spread coming
-  from the patch's changing taps and places; ``eco-01`` missed by 149.6 ps
-  and ``eco-02`` by 217.0 ps.
-
-Not checked in this record: the whole sign-off run of the ECO.

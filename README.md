@@ -54,9 +54,9 @@ Release 1.1, which adds a report of corrected ECC errors (registers
 progress as a functional ECO on the routed database of release 1.0, which
 stays as it is and is still rebuilt by `make`. The RTL and bench changes are
 patches in `eco/`, applied to a copy under `build/eco`, and the ECO stage is
-`eco/eco1.tcl`. Its layout `eco-02` (commit `cb10818`, record
-`runs/eco-02.rst`) routes clean with no released cell moved, but misses
-setup at SS by 217.0 ps in the flow's timing, so the ECO is listed in
+`eco/eco1.tcl`. Its layout `eco-03` (commit `48f2107`, record
+`runs/eco-03.rst`) routes clean with no released cell moved, but misses
+setup at SS by 54.3 ps in the flow's timing, so the ECO is listed in
 `signoff/pending` and 1.1 is not released. `make signoff` judges the release
 and the ECO side by side.
 
