@@ -279,7 +279,9 @@ Changes after the plan
      - The bench patch of the ECO checks revision 2, moves the absent
        address to 0x1B, models the three registers and adds the run
        ``+test=corrected``.
-     - every bench run of the ECO (planned)
+     - sign-off's bench check on the patched sources (16 of 16 items, CI
+       at ``bcf44b0``), and ``make eco-white-box`` (seeds 1 and 2 pass at
+       ``48f2107``)
    * - C6
      - A corrected lane 15 of a fill read in cycle 1 is registered next to
        group 7 at the east end (x about 350 um) at the end of 3, and in
@@ -292,7 +294,8 @@ Changes after the plan
        counts take a fill read at the end of 5 and a drain beat one cycle
        later than the flags. The interface states the count windows in port
        terms, which leave room for the stage.
-     - setup slack of the ECO's routed layout at SS (planned)
+     - setup of ``eco-03`` at SS: the sums of the victim flags still miss
+       by up to about 45 ps in the flow's timing
    * - C7
      - Placed at the centroid of all its pins, a lane's flag flop could be
        pulled from its decoder towards the sum at the strip's centre. Its D
@@ -303,7 +306,9 @@ Changes after the plan
        before the cells that it drives, so a flag flop sits at its lane's
        decoder, and the stage reports each flag flop's distance to its
        decoder.
-     - the ECO's placement report and setup slack at SS (planned)
+     - the placement report of ``eco-03``: the farthest new flops from
+       their sources are the sum registers, which gather all 16 lanes,
+       not the flags
    * - C8
      - The three new registers, decoded after the interference counters on
        the core-register read mux, would have put three more multiplexer
@@ -312,8 +317,8 @@ Changes after the plan
      - minor
      - The new registers come first on the read mux, and the counter value
        stays on the last level.
-     - setup slack into ``registers.ack_rdata`` before and after the ECO
-       (planned)
+     - setup into ``registers.ack_rdata``: -54.3 ps in ``eco-03``, through
+       a released decode that the patch taps (C12)
    * - C9
      - "Corrections that come in together" and a count time with only an
        upper bound could not be checked at the ports, since a fill waiting
@@ -323,7 +328,7 @@ Changes after the plan
        its last R beat or its victim's transfer, and by the end of the
        cycle after its fill or W beat is first presented), and lets either
        correction be recorded first where windows overlap.
-     - ``+test=corrected`` (planned)
+     - ``+test=corrected`` and the window checks of every run
    * - C10
      - A write clears a count, so a correction counted between software's
        read and its clearing write is not reported.
@@ -332,15 +337,16 @@ Changes after the plan
        read would keep such corrections, at the cost of a subtractor in the
        count path. The counts serve as a rate, and the first record still
        names the cell.
-     - ``+test=corrected`` (planned)
+     - ``tests/cases/corrected_clears.svh`` in ``+test=ring``
    * - C11
      - The specification's flop counts and chain lengths are release 1.0's,
        and nothing showed that the new flops join the scan chains.
      - minor
      - Release 1.1's counts are given in its run record. The ECO stitches
        the new flops into the nearest chains.
-     - the scan flush and the four-state reset run on the ECO's routed
-       netlist (planned)
+     - the scan flush (15,480 flops on 16 chains of 966 to 968) and the
+       four-state reset runs on the routed netlist of ``eco-03``, which
+       pass
    * - C12
      - In the ECO's first trial layouts the new logic missed setup at SS by
        200 to 640 ps. The copied core-register read multiplexer ran from the
@@ -354,8 +360,8 @@ Changes after the plan
        read data is an OR of registers gated by exclusive selects, the clear
        selects after the add, and the add takes the upper bits' increment
        from the count alone. The ports see no change.
-     - every bench run of the ECO; setup slack of the ECO's routed layout
-       at SS (planned)
+     - every bench run of the ECO; setup of ``eco-03`` at SS: -54.3 ps
+       (from -640 ps in the first trial), not met
    * - C13
      - The ECO's scan step put each new flop into its chain at the first pin
        after the flop before it. Where that pin was the input of a chain
@@ -367,4 +373,4 @@ Changes after the plan
        buffers stay as they are.
      - routed equivalence in CI (NOT-EQUIVALENT on ``eco-01``) and
        sign-off's equiv check (1,236 registers differed on ``eco-01``);
-       both on ``eco-02`` (planned)
+       both pass on ``eco-02``
