@@ -294,8 +294,8 @@ Changes after the plan
        counts take a fill read at the end of 5 and a drain beat one cycle
        later than the flags. The interface states the count windows in port
        terms, which leave room for the stage.
-     - setup of ``eco-03`` at SS: the sums of the victim flags still miss
-       by up to about 45 ps in the flow's timing
+     - setup of ``eco-03`` at SS: the victim count still misses by 45.4 ps
+       in the flow's timing
    * - C7
      - Placed at the centroid of all its pins, a lane's flag flop could be
        pulled from its decoder towards the sum at the strip's centre. Its D

@@ -60,7 +60,7 @@ nets rerouted (stage count)    n/a              12,454           12,498
 write-strobe decode into the enables of the new counts. ``eco-03`` registers
 the three clears with the access, and its worst paths (-54.3 ps) now run
 from the access address through a released decode of 25 and 20 loads into
-the answer register and from the victim flags into their sums, in gates of
+the answer register and into the victim count (-45.4 ps), in gates of
 the smallest size: repair holds every released cell in place and size, and
 the new cells found no free sites to grow into, so it stopped short
 (RSZ-0062). The released paths' hold fell by up to 11 ps where the
