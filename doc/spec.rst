@@ -1451,10 +1451,11 @@ configuration of release 1.0 stay as they are, and ``make`` still rebuilds
 its layout. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy
 under ``build/eco/src``, whose synthesis is the ECO's netlist for
 equivalence. Besides the report, the patch registers the selects of the
-core-register read multiplexer and of the three new registers' clears when
-an access starts, and ORs the read data under exclusive selects, because in
-the ECO's layout the address decode ahead of the multiplexer missed setup by
-up to 240 ps. The function at the ports is unchanged by that.
+core-register read multiplexer, the answer's status and the three new
+registers' clears when an access starts, and ORs the read data under
+exclusive selects, because in the ECO's first layouts the address decode
+ahead of them missed setup by up to 640 ps (C12 in *Rottnest-MSHR design
+review*). The function at the ports is unchanged by that.
 
 No tool computes a functional patch. ``eco/netlist_patch.py`` compares the
 ECO's synthesized netlist with the released routed netlist before fill. It
