@@ -847,7 +847,7 @@ The ECO added 950 cells of logic, 92 repair buffers and 1,837 hold
 buffers, removed 279 released cells left without loads, and rerouted
 12,498 nets by its routing stage's count. The new flops hang on existing leaves of the core clock tree,
 at most four a leaf. Release 1.1 is not released: its setup at SS is not
-met (-54.3 ps in the flow's timing of ``eco-03``), and its views have not
+met (-31.7 ps in sign-off's timing of ``eco-03``), and its views have not
 been written.
 
 Not checked

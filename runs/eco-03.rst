@@ -88,4 +88,46 @@ reproducible from the repository, and only their findings are kept:
   from the patch's changing taps and places; ``eco-01`` missed by 149.6 ps,
   ``eco-02`` by 217.0 ps and ``eco-03`` by 54.3 ps.
 
-Not checked in this record: the whole sign-off run of the ECO.
+Checks of eco-03
+----------------
+
+A partial sign-off run of ``signoff/rottnest_mshr_eco1.toml`` on ``eco-03``
+(``--only equiv,frozen,slack,power,ir,goals``, 39 minutes, -j 4, beside CI):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 357 s
+           note: placement: frozen.except allows 279 changes
+   PASS  equiv        6 of 6 items passed, 744 s
+   OPEN  slack        35 of 36 items passed, 1760 s
+           fail setup/func/SS: -0.031689 ns (at least 0), registers.access_addr[3]$_DFFE_PP_/QN to registers.ack_rdata[4]$_DFFE_PP_/D; 39 of 33113 endpoints miss, by 0.3138 ns in all
+   PASS  power        4 of 4 items passed, 1796 s
+   PASS  ir           2 of 2 items passed, 2070 s
+   figures: cells_added=2879 cells_removed=279 cells_resized=0 cells_moved=0 nets_rerouted=13256
+
+==========================  ======================  ======================
+figure (sign-off)           release 1.0 (signoff-07) eco-03
+==========================  ======================  ======================
+setup, func, SS / TT / FF   +60.6 / +174.3 / +222.2  -31.7 / +131.9 / +196.4
+hold, func, SS / TT / FF    +36.1 / +20.5 / +7.4     +37.8 / +22.7 / +14.3
+setup, shift, SS            +505.3 ps                +393.3 ps
+power at SS                 146.2 mW                 140.3 mW
+in the macros               125.5 mW                 120.0 mW
+clock tree                  5.0 mW                   5.0 mW
+static drop, worse rail     0.77%                    0.74% (4.64 mV)
+==========================  ======================  ======================
+
+The goals check of that run met cells added (2,879 of 3,000), nets rerouted
+(13,256 of 15,000) and hold at FF, failed setup (listed in
+``signoff/pending``), and could not judge the bench and die-area goals,
+whose figures come from checks that the partial run left out. The power
+comes from the ECO's own workload run, whose activity differs from the
+release's.
+
+Also on ``eco-03``: the routed equivalence with the patched RTL
+(EQUIVALENT, 744 s), the scan flush (15,480 flops on chains of 966 to 968)
+and the four-state reset runs pass, and CI at ``be7876a`` passed 30 steps
+with none failed in 33 minutes, beside this partial run.
+
+Not checked: the whole sign-off run of the ECO, and the hand-off views of
+release 1.1.

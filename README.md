@@ -55,9 +55,10 @@ progress as a functional ECO on the routed database of release 1.0, which
 stays as it is and is still rebuilt by `make`. The RTL and bench changes are
 patches in `eco/`, applied to a copy under `build/eco`, and the ECO stage is
 `eco/eco1.tcl`. Its layout `eco-03` (commit `48f2107`, record
-`runs/eco-03.rst`) routes clean with no released cell moved, but misses
-setup at SS by 54.3 ps in the flow's timing, so the ECO is listed in
-`signoff/pending` and 1.1 is not released. `make signoff` judges the release
+`runs/eco-03.rst`) routes clean with no released cell moved and is proved
+equal to the patched RTL, but misses setup at SS by 31.7 ps in sign-off's
+timing (39 endpoints), so the ECO is listed in `signoff/pending` and 1.1 is
+not released. `make signoff` judges the release
 and the ECO side by side.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at `cd99017`: 20
