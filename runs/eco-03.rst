@@ -125,7 +125,7 @@ comes from the ECO's own workload run, whose activity differs from the
 release's.
 
 Also on ``eco-03``: the routed equivalence with the patched RTL
-(EQUIVALENT, 744 s), the scan flush (15,480 flops on chains of 966 to 968)
+(EQUIVALENT in 947 s), the scan flush (15,480 flops on chains of 966 to 968)
 and the four-state reset runs pass, and CI at ``be7876a`` passed 30 steps
 with none failed in 33 minutes, beside this partial run.
 
