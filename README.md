@@ -61,9 +61,11 @@ timing (39 endpoints), so the ECO is listed in `signoff/pending` and 1.1 is
 not released. `make signoff` judges the release
 and the ECO side by side.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed at `cd99017`: 20
-steps passed and none failed, in 24 minutes, and it rebuilt the final DEF of
-`route-09` to the same checksum (sha256 `5e17116c`).
+CI (`.ci/run` on a clean clone with an empty HOME) passed at `be7876a`: 30
+steps passed and none failed, in 33 minutes beside other runs on the
+machine, with the ECO built through routing and checked in a lane of its
+own. It rebuilt the final DEF of `route-09` to the same checksum (sha256
+`5e17116c`).
 
 The outline was frozen with the RTL of `2ff03d7` at 233 rows of 6,940 sites:
 core 374.76 x 62.91 um (23,576 um2), die 376.92 x 65.07 um (24,526 um2).
