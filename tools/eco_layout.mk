@@ -53,17 +53,7 @@ ECO_SIGNOFF_INPUTS := $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) $(ECO_LAYOUT_DIR)/final
 # release's are
 .PHONY: eco-routed-slack eco-equiv eco-equiv-routed eco-gatesim
 eco-routed-slack: $(ECO_LAYOUT_DIR)/6_route.odb
-	@for check in max min; do \
-	    case $$check in max) key=eco1_routed_setup_slack ;; min) key=eco1_routed_hold_slack ;; esac; \
-	    slack=$$(sed -n "s/^worst slack $$check //p" $(ECO_LAYOUT_DIR)/6_route.log | tail -n 1); \
-	    test -n "$$slack"; \
-	    echo "worst $$check slack after the ECO's routing: $$slack ps"; \
-	    if awk "BEGIN { exit !($$slack < 0) }"; then \
-	        grep -q "^$$key " signoff/pending || { echo "not listed in signoff/pending"; exit 1; }; \
-	    else \
-	        ! grep -q "^$$key " signoff/pending || { echo "met, so its signoff/pending row must go"; exit 1; }; \
-	    fi; \
-	done
+	$(call routed_slack,$(ECO_LAYOUT_DIR)/6_route.log,eco1_routed,after the ECO's routing)
 
 # the ECO's synthesized netlist against the patched RTL, and its routed netlist against that
 ECO_RTL_EQUIV_DIR := $(ECO_SYNTH_DIR)/equiv
@@ -71,16 +61,7 @@ ECO_RTL_EQUIV_DIR := $(ECO_SYNTH_DIR)/equiv
 eco-equiv: $(ECO_RTL_EQUIV_DIR)/verdict
 
 $(ECO_RTL_EQUIV_DIR)/verdict: $(ECO_SYNTH_NETLIST) tools/equiv/$(TOP).yaml
-	rm -rf $(ECO_RTL_EQUIV_DIR)
-	mkdir -p $(ECO_RTL_EQUIV_DIR)/in
-	gatesyn ref --top $(TOP) -G ENTRIES_PER_LEVEL=8 $(addprefix --lib ,$(EQUIV_LIBERTY) $(MACRO_LIBERTY)) \
-	    --findings $(ECO_RTL_EQUIV_DIR)/in/ref.found -o $(ECO_RTL_EQUIV_DIR)/in/ref.v $(ECO_RTL) 2> $(ECO_RTL_EQUIV_DIR)/ref.log
-	cp $(ECO_SYNTH_NETLIST) $(ECO_RTL_EQUIV_DIR)/in/net.v
-	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_RTL_EQUIV_DIR)/in/stages
-	{ cat tools/equiv/$(TOP).yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBERTY) $(MACRO_LIBERTY)))]"; } > $(ECO_RTL_EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(ECO_RTL_EQUIV_DIR))" && /usr/bin/time -f 'wall %e s, peak %M kB' -o time.txt eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	    status=$$?; grep 'Verdict' eqcheck.log; cat time.txt; exit $$status
-	grep -o 'Verdict: [A-Z ]*' $(ECO_RTL_EQUIV_DIR)/eqcheck.log > $@
+	$(call equiv_with_rtl,$(ECO_RTL_EQUIV_DIR),$(ECO_SYNTH_DIR),$(ECO_SYNTH_NETLIST),$(ECO_RTL))
 
 eco-equiv-routed: eco-equiv $(ECO_LAYOUT_DIR)/final.v
 	$(MAKE) --no-print-directory eco-patch-equiv ECO_EQUIV_NETLIST=$(ECO_LAYOUT_DIR)/final.v ECO_EQUIV_DIR=$(ECO_DIR)/routed_equiv

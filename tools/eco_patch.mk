@@ -45,25 +45,14 @@ eco-patch: $(ECO_PATCH_DIR)/checked
 ECO_EQUIV_NETLIST ?= $(ECO_PATCHED_NETLIST)
 ECO_EQUIV_DIR ?= $(ECO_PATCH_DIR)/equiv
 ECO_EQUIV_RUN := $(ECO_EQUIV_DIR)/run
-ECO_EQUIV_JOB := tools/equiv/$(TOP).routed.yaml
 
 eco-patch-equiv: $(ECO_EQUIV_RUN)/verdict
 
-$(ECO_EQUIV_DIR)/inputs.sha256: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_JOB) FORCE
+$(ECO_EQUIV_DIR)/inputs.sha256: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_NETLIST) $(ROUTED_EQUIV_JOB) FORCE
 	@mkdir -p $(@D)
 	@$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_EQUIV_RUN)/verdict: $(ECO_EQUIV_DIR)/inputs.sha256
 	rm -rf $(ECO_EQUIV_RUN)
 	mkdir -p $(ECO_EQUIV_RUN)/in
-	sed -e 's/, scan_out);$$/);/' -e 's/^ *output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(ECO_SYNTH_NETLIST) > $(ECO_EQUIV_RUN)/in/synth.v
-	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(ECO_EQUIV_NETLIST) > $(ECO_EQUIV_RUN)/in/net.v
-	for netlist in synth net; do \
-	    grep -q '^ wire \[15:0\] scan_out;$$' $(ECO_EQUIV_RUN)/in/$$netlist.v && \
-	    ! grep -qE '^ *scan_out[,)]|, scan_out\)' $(ECO_EQUIV_RUN)/in/$$netlist.v || \
-	    { echo "scan_out is still a port of $$netlist.v"; exit 1; }; \
-	done
-	{ cat $(ECO_EQUIV_JOB); echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBERTY) $(MACRO_LIBERTY)))]"; } > $(ECO_EQUIV_RUN)/job.yaml
-	cd "$$(realpath $(ECO_EQUIV_RUN))" && /usr/bin/time -f 'wall %e s, peak %M kB' -o time.txt eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	    status=$$?; grep 'Verdict' eqcheck.log; cat time.txt; exit $$status
-	grep -o 'Verdict: [A-Z ]*' $(ECO_EQUIV_RUN)/eqcheck.log > $@
+	$(call equiv_with_synth,$(ECO_EQUIV_RUN),$(ECO_SYNTH_NETLIST),$(ECO_EQUIV_NETLIST))

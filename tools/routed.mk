@@ -25,22 +25,27 @@ build/routed_equiv/inputs.sha256: $(ROUTED_NETLIST) $(SYNTH_NETLIST) $(ROUTED_LA
 	@mkdir -p $(@D)
 	@$(call stamp,$(filter-out FORCE,$^))
 
+# $(1) the check's folder, $(2) the synthesized netlist, $(3) the routed or patched netlist
+define equiv_with_synth
+sed -e 's/, scan_out);$$/);/' -e 's/^ *output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(2) > $(1)/in/synth.v
+sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(3) > $(1)/in/net.v
+for netlist in synth net; do \
+    grep -q '^ wire \[15:0\] scan_out;$$' $(1)/in/$$netlist.v && \
+    ! grep -qE '^ *scan_out[,)]|, scan_out\)' $(1)/in/$$netlist.v || \
+    { echo "scan_out is still a port of $$netlist.v"; exit 1; }; \
+done
+{ cat $(ROUTED_EQUIV_JOB); echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBERTY) $(MACRO_LIBERTY)))]"; } > $(1)/job.yaml
+cd "$$(realpath $(1))" && /usr/bin/time -f 'wall %e s, peak %M kB' -o time.txt eqcheck --config job.yaml > eqcheck.log 2>&1; \
+    status=$$?; grep 'Verdict' eqcheck.log; cat time.txt; exit $$status
+grep -o 'Verdict: [A-Z ]*' $(1)/eqcheck.log > $(1)/verdict
+endef
+
 $(ROUTED_EQUIV_DIR)/verdict: build/routed_equiv/inputs.sha256
 	rm -rf $(ROUTED_EQUIV_DIR)
 	mkdir -p $(ROUTED_EQUIV_DIR)/in
 	grep -q "^$$(sha256sum $(SYNTH_NETLIST) | cut -d ' ' -f 1) " $(ROUTED_LAYOUT_STAMP) || \
 	    { echo "the layout did not start from $(SYNTH_NETLIST)"; exit 1; }
-	sed -e 's/, scan_out);$$/);/' -e 's/^ *output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(SYNTH_NETLIST) > $(ROUTED_EQUIV_DIR)/in/synth.v
-	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(ROUTED_NETLIST) > $(ROUTED_EQUIV_DIR)/in/net.v
-	for netlist in synth net; do \
-	    grep -q '^ wire \[15:0\] scan_out;$$' $(ROUTED_EQUIV_DIR)/in/$$netlist.v && \
-	    ! grep -qE '^ *scan_out[,)]|, scan_out\)' $(ROUTED_EQUIV_DIR)/in/$$netlist.v || \
-	    { echo "scan_out is still a port of $$netlist.v"; exit 1; }; \
-	done
-	{ cat $(ROUTED_EQUIV_JOB); echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBERTY) $(MACRO_LIBERTY)))]"; } > $(ROUTED_EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(ROUTED_EQUIV_DIR))" && /usr/bin/time -f 'wall %e s, peak %M kB' -o time.txt eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	    status=$$?; grep 'Verdict' eqcheck.log; cat time.txt; exit $$status
-	grep -o 'Verdict: [A-Z ]*' $(ROUTED_EQUIV_DIR)/eqcheck.log > $@
+	$(call equiv_with_synth,$(ROUTED_EQUIV_DIR),$(SYNTH_NETLIST),$(ROUTED_NETLIST))
 
 # hand-off views
 # Each corner's timing view and parasitics come from a session with that corner alone, and

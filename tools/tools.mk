@@ -18,17 +18,22 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 EQUIV_DIR := $(SYNTH_DIR)/equiv
 EQUIV_LIBERTY := $(foreach vt,R L SL,$(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 
+# $(1) the check's folder, $(2) the synthesis folder, $(3) its netlist, $(4) the RTL files
+define equiv_with_rtl
+rm -rf $(1)
+mkdir -p $(1)/in
+gatesyn ref --top $(TOP) -G ENTRIES_PER_LEVEL=8 $(addprefix --lib ,$(EQUIV_LIBERTY) $(MACRO_LIBERTY)) \
+    --findings $(1)/in/ref.found -o $(1)/in/ref.v $(4) 2> $(1)/ref.log
+cp $(3) $(1)/in/net.v
+cp -r $(2)/stages $(1)/in/stages
+{ cat tools/equiv/$(TOP).yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBERTY) $(MACRO_LIBERTY)))]"; } > $(1)/job.yaml
+cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+    status=$$?; grep 'Verdict' eqcheck.log; exit $$status
+grep -o 'Verdict: [A-Z ]*' $(1)/eqcheck.log > $(1)/verdict
+endef
+
 $(EQUIV_DIR)/verdict: $(SYNTH_NETLIST) tools/equiv/$(TOP).yaml
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(TOP) -G ENTRIES_PER_LEVEL=8 $(addprefix --lib ,$(EQUIV_LIBERTY) $(MACRO_LIBERTY)) \
-	    --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL) 2> $(EQUIV_DIR)/ref.log
-	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	{ cat tools/equiv/$(TOP).yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBERTY) $(MACRO_LIBERTY)))]"; } > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	    status=$$?; grep 'Verdict' eqcheck.log; exit $$status
-	grep -o 'Verdict: [A-Z ]*' $(EQUIV_DIR)/eqcheck.log > $@
+	$(call equiv_with_rtl,$(EQUIV_DIR),$(SYNTH_DIR),$(SYNTH_NETLIST),$(RTL))
 
 # simulation of one bench run, for example make sim TEST=random SEED=2
 SIM_DIR := build/sim
@@ -61,15 +66,20 @@ placed-slack: $(LAYOUT_DIR)/4_place.odb
 ROUTED_SLACK_TARGET := routed-slack
 
 routed-slack: $(LAYOUT_DIR)/6_route.odb
-	@for check in max min; do \
-	    case $$check in max) key=routed_setup_slack ;; min) key=routed_hold_slack ;; esac; \
-	    slack=$$(sed -n "s/^worst slack $$check //p" $(LAYOUT_DIR)/6_route.log | tail -n 1); \
-	    test -n "$$slack"; \
-	    echo "worst $$check slack after routing: $$slack ps"; \
-	    if awk "BEGIN { exit !($$slack < 0) }"; then \
-	        grep -q "^$$key " signoff/pending || { echo "not listed in signoff/pending"; exit 1; }; \
-	    else \
-	        ! grep -q "^$$key " signoff/pending || { echo "met, so its signoff/pending row must go"; exit 1; }; \
-	    fi; \
-	done
+	$(call routed_slack,$(LAYOUT_DIR)/6_route.log,routed,after routing)
 endif
+
+# $(1) the routing log, $(2) the start of the pending keys, $(3) the stage in the message
+define routed_slack
+@for check in max min; do \
+    case $$check in max) key=$(2)_setup_slack ;; min) key=$(2)_hold_slack ;; esac; \
+    slack=$$(sed -n "s/^worst slack $$check //p" $(1) | tail -n 1); \
+    test -n "$$slack"; \
+    echo "worst $$check slack $(3): $$slack ps"; \
+    if awk "BEGIN { exit !($$slack < 0) }"; then \
+        grep -q "^$$key " signoff/pending || { echo "not listed in signoff/pending"; exit 1; }; \
+    else \
+        ! grep -q "^$$key " signoff/pending || { echo "met, so its signoff/pending row must go"; exit 1; }; \
+    fi; \
+done
+endef
