@@ -129,5 +129,9 @@ Also on ``eco-03``: the routed equivalence with the patched RTL
 and the four-state reset runs pass, and CI at ``be7876a`` passed 30 steps
 with none failed in 33 minutes, beside this partial run.
 
+A second build of the ECO from the same commits in another build folder
+wrote the same routed DEF (sha256 ``bd1024bd``) and the same slacks.
+
 Not checked: the whole sign-off run of the ECO, and the hand-off views of
-release 1.1.
+release 1.1. No picture of the ECO's layout was drawn; the README's picture
+is the released ``route-09``.
