@@ -12,6 +12,7 @@ ECO_ROUTE_THREADS ?= 8
 ECO_LAYOUT_TOOL := laypnr -exit -no_splash -threads $(ECO_THREADS)
 ECO_ROUTE_TOOL := laypnr -exit -no_splash -threads $(ECO_ROUTE_THREADS)
 ECO_SCRIPTS := eco/eco1.tcl eco/eco1_settings.tcl flow/settings.tcl
+ECO_HOLD_OPTIONS := tools/eco_hold.tcl
 
 # edits, scan, clock pins and placement
 $(ECO_LAYOUT_DIR)/eco_place.inputs: $(ECO_SCRIPTS) $(ECO_PATCH_TCL) $(ECO_RELEASE_DIR)/6_route.odb FORCE | $(ECO_PATCH_DIR)/checked
@@ -25,12 +26,12 @@ $(ECO_LAYOUT_DIR)/eco_4_place.odb: $(ECO_LAYOUT_DIR)/eco_place.inputs
 $(ECO_LAYOUT_DIR)/eco_4_place.nets $(ECO_LAYOUT_DIR)/eco_4_place.cells: $(ECO_LAYOUT_DIR)/eco_4_place.odb ;
 
 # incremental routing and repair
-$(ECO_LAYOUT_DIR)/6_route.inputs: $(ECO_SCRIPTS) $(LAYOUT_SDC) $(ECO_LAYOUT_DIR)/eco_4_place.odb $(ECO_LAYOUT_DIR)/eco_4_place.nets \
+$(ECO_LAYOUT_DIR)/6_route.inputs: $(ECO_SCRIPTS) $(ECO_HOLD_OPTIONS) $(LAYOUT_SDC) $(ECO_LAYOUT_DIR)/eco_4_place.odb $(ECO_LAYOUT_DIR)/eco_4_place.nets \
     $(ECO_LAYOUT_DIR)/eco_4_place.cells FORCE
 	@$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_LAYOUT_DIR)/6_route.odb: $(ECO_LAYOUT_DIR)/6_route.inputs
-	ECO_STAGE=route ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+	ECO_STAGE=route ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_HOLD_OPTIONS=$(ECO_HOLD_OPTIONS) \
 	    $(ECO_ROUTE_TOOL) -log $(ECO_LAYOUT_DIR)/6_route.log eco/eco1.tcl
 
 # fill, final netlist, DEF and GDS by the release's own finishing stage
@@ -69,3 +70,14 @@ eco-equiv-routed: eco-equiv $(ECO_LAYOUT_DIR)/final.v
 # the scan flush and the four-state reset run on the ECO's routed netlist
 eco-gatesim: $(ECO_LAYOUT_DIR)/final.v
 	$(MAKE) --no-print-directory scan-flush reset-x GATESIM_SOURCE=$(ECO_LAYOUT_DIR)/final.v GATESIM_DIR=$(ECO_DIR)/gatesim
+
+# hand-off views of release 1.1 and their checks, from the ECO's final database
+# (LAYOUT_RUN=name stamps the manifest and the port latency table)
+.PHONY: eco-views
+ECO_VIEWS_DIR := build/eco/views
+ECO_INTEGRATION_DIR := build/eco/integration
+
+eco-views: $(ECO_LAYOUT_DIR)/final.gds
+	$(MAKE) --no-print-directory views views-check port-latency views-shift views-shift-check \
+	    ROUTED_LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) INTEGRATION_DIR=$(ECO_INTEGRATION_DIR) \
+	    LAYOUT_RUN=$(or $(LAYOUT_RUN),$(notdir $(ECO_LAYOUT_DIR)))
