@@ -1482,12 +1482,26 @@ patched netlist with the ECO's netlist, guard against a wrong tap.
    fails if a released cell moved;
 #. each new pin on a buffered released value moves to the copy in that
    value's buffer tree whose driver is nearest;
+#. a released net that the patch gives five new pins or more drives them
+   through a new buffer placed among them, because a released driver was
+   sized for its own loads and repair may not resize it;
 #. incremental global and detailed routing of the changed nets;
+#. the patch's gates are taken to SLVT, which keeps their footprint and
+   pins, so the routes stand (flops keep the release's threshold);
 #. repair on extracted wires with every released cell held in place and
-   size: design rules and setup on the new logic, and hold with a 12 ps
-   margin, which is the release's 16 ps less the 3.8 ps that detailed
-   routing took from global routing (see `Hold`_), since this repair runs
-   after detailed routing; then routing of the nets that repair changed.
+   size: design rules and setup on the new logic with the hold cells left
+   out, and then hold; then routing of the nets that repair changed.
+
+The hold margin of that repair is 9 ps: the top's 6 ps and the 2.9 ps
+between the flow and sign-off (see `Hold`_). The release's other terms, the
+spread between layouts and the loss from global to detailed routing, do not
+apply to a repair on the ECO's own extracted wires. The margin lies below
+the release's own worst hold in the flow (+10.2 ps), and the repair pads
+only the ends that miss it, so released paths that the ECO left alone keep
+the release's hold (+7.4 ps at FF in sign-off). A margin of 12 ps, and
+padding of the ends that met it, added about 1,800 hold buffers along the
+whole strip in trial layouts, which took the cells added and the nets
+rerouted to their limits.
 
 The release's finishing stage then fills the rows and writes DEF, GDS and
 the netlist.

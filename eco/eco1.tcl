@@ -651,6 +651,59 @@ if {$stage eq "place"} {
   }
   puts "new pins moved to a nearer copy of their tapped net: $moved_taps"
 
+  # buffers for new loads on released nets
+  # A released driver was sized for its own loads and repair may not resize it. In eco-03 an
+  # INVx1 of the register decode took 19 new pins (282 ps slew), so a net that the patch
+  # gives several new pins now drives them through a new buffer placed among them.
+  set new_loads [dict create]
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {CLK SI SE}} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [dict exists $new_set [$driver getInst]]} {
+        continue
+      }
+      dict lappend new_loads [$net getName] $iterm
+    }
+  }
+  set buffer_master [$db findMaster $load_buffer_master]
+  set load_buffers 0
+  dict for {name iterms} $new_loads {
+    if {[llength $iterms] < $load_buffer_pins} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [centre [$iterm getInst]] cell_x cell_y
+      incr x $cell_x
+      incr y $cell_y
+    }
+    incr load_buffers
+    set buffer [odb::dbInst_create $block $buffer_master ${eco_prefix}_load_$load_buffers]
+    set output [odb::dbNet_create $block ${eco_prefix}_load_net_$load_buffers]
+    attach [$buffer findITerm A] [$block findNet $name]
+    attach [$buffer findITerm Y] $output
+    foreach iterm $iterms {
+      attach $iterm $output
+    }
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    dict set new_set $buffer 1
+  }
+  global_connect
+  legalize_new_cells $released
+  check_placement -verbose
+  check_released $released $removed
+  puts "released nets whose new pins took a buffer: $load_buffers"
+
   # 5. the database for routing, with the nets whose pins changed
   write_db $eco_dir/eco_4_place.odb
   write_def $eco_dir/eco_4_place.def
@@ -727,13 +780,36 @@ if {$stage eq "route"} {
   # so that the layout keeps to the release's cells and places.
   # Released cells are held in place, so repair buffers and sizes the new logic, buffers
   # released nets where hold asks for it, and sizes released cells only where they fit.
-  set before [cell_places]
   set file [open $eco_dir/eco_4_place.cells]
   set new_names [dict create]
   foreach name [split [string trim [read $file]] \n] {
     dict set new_names $name 1
   }
   close $file
+
+  # new gates on the fastest threshold
+  # The patch maps mostly to RVT, and in eco-04 the repair's own threshold swaps stopped
+  # 26 ps short with the worst paths in RVT gates of the patch. Its 800 or so gates take
+  # under 1% of the cells to SLVT (limit 28%), and their masters share the footprint and
+  # pins, so the routes stand. Flops keep the release's threshold.
+  set db [ord::get_db]
+  set swapped 0
+  dict for {name -} $new_names {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential] || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base]} {
+      continue
+    }
+    set fast [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$fast ne "NULL"} {
+      $inst swapMaster $fast
+      incr swapped
+    }
+  }
+  puts "new gates taken to SLVT: $swapped"
+  report_corners
+
+  set before [cell_places]
   set statuses [dict create]
   foreach inst [$block getInsts] {
     if {![dict exists $new_names [$inst getName]]} {
@@ -744,10 +820,14 @@ if {$stage eq "route"} {
     }
   }
   puts "cells held during repair: [dict size $statuses], new cells free: [dict size $new_names]"
+  # Delay cells serve hold alone. Left free, setup repair took an HB1 as a buffer on a
+  # released path (98 ps).
   global_route -start_incremental
+  set_dont_use $hold_cells
   repair_design
   repair_timing -setup -skip_cell_moves
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves {*}$eco_hold_options
   set released [dict create]
   dict for {name place} $before {
     if {![dict exists $new_names $name]} {

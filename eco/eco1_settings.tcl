@@ -20,10 +20,23 @@ set seed_pin_limit 32
 # new pins that a released net may take when a nearer copy of its value is found
 set tap_limit 4
 
+# a released net whose new pins number at least this drives them through a buffer
+set load_buffer_pins 5
+set load_buffer_master BUFx6f_ASAP7_75t_SL
+
 # hold margin of the ECO's repair, which runs on extracted wires after detailed routing
 # The release's 16 ps holds 6 ps for the top, 2.9 ps between the flow and sign-off, 3.3 ps
-# of spread and 3.8 ps lost from global to detailed routing. The last does not apply here.
-set eco_hold_margin 12
+# of spread between layouts and 3.8 ps lost from global to detailed routing. The last two do
+# not apply to a repair on the ECO's own extracted wires. A margin above the release's own
+# worst hold (10.2 ps in the flow) pads released paths that the ECO never touched: at 12 ps
+# the repair added about 1,830 hold buffers along the whole strip.
+set eco_hold_margin 9
+
+# further options of the hold repair, which belong to the layout tool (ECO_HOLD_OPTIONS)
+set eco_hold_options {}
+if {[info exists ::env(ECO_HOLD_OPTIONS)]} {
+  source $::env(ECO_HOLD_OPTIONS)
+}
 
 # scan
 # A chain takes a new flop only while it is shorter than the shortest chain plus this.
