@@ -361,7 +361,7 @@ Changes after the plan
        selects after the add, and the add takes the upper bits' increment
        from the count alone. The ports see no change.
      - every bench run of the ECO; setup of ``eco-03`` at SS: -54.3 ps
-       (from -640 ps in the first trial), not met
+       (from -640 ps in the first trial), not met; met in ``eco-08`` (C14)
    * - C13
      - The ECO's scan step put each new flop into its chain at the first pin
        after the flop before it. Where that pin was the input of a chain
@@ -374,3 +374,16 @@ Changes after the plan
      - routed equivalence in CI (NOT-EQUIVALENT on ``eco-01``) and
        sign-off's equiv check (1,236 registers differed on ``eco-01``);
        both pass on ``eco-02``
+   * - C14
+     - The rest of ``eco-03``'s setup miss came from the layout. The patch
+       hung 19 new pins on a released INVx1 of the register decode (282 ps
+       slew), the patch's gates were mostly RVT, and hold repair at a 12 ps
+       margin, above the release's own worst hold in the flow, padded
+       released paths along the whole strip with about 1,830 hold buffers.
+     - serious
+     - A released net with five new pins or more drives them through a new
+       buffer, the patch's gates are SLVT, delay cells are kept out of setup
+       repair, and hold repair uses a 9 ps margin and pads only the ends
+       that miss it.
+     - ``eco-08``: setup +0.6 ps at SS in the flow, 62 hold buffers,
+       1,282 cells added and 5,448 nets rerouted (``runs/eco-08.rst``)
