@@ -95,3 +95,12 @@ and a hold margin of 9 ps                  +3.9 ps   +11.3 ps   1,768       14,4
 
 The second trial gave setup repair a weight that let it add 607 buffers; it
 was dropped for the cells and nets it added.
+
+Checks of eco-08
+----------------
+
+``make eco-checks`` on ``eco-08`` (13 minutes, beside the whole sign-off
+run): the routed netlist is EQUIVALENT to the patched RTL's synthesis (765 s),
+the scan flush passes (2,124 shift cycles, 18,520 bits checked, none wrong
+or unknown), both four-state reset runs pass, and the ECO's early run on its
+final DEF passes sdc (21 of 21), constrained (19 of 19) and exceptions.
