@@ -73,11 +73,22 @@ eco-gatesim: $(ECO_LAYOUT_DIR)/final.v
 
 # hand-off views of release 1.1 and their checks, from the ECO's final database
 # (LAYOUT_RUN=name stamps the manifest and the port latency table)
-.PHONY: eco-views
+# The database is named on the command line, because the release's value reaches the
+# sub-make through the environment and would win over its own default.
+.PHONY: eco-views eco-views-database
 ECO_VIEWS_DIR := build/eco/views
 ECO_INTEGRATION_DIR := build/eco/integration
 
 eco-views: $(ECO_LAYOUT_DIR)/final.gds
 	$(MAKE) --no-print-directory views views-check port-latency views-shift views-shift-check \
 	    ROUTED_LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) INTEGRATION_DIR=$(ECO_INTEGRATION_DIR) \
+	    VIEWS_DATABASE=$(ECO_LAYOUT_DIR)/7_final.odb VIEWS_GDS=$(ECO_LAYOUT_DIR)/final.gds \
 	    LAYOUT_RUN=$(or $(LAYOUT_RUN),$(notdir $(ECO_LAYOUT_DIR)))
+	$(call eco_views_database,$(ECO_VIEWS_DIR)/manifest.txt)
+
+# the views must come from the ECO's database, which the manifest names
+eco_views_database = grep -q '  $(ECO_LAYOUT_DIR)/7_final.odb$$' $(1) || \
+    { echo "$(1) names another database than $(ECO_LAYOUT_DIR)/7_final.odb"; exit 1; }
+
+eco-views-database:
+	$(call eco_views_database,$(or $(MANIFEST),$(ECO_VIEWS_DIR)/manifest.txt))
