@@ -386,4 +386,33 @@ Changes after the plan
        repair, and hold repair uses a 9 ps margin and pads only the ends
        that miss it.
      - ``eco-08``: setup +0.6 ps at SS in the flow, 62 hold buffers,
-       1,282 cells added and 5,448 nets rerouted (``runs/eco-08.rst``)
+       1,282 cells added and 5,448 nets rerouted (``runs/eco-08.rst``);
+       in sign-off's timing (``signoff-09``) setup +16.8 ps at SS and hold
+       +6.4 ps at FF
+   * - C15
+     - ``make eco-views`` passed the ECO's layout folder to the views
+       targets, but the release's database and GDS reached them through the
+       environment and won over the folder's defaults, so the first views
+       of release 1.1 were written from the release's database.
+     - serious
+     - The views targets are given the ECO's database and GDS by name, and
+       ``make eco-views`` ends by checking that the manifest names the
+       ECO's final database (``make eco-views-database``).
+     - the guard failed on the manifest of the wrong views and passes on
+       the views of ``eco-08``, whose manifest names
+       ``build/eco/layout/7_final.odb``
+   * - C16
+     - A fault that holds group 1's read-done term of the corrected flag
+       at 1 counts a correction of lane 1 or 9 in every cycle after a fill
+       read of a corrected word. Only lane 0 can be corrupted from the
+       ports (``ERR_INJECT``), so no port-level run fails on it, and it
+       survives sign-off's mutation check.
+     - minor
+     - None in the design. The white-box run, which plants flips in every
+       lane, fails on it.
+     - ``+test=corrected`` (``make eco-white-box``): fails on the fault
+       at its first multi-lane case ("fill read, every lane: CORR_FILL
+       0048, expected 0014"); the four-state simulator's ``+test=random``
+       fails on it too, with CORR_FILL unknown at the end of the run, since the
+       macro output is unknown before its first read. Survivor 13 of
+       sign-off's mutants check in ``signoff-09``

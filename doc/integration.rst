@@ -11,7 +11,8 @@ in *Rottnest-MSHR specification*.
 The figures come from the layout ``route-09``, which the flow of
 ``ff88173`` made from the RTL of ``19c053f``, and from the hand-off views
 written from it, unless a table names another run. ``route-09`` is the
-layout for sign-off and release.
+layout of release 1.0. Release 1.1 is a functional ECO of it, ``eco-08``,
+whose figures are given in Release 1.1 below.
 
 Outline and placement
 ---------------------
@@ -827,28 +828,110 @@ Release 1.1
 Release 1.1 adds the corrected-error report: the registers ``CORR_FILL``
 (0x18), ``CORR_VICTIM`` (0x19) and ``CORR_FIRST`` (0x1A), and revision 2 in
 ``ID`` (*Rottnest-MSHR interface*, Registers and Corrected errors). The
-ports, pins, outline, grid and the place of every released cell are those
-of release 1.0, so a top that has placed release 1.0 keeps its floorplan.
-The ECO's layout ``eco-03`` changes the block as follows (run record
-``runs/eco-03.rst``):
+registers belong to the core domain and are read through the existing
+core-register handshake of the ring, so a ring master reaches them like the
+other core registers. The ports, pins, pin order, outline, grid and the
+place of every released cell are those of release 1.0, so a top that has
+placed release 1.0 keeps its floorplan, its pin routes and its supply
+connections.
 
-=============================  ===============  ===============
-item                           release 1.0      eco-03
-=============================  ===============  ===============
-standard cells                 92,981           95,581
-cell area                      13,122.5 um2     13,346.2 um2
-scan chain lengths             958 to 959       966 to 968
-flops                          15,330           15,480
-clock insertion at SS          369.2 ps         372.4 ps
-clock skew                     50.1 ps          51.9 ps
-=============================  ===============  ===============
+Release 1.1 is built by a functional ECO on the routed database of
+``route-09`` (*Rottnest-MSHR specification*, Release 1.1 as an ECO). Its
+layout is ``eco-08`` (run record ``runs/eco-08.rst``, picture
+``doc/images/eco.png``), and the figures of this section come from it and
+from the views written from its final database, unless a line names a
+sign-off run.
 
-The ECO added 950 cells of logic, 92 repair buffers and 1,837 hold
-buffers, removed 279 released cells left without loads, and rerouted
-12,498 nets by its routing stage's count. The new flops hang on existing leaves of the core clock tree,
-at most four a leaf. Release 1.1 is not released: its setup at SS is not
-met (-31.7 ps in sign-off's timing of ``eco-03``), and its views have not
-been written.
+.. list-table:: What the ECO changed in the layout
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.0 (``route-09``)
+     - release 1.1 (``eco-08``)
+   * - standard cells, without fillers and taps
+     - 92,981
+     - 93,984
+   * - cell area
+     - 13,122.5 um2
+     - 13,259.3 um2
+   * - utilization with taps and macros
+     - 70.0%
+     - 70.6%
+   * - flops
+     - 15,330
+     - 15,480
+   * - scan chain lengths
+     - 958 to 959
+     - 966 to 968
+   * - clock insertion at SS
+     - 369.2 ps
+     - 370.7 ps
+   * - clock skew, flops and macro clock pins
+     - 50.1 ps
+     - 50.6 ps
+   * - SLVT share of cells
+     - 13.8%
+     - 14.6%
+   * - hold buffers, share of cell area
+     - 4.45%
+     - 4.43%
+
+The ECO added 1,282 cells: 950 of the patch's logic (150 of them flops), 12
+buffers that drive the new pins of released nets with five new pins or
+more, 258 repair buffers for slew and setup and 62 hold buffers. It removed
+279 released cells that the patch left without loads, moved and resized no
+released cell, and rerouted 5,448 nets by its routing stage's count. The
+150 new flops hang on existing leaves of the core clock tree and are
+stitched into the nearest of the 16 scan chains, which keep their scan-in
+and scan-out pins. A top's scan patterns of release 1.0 do not fit release
+1.1, whose chains hold 966 to 968 flops where release 1.0's held 958 to
+959.
+
+The hand-off views of release 1.1 are written by ``make eco-views`` into
+``build/eco/views`` (functional and shift Liberty views at SS and FF, SPEF
+at SS and FF, abstract LEF, GDS, netlist and the SDC of both modes) and
+checked as those of release 1.0. Their manifest names the ECO's final
+database and GDS, and ``make eco-views-database`` fails if it names another.
+
+.. list-table:: Checks of the views of release 1.1 (``make eco-views``, ``eco-08``)
+   :header-rows: 1
+   :widths: 28 14 16 21 21
+
+   * - view
+     - checks
+     - kinder than 1 ps
+     - kindest
+     - most pessimistic
+   * - functional, SS
+     - 8,336
+     - 0
+     - +0.23 (``axi_awaddr[19]`` early)
+     - -20.85 (``slc_miss_addr[24]`` hold)
+   * - functional, FF
+     - 8,336
+     - 0
+     - +0.12 (``axi_awaddr[14]`` early)
+     - -10.67 (``slc_miss_addr[24]`` hold)
+   * - shift, SS
+     - 8,332
+     - 0
+     - +0.65 (``slc_miss_addr[9]`` setup)
+     - -1.01 (``slc_fill_target_kind[7]`` late)
+   * - shift, FF
+     - 8,332
+     - 0
+     - +0.66 (``slc_miss_addr[9]`` setup)
+     - -0.56 (``slc_fill_target_offset[18]`` late)
+
+The abstract check passed with no finding: every pin on the side and layer
+of the DEF, M1 to M7 obstructed, and the M9 supply pins. The clock arrival
+at the port registers (``make port-latency`` on the ECO's database) is 173.4
+to 333.2 ps at SS and 109.1 to 204.9 ps at FF for the core clock (release
+1.0: 170.9 to 328.6 ps and 106.9 to 201.5 ps), and 41.7 to 50.7 ps at SS
+and 26.4 to 31.9 ps at FF for the ring clock. A top that has timed release
+1.0 against its views should time release 1.1 again with the new views; no
+port changed its clock or its mode.
 
 Not checked
 -----------

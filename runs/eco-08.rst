@@ -104,3 +104,27 @@ run): the routed netlist is EQUIVALENT to the patched RTL's synthesis (765 s),
 the scan flush passes (2,124 shift cycles, 18,520 bits checked, none wrong
 or unknown), both four-state reset runs pass, and the ECO's early run on its
 final DEF passes sdc (21 of 21), constrained (19 of 19) and exceptions.
+
+Views of eco-08
+---------------
+
+``make eco-views LAYOUT_RUN=eco-08`` at ``3520ccb`` (in a copy of the build
+folder of ``signoff-09``, whose layouts it found up to date) wrote the
+hand-off views of release 1.1 from ``build/eco/layout/7_final.odb`` and
+checked them. Every check passed:
+
+.. code-block:: text
+
+   compare liberty slow: pass        (8,336 checks, kinder than the block by more than 1.0 ps: 0)
+   compare liberty fast: pass        (8,336 checks, 0)
+   compare liberty shift_slow: pass  (8,332 checks, 0)
+   compare liberty shift_fast: pass  (8,332 checks, 0)
+   abstract check: pass              (failures: 0)
+   manifest: build/eco/layout/7_final.odb, final.def sha256 3bf9cab9...
+
+The kindest differences are +0.23 ps (functional SS), +0.12 ps (functional
+FF), +0.65 ps (shift SS) and +0.66 ps (shift FF). The port latency table
+gives the core clock 173.4 to 333.2 ps at SS and 109.1 to 204.9 ps at FF at
+the port registers. The integration notes give the table of the views'
+checks. A first run of ``make eco-views``, before ``3520ccb``, wrote views
+of the release's database (C15 of the design review); they were discarded.

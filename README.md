@@ -23,80 +23,93 @@ drawn beside it in [doc/images](doc/images) by `make pictures`.
 
 ## Status
 
-Release 1.0 is commit `daba594`. The RTL is that of `19c053f`, the layout
-is `route-09`, and a clean checkout of `daba594` gave the figures below with
-`make signoff` (run `signoff-07`). Later commits change only documents,
-pictures, the views' manifest and the order of CI's steps.
+Release 1.1 is built but not released. It adds a report of
+corrected ECC errors (registers `CORR_FILL`, `CORR_VICTIM` and
+`CORR_FIRST`, `ID` revision 2) as a functional ECO on the routed database
+of release 1.0, which stays as it is: release 1.0 is commit `daba594` (tag
+`release-1.0`, RTL of `19c053f`, layout `route-09`), and `make` still
+rebuilds its final DEF to the same checksum (sha256 `5e17116c`). The ECO's
+RTL and bench changes are patches in `eco/`, applied to a copy under
+`build/eco`, and its stage script `eco/eco1.tcl` turns the released routed
+database into the layout `eco-08` (final DEF sha256 `3bf9cab9`, record
+`runs/eco-08.rst`, picture `doc/images/eco.png`).
 
-The block is **not signed off**, because only SIGNOFF PASS signs off. The
-verdict of `signoff-07` is SIGNOFF OPEN with 25 checks passed and no check
-of the design failed: every check of function, equivalence, crossings,
-timing in both modes at every corner, electrical rules, placement, routing,
-power, static drop, DRC and LVS passed, and the run's figures matched
-`runs/signoff.csv`. The run is recorded in `runs/signoff-07.rst`, and the
-release in `runs/release-1.0.rst`.
+Neither release is **signed off**, because only SIGNOFF PASS signs off.
+`make signoff` in a clean checkout of `3520ccb` (run `signoff-09`, record
+`runs/signoff-09.rst`) judged both side by side:
 
-Four checks stay open as rows of `signoff/pending` whose reason starts with
-'tool:'. Sign-off's constraint audit (sdc, constrained, exceptions and
-clocks) traces each of the 2,146 port bits on its own, twice. With four
-hours a tool (`signoff-08`, clean checkout of `ba58f1c`) every other check
-passed again, while the audit traced 19 to 20 s a bit with nothing else on
-the machine, so a session would need about 23 hours; the run was stopped
-and is recorded in `runs/signoff-08.rst`.
-Two own runs stand in, both in CI on the layout that is signed off: the
-early sign-off run on the final DEF, which traces the bits of a bus together
-and passes sdc, constrained and exceptions, and `make clock-report` for the
-clock targets. They are weaker than the whole audit would be. This is a
-limit of the sign-off command as it runs here, not a miss of the design.
+| configuration | verdict | passed | open |
+|---|---|---|---|
+| release 1.0, `signoff/rottnest_mshr.toml` | SIGNOFF OPEN | 25 | sdc, constrained, exceptions, clocks |
+| release 1.1, `signoff/rottnest_mshr_eco1.toml` | SIGNOFF FAIL | 25; failed: record | sdc, constrained, exceptions, clocks |
 
-Release 1.1, which adds a report of corrected ECC errors (registers
-`CORR_FILL`, `CORR_VICTIM` and `CORR_FIRST`, `ID` revision 2), is in
-progress as a functional ECO on the routed database of release 1.0, which
-stays as it is and is still rebuilt by `make`. The RTL and bench changes are
-patches in `eco/`, applied to a copy under `build/eco`, and the ECO stage is
-`eco/eco1.tcl`. Its layout `eco-03` (commit `48f2107`, record
-`runs/eco-03.rst`) routes clean with no released cell moved and is proved
-equal to the patched RTL, but misses setup at SS by 31.7 ps in sign-off's
-timing (39 endpoints), so the ECO is listed in `signoff/pending` and 1.1 is
-not released. `make signoff` judges the release
-and the ECO side by side.
+The release's verdict and figures are those of `signoff-07`. The ECO's
+run failed one check, record, because `runs/signoff.csv` had no row for
+the ECO's configuration to compare its figures with: a run with `--record`
+had not been made. That row is written by a partial run on the same layout
+(`record-02`), and the ECO's verdict waits for its next whole run; until
+then release 1.1 is not released and not tagged. No check of the design
+failed in either run. Every check of function,
+equivalence, crossings, timing in both modes at every corner, electrical
+rules, placement, routing, power, static drop, DRC and LVS passed, and the
+ECO's frozen check found the ports, pins, pin order, outline and the place
+of every released cell unchanged. Later commits change only documents.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed at `be7876a`: 30
-steps passed and none failed, in 33 minutes beside other runs on the
-machine, with the ECO built through routing and checked in a lane of its
-own. It rebuilt the final DEF of `route-09` to the same checksum (sha256
-`5e17116c`).
+Four checks of each configuration stay open as rows of `signoff/pending`
+whose reason starts with 'tool:'. Sign-off's constraint audit (sdc,
+constrained, exceptions and clocks) traces each port bit on its own, twice,
+in one session a mode. In `signoff-09` the sessions traced 7 to 8 s a bit
+with only the four sessions on the machine; after four hours the release's
+sessions had not finished their first pass (1,980 and 2,073 of about 2,085
+bits) and the ECO's had done 229 and 339 bits of the second, so a session
+needs about seven hours against the four that `patience` gives. Two own runs stand in, both in CI on the
+layouts that are judged: the early sign-off run on each final DEF, which
+traces the bits of a bus together and passes sdc, constrained and
+exceptions, and `make clock-report` for the clock targets. They are weaker
+than the whole audit would be. This is a limit of the sign-off command as
+it runs here, not a miss of the design.
+
+CI (`.ci/run` on a clean clone of `5f3f996` with an empty HOME) passed: 30
+steps passed and none failed, in 1,797 s (30 minutes) beside the audit
+sessions of `signoff-09`, with the ECO built through routing and checked in
+a lane of its own. It rebuilt both final DEFs to the same checksums.
 
 The outline was frozen with the RTL of `2ff03d7` at 233 rows of 6,940 sites:
 core 374.76 x 62.91 um (23,576 um2), die 376.92 x 65.07 um (24,526 um2).
 Since then the macros' clocks were gated and the power grid and hold margin
 changed, as recorded in `runs/route-07.rst` and C4 of the design review.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | +60.6 / +174.3 / +222.2 ps | `signoff-07` |
-| hold, func, SS / TT / FF | >= 0, and +6 ps at FF for the top | +36.1 / +20.5 / +7.4 ps | `signoff-07` |
-| setup and hold, shift, worst corner | >= 0 | +505.3 ps, +7.4 ps | `signoff-07` |
-| setup and hold, flow's extraction | >= 0 | +39.1 ps SS, +10.2 ps FF | `route-09` |
-| clock insertion delay at SS | <= 380 ps | 369.2 ps | `route-09` |
-| clock skew, flops and 64 SRAM clock pins | <= 60 ps | 50.1 ps | `route-09` |
-| SLVT share of cells | <= 28% | 13.8% | `route-09` |
-| hold buffers, share of cell area | < 7% | 4.45% | `route-09` |
-| starting utilization | 62% | 62.0% (routed 70.0%) | `route-09`, `signoff-07` |
-| die area | <= 24,527 um2 | 24,526.2 um2 | `signoff-07` |
-| router violations, overflow, DRC, LVS | 0, 0, clean, clean | 0, 0, pass, pass | `route-09`, `signoff-07` |
-| static IR drop per rail at SS | 2.5% | 0.77% VDD, 0.76% VSS | `signoff-07` |
-| power at SS, workload activity | none | 146.2 mW (125.5 mW in the macros) | `signoff-07` |
-| fill interval, workload | <= 2.0 cycles | 2.000 | `signoff-07` |
-| writeback interval, workload | <= 2.0 cycles | 2.000 | `signoff-07` |
-| fill latency | <= 6 cycles | 4 | `signoff-07` |
-| level-0 cycles lost to lower levels | <= 4 | at most 1 (inherited writes at most 1) | `signoff-07` |
-| coverage of lines and branches | 90% | 99.5%, 98.5% | `signoff-07` |
-| mutants caught, all modules / control | 85% / 70% | 29 of 30 / 100% | `signoff-07` |
-| scan flush, reset from unknown | no error | 18,670 bits, 0 unknown | CI at `cd99017` |
-| equivalence of the routed netlist | equivalent | equivalent, through the synthesized netlist | CI at `cd99017` |
-| Liberty views against the block | at most 1 ps kinder | at most 0.23 ps kinder of 8,336 checks a corner | `route-09` views |
-| size | about 80,000 cells | 70,884 synthesized, 92,981 placed with fill and taps | `signoff-07` |
+| target | limit | release 1.1 | run | release 1.0 (`route-09`, `signoff-07`) |
+|---|---|---|---|---|
+| setup, func, SS / TT / FF | >= 0 | +16.8 / +172.8 / +224.7 ps | `signoff-09` | +60.6 / +174.3 / +222.2 ps |
+| hold, func, SS / TT / FF | >= 0, and +6 ps at FF for the top | +31.7 / +20.7 / +6.4 ps | `signoff-09` | +36.1 / +20.5 / +7.4 ps |
+| setup and hold, shift, worst corner | >= 0 | +481.7 ps, +6.4 ps | `signoff-09` | +505.3 ps, +7.4 ps |
+| setup and hold, flow's extraction | >= 0 | +0.6 ps SS, +8.3 ps FF | `eco-08` | +39.1 ps SS, +10.2 ps FF |
+| clock insertion delay at SS | <= 380 ps | 370.7 ps | `eco-08` | 369.2 ps |
+| clock skew, flops and 64 SRAM clock pins | <= 60 ps | 50.6 ps | `eco-08` | 50.1 ps |
+| SLVT share of cells | <= 28% | 14.6% | `eco-08` | 13.8% |
+| hold buffers, share of cell area | < 7% | 4.43% | `eco-08` | 4.45% |
+| cells added, nets rerouted by the ECO | <= 3,000, <= 15,000 | 1,282, 7,684 | `signoff-09` | - |
+| released cells moved or resized, ports and pins changed | none | none (frozen: 6 of 6, 279 removed cells listed) | `signoff-09` | - |
+| utilization | 62% at the start | routed 70.6% | `eco-08` | 62.0%, routed 70.0% |
+| die area | <= 24,527 um2 | 24,526.2 um2 | `signoff-09` | 24,526.2 um2 |
+| router violations, DRC, LVS | 0, clean, clean | 0, pass, pass | `eco-08`, `signoff-09` | 0, pass, pass |
+| static IR drop per rail at SS | 2.5% | 0.74% VDD, 0.73% VSS | `signoff-09` | 0.77% VDD, 0.76% VSS |
+| power at SS, workload activity | none | 140.3 mW (120.0 mW in the macros) | `signoff-09` | 146.2 mW (125.5 mW in the macros) |
+| fill and writeback interval, workload | <= 2.0 cycles | 2, 2 | `signoff-09` | 2.000, 2.000 |
+| fill latency | <= 6 cycles | 4 | `signoff-09` | 4 |
+| level-0 cycles lost to lower levels | <= 4 | at most 1 (inherited at most 1) | `signoff-09` | at most 1 |
+| coverage of lines and branches | 90% | 99.4%, 98.0% | `signoff-09` | 99.5%, 98.5% |
+| mutants caught, all modules / control | 85% / 70% | 29 of 30 / 100% | `signoff-09` | 29 of 30 / 100% |
+| scan flush, reset from unknown | no error | 18,520 bits, 0 unknown; both reset runs pass | CI at `5f3f996` | 18,670 bits, 0 unknown |
+| equivalence of the routed netlist | equivalent | equivalent to the patched RTL's synthesis | CI at `5f3f996` | equivalent |
+| Liberty views against the block | at most 1 ps kinder | at most 0.23 ps (func), 0.66 ps (shift) kinder | `eco-08` views | 0.23 ps, 0.67 ps |
+| size | about 80,000 cells | 70,902 synthesized logic cells, 93,984 placed without fillers and taps | `signoff-09`, `eco-08` | 70,596, 92,981 |
+
+Open items besides the audit rows: the ECO's patch logic has a mutant that
+no port-level run can reach (C16 of the design review; the white-box run
+catches it), the release's surviving mutant stays, and the other checks
+that were not run or not complete are listed in `runs/release-1.1.rst`.
 
 ## Use
 
