@@ -36,6 +36,10 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``eco-01``      ``bcf44b0``  GDS             -149.6    -5,098      +12.3      0         0      16,722
 ``eco-02``      ``cb10818``  GDS             -217.0    -5,465      +12.3      0         0      16,722
 ``eco-03``      ``48f2107``  GDS             -54.3     -1,000      +11.9      0         0      16,721
+``eco-08``      ``a9a5639``  GDS             +0.6      0           +8.3       0         0      16,634
+``signoff-09``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
+``signoff-09``  ECO          sign-off        +16.8     0           +6.4       n/a       0      16,634
+``record-02``   ECO          partial run     +16.8     0           +6.4       n/a       n/a    16,634
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -77,3 +81,13 @@ Records of other kinds: ``bench-02`` (mutant survivors, inherited
 writebacks, the counter high half), ``gatesim-01`` (scan flush and reset from
 unknown on the routed netlist) and ``views-01`` (routed equivalence and
 hand-off views).
+
+``eco-08`` is release 1.1's ECO with setup met (``eco-08.rst``).
+``signoff-09`` is ``make signoff`` in a clean checkout of ``3520ccb``, which
+judged the release (first ``signoff-09`` row) and the ECO (second row) side
+by side (``signoff-09.rst``). ``record-02`` ran size, placement, bench,
+routing, slack and power with ``--record`` on the ECO's configuration and
+layout ``eco-08`` at ``7d04b6a`` and wrote the ECO's rows of
+``runs/signoff.csv``, equal to the figures of ``signoff-09``; it is recorded
+in ``signoff-09.rst``.
+

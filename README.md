@@ -47,7 +47,7 @@ The release's verdict and figures are those of `signoff-07`. The ECO's
 run failed one check, record, because `runs/signoff.csv` had no row for
 the ECO's configuration to compare its figures with: a run with `--record`
 had not been made. That row is written by a partial run on the same layout
-(`record-02`), and the ECO's verdict waits for its next whole run; until
+(`record-02`, committed), and the ECO's verdict waits for its next whole run; until
 then release 1.1 is not released and not tagged. No check of the design
 failed in either run. Every check of function,
 equivalence, crossings, timing in both modes at every corner, electrical
