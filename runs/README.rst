@@ -87,7 +87,7 @@ hand-off views).
 judged the release (first ``signoff-09`` row) and the ECO (second row) side
 by side (``signoff-09.rst``). ``record-02`` ran size, placement, bench,
 routing, slack and power with ``--record`` on the ECO's configuration and
-layout ``eco-08`` at ``7d04b6a`` and wrote the ECO's rows of
+layout ``eco-08`` at ``5f3f996`` and wrote the ECO's rows of
 ``runs/signoff.csv``, equal to the figures of ``signoff-09``; it is recorded
 in ``signoff-09.rst``.
 
