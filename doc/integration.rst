@@ -835,6 +835,11 @@ place of every released cell are those of release 1.0, so a top that has
 placed release 1.0 keeps its floorplan, its pin routes and its supply
 connections.
 
+Release 1.1 is not yet released: its whole sign-off run (``signoff-09``)
+passed every check of the design and failed only the record check, whose
+rows were written afterwards, and it waits for a whole run that gives its
+verdict.
+
 Release 1.1 is built by a functional ECO on the routed database of
 ``route-09`` (*Rottnest-MSHR specification*, Release 1.1 as an ECO). Its
 layout is ``eco-08`` (run record ``runs/eco-08.rst``, picture
@@ -881,7 +886,8 @@ The ECO added 1,282 cells: 950 of the patch's logic (150 of them flops), 12
 buffers that drive the new pins of released nets with five new pins or
 more, 258 repair buffers for slew and setup and 62 hold buffers. It removed
 279 released cells that the patch left without loads, moved and resized no
-released cell, and rerouted 5,448 nets by its routing stage's count. The
+released cell, and rerouted 5,448 nets by its routing stage's count
+(7,684 by the count of sign-off's frozen check in ``signoff-09``). The
 150 new flops hang on existing leaves of the core clock tree and are
 stitched into the nearest of the 16 scan chains, which keep their scan-in
 and scan-out pins. A top's scan patterns of release 1.0 do not fit release

@@ -53,7 +53,9 @@ failed in either run. Every check of function,
 equivalence, crossings, timing in both modes at every corner, electrical
 rules, placement, routing, power, static drop, DRC and LVS passed, and the
 ECO's frozen check found the ports, pins, pin order, outline and the place
-of every released cell unchanged. Later commits change only documents.
+of every released cell unchanged. Later commits change only documents,
+the ECO's picture, the ECO's rows of `runs/signoff.csv` and the reasons
+of the audit rows in `signoff/pending`.
 
 Four checks of each configuration stay open as rows of `signoff/pending`
 whose reason starts with 'tool:'. Sign-off's constraint audit (sdc,
@@ -109,7 +111,8 @@ changed, as recorded in `runs/route-07.rst` and C4 of the design review.
 Open items besides the audit rows: the ECO's patch logic has a mutant that
 no port-level run can reach (C16 of the design review; the white-box run
 catches it), the release's surviving mutant stays, and the other checks
-that were not run or not complete are listed in `runs/release-1.1.rst`.
+that were not run or not complete are listed in `runs/signoff-09.rst` and
+under Not checked in `doc/integration.rst`.
 
 ## Use
 
@@ -125,7 +128,8 @@ that were not run or not complete are listed in `runs/release-1.1.rst`.
 | `make views-check`, `make port-latency` | each Liberty view against the block's own timing, the abstract against the DEF and GDS, the views' manifest, and the clock arrival at every port's registers (`LAYOUT_RUN=name`) |
 | `make pictures` | the floorplan, clock tree, density and static drop pictures (`PICTURE_RUN=name`, and `PICTURE_SIGNOFF_RUN=name` for the drop) |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's `rumur`) |
-| `make signoff` | the whole sign-off run on the final layout (about two hours); `signoff run signoff/rottnest_mshr.toml -D layout=build/NAME` judges a trial layout |
+| `make eco-final`, `make eco-checks`, `make eco-views`, `make eco-picture` | release 1.1: the ECO's layout from the released routed database, its equivalence, scan flush, reset and early runs, its hand-off views with their checks, and its picture |
+| `make signoff` | the whole sign-off runs of the release and the ECO side by side (about five hours, four of them in the constraint audit); `signoff run signoff/rottnest_mshr.toml -D layout=build/NAME` judges a trial layout |
 
 `build/` should be a link to a folder under `/var/cache`. The tools that run
 each step, with their versions, are listed in [tools/README.rst](tools/README.rst).
