@@ -835,10 +835,11 @@ place of every released cell are those of release 1.0, so a top that has
 placed release 1.0 keeps its floorplan, its pin routes and its supply
 connections.
 
-Release 1.1 is not yet released: its whole sign-off run (``signoff-09``)
-passed every check of the design and failed only the record check, whose
-rows were written afterwards, and it waits for a whole run that gives its
-verdict.
+Release 1.1 is not yet released. Its whole sign-off run ``signoff-10``
+passed every check of the design, the constraint audit among them, and
+failed only the record check, on the audit's four figures that no earlier
+run had written to ``runs/signoff.csv``; it waits for a run that writes
+them and a whole run that gives its verdict.
 
 Release 1.1 is built by a functional ECO on the routed database of
 ``route-09`` (*Rottnest-MSHR specification*, Release 1.1 as an ECO). Its

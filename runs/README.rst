@@ -40,6 +40,8 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``signoff-09``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
 ``signoff-09``  ECO          sign-off        +16.8     0           +6.4       n/a       0      16,634
 ``record-02``   ECO          partial run     +16.8     0           +6.4       n/a       n/a    16,634
+``signoff-10``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
+``signoff-10``  ECO          sign-off        +16.8     0           +6.4       n/a       0      16,634
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -90,4 +92,8 @@ routing, slack and power with ``--record`` on the ECO's configuration and
 layout ``eco-08`` at ``5f3f996`` and wrote the ECO's rows of
 ``runs/signoff.csv``, equal to the figures of ``signoff-09``; it is recorded
 in ``signoff-09.rst``.
+``signoff-10`` is ``make signoff`` in a clean checkout of ``5b84cf0``,
+with the ECO's rows written; its ECO run ended the constraint audit and
+failed only record, on the audit's four figures that no run had written
+(``signoff-10.rst``).
 

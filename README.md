@@ -35,45 +35,49 @@ database into the layout `eco-08` (final DEF sha256 `3bf9cab9`, record
 `runs/eco-08.rst`, picture `doc/images/eco.png`).
 
 Neither release is **signed off**, because only SIGNOFF PASS signs off.
-`make signoff` in a clean checkout of `3520ccb` (run `signoff-09`, record
-`runs/signoff-09.rst`) judged both side by side:
+`make signoff` in a clean checkout of `5b84cf0` (run `signoff-10`, record
+`runs/signoff-10.rst`) judged both side by side:
 
-| configuration | verdict | passed | open |
-|---|---|---|---|
-| release 1.0, `signoff/rottnest_mshr.toml` | SIGNOFF OPEN | 25 | sdc, constrained, exceptions, clocks |
-| release 1.1, `signoff/rottnest_mshr_eco1.toml` | SIGNOFF FAIL | 25; failed: record | sdc, constrained, exceptions, clocks |
+| configuration | verdict | passed | failed | open |
+|---|---|---|---|---|
+| release 1.0, `signoff/rottnest_mshr.toml` | SIGNOFF OPEN | 25 | - | sdc, constrained, exceptions, clocks |
+| release 1.1, `signoff/rottnest_mshr_eco1.toml` | SIGNOFF FAIL | 29 | record | - |
 
-The release's verdict and figures are those of `signoff-07`. The ECO's
-run failed one check, record, because `runs/signoff.csv` had no row for
-the ECO's configuration to compare its figures with: a run with `--record`
-had not been made. That row is written by a partial run on the same layout
-(`record-02`, committed), and the ECO's verdict waits for its next whole run; until
-then release 1.1 is not released and not tagged. No check of the design
-failed in either run. Every check of function,
-equivalence, crossings, timing in both modes at every corner, electrical
-rules, placement, routing, power, static drop, DRC and LVS passed, and the
-ECO's frozen check found the ports, pins, pin order, outline and the place
-of every released cell unchanged. Later commits change only documents,
-the ECO's picture, the ECO's rows of `runs/signoff.csv` and the reasons
-of the audit rows in `signoff/pending`.
+The release's verdict and figures are those of `signoff-07` and
+`signoff-09`. The ECO's run passed every check of the design, and for the
+first time its constraint audit ended inside the four hours and passed
+(sdc, constrained, exceptions and clocks). It failed one check, record:
+the audit gives four figures (`timed_endpoints`, `excepted_endpoints`,
+`exceptions` and `max_delays_ns`) that `runs/signoff.csv` does not hold, because no
+earlier run had ended the audit, and only a run with `--record` that ends
+it can write them. Until a run has written them and a whole run gives the
+ECO's verdict, release 1.1 is not released and not tagged. Every check of
+function, equivalence, crossings, timing in both modes at every corner,
+electrical rules, placement, routing, power, static drop, DRC and LVS
+passed in both runs, and the ECO's frozen check found the ports, pins, pin
+order, outline and the place of every released cell unchanged. Later
+commits change only documents and `signoff/pending`: the ECO's four audit
+rows, under which nothing failed, are removed, and the release's rows carry
+this run's measurement.
 
-Four checks of each configuration stay open as rows of `signoff/pending`
-whose reason starts with 'tool:'. Sign-off's constraint audit (sdc,
-constrained, exceptions and clocks) traces each port bit on its own, twice,
-in one session a mode. In `signoff-09` the sessions traced 7 to 8 s a bit
-with only the four sessions on the machine; after four hours the release's
-sessions had not finished their first pass (1,980 and 2,073 of about 2,085
-bits) and the ECO's had done 229 and 339 bits of the second, so a session
-needs about seven hours against the four that `patience` gives. Two own runs stand in, both in CI on the
-layouts that are judged: the early sign-off run on each final DEF, which
-traces the bits of a bus together and passes sdc, constrained and
+The release's four audit checks stay open as rows of `signoff/pending`
+whose reason starts with 'tool:'. Sign-off's constraint audit traces each
+port bit on its own, twice, in one session a mode. In `signoff-10` the
+sessions traced 8 to 10 s a bit outside one fast stretch a pass; at the
+four-hour time-out the release's sessions had done the first pass and
+1,666 and 1,838 of about 2,085 bits of the second, and the ECO's had ended
+after 3 h 23 min and 3 h 40 min. In `signoff-09` the ECO's sessions had
+timed out too, so the time of a session moves by more than an hour between
+runs of the same layout. Two own runs stand in for the release, both in CI
+on the layouts that are judged: the early sign-off run on each final DEF,
+which traces the bits of a bus together and passes sdc, constrained and
 exceptions, and `make clock-report` for the clock targets. They are weaker
-than the whole audit would be. This is a limit of the sign-off command as
-it runs here, not a miss of the design.
+than the whole audit. This is a limit of the sign-off command as it runs
+here, not a miss of the design.
 
-CI (`.ci/run` on a clean clone of `5f3f996` with an empty HOME) passed: 30
-steps passed and none failed, in 1,797 s (30 minutes) beside the audit
-sessions of `signoff-09`, with the ECO built through routing and checked in
+CI (`.ci/run` on a clean clone of `5b84cf0` with an empty HOME) passed: 30
+steps passed and none failed, in 888 s (15 minutes) beside the audit
+sessions of `signoff-10`, with the ECO built through routing and checked in
 a lane of its own. It rebuilt both final DEFs to the same checksums.
 
 The outline was frozen with the RTL of `2ff03d7` at 233 rows of 6,940 sites:
@@ -83,35 +87,37 @@ changed, as recorded in `runs/route-07.rst` and C4 of the design review.
 
 | target | limit | release 1.1 | run | release 1.0 (`route-09`, `signoff-07`) |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | +16.8 / +172.8 / +224.7 ps | `signoff-09` | +60.6 / +174.3 / +222.2 ps |
-| hold, func, SS / TT / FF | >= 0, and +6 ps at FF for the top | +31.7 / +20.7 / +6.4 ps | `signoff-09` | +36.1 / +20.5 / +7.4 ps |
-| setup and hold, shift, worst corner | >= 0 | +481.7 ps, +6.4 ps | `signoff-09` | +505.3 ps, +7.4 ps |
+| setup, func, SS / TT / FF | >= 0 | +16.8 / +172.8 / +224.7 ps | `signoff-10` | +60.6 / +174.3 / +222.2 ps |
+| hold, func, SS / TT / FF | >= 0, and +6 ps at FF for the top | +31.7 / +20.7 / +6.4 ps | `signoff-10` | +36.1 / +20.5 / +7.4 ps |
+| setup and hold, shift, worst corner | >= 0 | +481.7 ps, +6.4 ps | `signoff-10` | +505.3 ps, +7.4 ps |
 | setup and hold, flow's extraction | >= 0 | +0.6 ps SS, +8.3 ps FF | `eco-08` | +39.1 ps SS, +10.2 ps FF |
 | clock insertion delay at SS | <= 380 ps | 370.7 ps | `eco-08` | 369.2 ps |
 | clock skew, flops and 64 SRAM clock pins | <= 60 ps | 50.6 ps | `eco-08` | 50.1 ps |
 | SLVT share of cells | <= 28% | 14.6% | `eco-08` | 13.8% |
 | hold buffers, share of cell area | < 7% | 4.43% | `eco-08` | 4.45% |
-| cells added, nets rerouted by the ECO | <= 3,000, <= 15,000 | 1,282, 7,684 | `signoff-09` | - |
-| released cells moved or resized, ports and pins changed | none | none (frozen: 6 of 6, 279 removed cells listed) | `signoff-09` | - |
+| cells added, nets rerouted by the ECO | <= 3,000, <= 15,000 | 1,282, 7,684 | `signoff-10` | - |
+| released cells moved or resized, ports and pins changed | none | none (frozen: 6 of 6, 279 removed cells listed) | `signoff-10` | - |
 | utilization | 62% at the start | routed 70.6% | `eco-08` | 62.0%, routed 70.0% |
-| die area | <= 24,527 um2 | 24,526.2 um2 | `signoff-09` | 24,526.2 um2 |
-| router violations, DRC, LVS | 0, clean, clean | 0, pass, pass | `eco-08`, `signoff-09` | 0, pass, pass |
-| static IR drop per rail at SS | 2.5% | 0.74% VDD, 0.73% VSS | `signoff-09` | 0.77% VDD, 0.76% VSS |
-| power at SS, workload activity | none | 140.3 mW (120.0 mW in the macros) | `signoff-09` | 146.2 mW (125.5 mW in the macros) |
-| fill and writeback interval, workload | <= 2.0 cycles | 2, 2 | `signoff-09` | 2.000, 2.000 |
-| fill latency | <= 6 cycles | 4 | `signoff-09` | 4 |
-| level-0 cycles lost to lower levels | <= 4 | at most 1 (inherited at most 1) | `signoff-09` | at most 1 |
-| coverage of lines and branches | 90% | 99.4%, 98.0% | `signoff-09` | 99.5%, 98.5% |
-| mutants caught, all modules / control | 85% / 70% | 29 of 30 / 100% | `signoff-09` | 29 of 30 / 100% |
-| scan flush, reset from unknown | no error | 18,520 bits, 0 unknown; both reset runs pass | CI at `5f3f996` | 18,670 bits, 0 unknown |
-| equivalence of the routed netlist | equivalent | equivalent to the patched RTL's synthesis | CI at `5f3f996` | equivalent |
+| die area | <= 24,527 um2 | 24,526.2 um2 | `signoff-10` | 24,526.2 um2 |
+| router violations, DRC, LVS | 0, clean, clean | 0, pass, pass | `eco-08`, `signoff-10` | 0, pass, pass |
+| static IR drop per rail at SS | 2.5% | 0.74% VDD, 0.73% VSS | `signoff-10` | 0.77% VDD, 0.76% VSS |
+| power at SS, workload activity | none | 140.3 mW (120.0 mW in the macros) | `signoff-10` | 146.2 mW (125.5 mW in the macros) |
+| fill and writeback interval, workload | <= 2.0 cycles | 2, 2 | `signoff-10` | 2.000, 2.000 |
+| fill latency | <= 6 cycles | 4 | `signoff-10` | 4 |
+| level-0 cycles lost to lower levels | <= 4 | at most 1 (inherited at most 1) | `signoff-10` | at most 1 |
+| coverage of lines and branches | 90% | 99.4%, 98.0% | `signoff-10` | 99.5%, 98.5% |
+| mutants caught, all modules / control | 85% / 70% | 29 of 30 / 100% | `signoff-10` | 29 of 30 / 100% |
+| scan flush, reset from unknown | no error | 18,520 bits, 0 unknown; both reset runs pass | CI at `5b84cf0` | 18,670 bits, 0 unknown |
+| constraint audit: sdc, constrained, exceptions, clocks | pass | pass (21, 19, 3 and 16 items) | `signoff-10` | open: time-out, 'tool:' rows |
+| equivalence of the routed netlist | equivalent | equivalent to the patched RTL's synthesis | CI at `5b84cf0` | equivalent |
 | Liberty views against the block | at most 1 ps kinder | at most 0.23 ps (func), 0.66 ps (shift) kinder | `eco-08` views | 0.23 ps, 0.67 ps |
-| size | about 80,000 cells | 70,902 synthesized logic cells, 93,984 placed without fillers and taps | `signoff-09`, `eco-08` | 70,596, 92,981 |
+| size | about 80,000 cells | 70,902 synthesized logic cells, 93,984 placed without fillers and taps | `signoff-10`, `eco-08` | 70,596, 92,981 |
 
-Open items besides the audit rows: the ECO's patch logic has a mutant that
+Open items besides the release's audit rows and the ECO's record: the
+ECO's patch logic has a mutant that
 no port-level run can reach (C16 of the design review; the white-box run
 catches it), the release's surviving mutant stays, and the other checks
-that were not run or not complete are listed in `runs/signoff-09.rst` and
+that were not run or not complete are listed in `runs/release-1.0.rst` and
 under Not checked in `doc/integration.rst`.
 
 ## Use
@@ -129,7 +135,7 @@ under Not checked in `doc/integration.rst`.
 | `make pictures` | the floorplan, clock tree, density and static drop pictures (`PICTURE_RUN=name`, and `PICTURE_SIGNOFF_RUN=name` for the drop) |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's `rumur`) |
 | `make eco-final`, `make eco-checks`, `make eco-views`, `make eco-picture` | release 1.1: the ECO's layout from the released routed database, its equivalence, scan flush, reset and early runs, its hand-off views with their checks, and its picture |
-| `make signoff` | the whole sign-off runs of the release and the ECO side by side (about five hours, four of them in the constraint audit); `signoff run signoff/rottnest_mshr.toml -D layout=build/NAME` judges a trial layout |
+| `make signoff` | the whole sign-off runs of the release and the ECO side by side (about four and a half hours, four of them in the constraint audit); `signoff run signoff/rottnest_mshr.toml -D layout=build/NAME` judges a trial layout |
 
 `build/` should be a link to a folder under `/var/cache`. The tools that run
 each step, with their versions, are listed in [tools/README.rst](tools/README.rst).
