@@ -99,3 +99,17 @@ CI
 four audit sessions: 30 passed, 0 failed, 888 s. It rebuilt both final DEFs,
 proved the ECO's routed netlist EQUIVALENT to the patched RTL's synthesis
 (409 s), and passed the white-box run at seeds 1 and 2.
+
+What the ECO's record needs
+---------------------------
+
+The ECO's early run on its final DEF (``make eco1-early`` at ``d8edac4``,
+in a copy of this run's build folder) gives the same four figures as this
+run's audit (``timed_endpoints`` 68,394, ``exceptions`` 13,
+``excepted_endpoints`` 260, ``max_delays_ns`` 0.901), but an early run
+cannot write them. The next step is a run of the ECO's configuration with
+``--record`` whose audit ends inside its four hours (a partial run of sdc,
+constrained, exceptions and clocks, or a whole run), about four hours,
+then a whole run of both configurations on the commit that holds the rows.
+If that audit times out, the ECO's four rows come back with its
+measurement.
