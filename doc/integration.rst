@@ -835,11 +835,12 @@ place of every released cell are those of release 1.0, so a top that has
 placed release 1.0 keeps its floorplan, its pin routes and its supply
 connections.
 
-Release 1.1 is not yet released. Its whole sign-off run ``signoff-10``
-passed every check of the design, the constraint audit among them, and
-failed only the record check, on the audit's four figures that no earlier
-run had written to ``runs/signoff.csv``; it waits for a run that writes
-them and a whole run that gives its verdict.
+Release 1.1 is commit ``72a6ec3`` (tag ``release-1.1``, record
+``runs/release-1.1.rst``). Its whole sign-off run ``signoff-11``, on a clean
+checkout of ``9d9c004`` with ``--record``, gave SIGNOFF PASS: every check
+passed, the constraint audit among them, and the record check wrote its
+figures rather than comparing them, as such a run does; ``72a6ec3`` adds
+the four rows that it wrote.
 
 Release 1.1 is built by a functional ECO on the routed database of
 ``route-09`` (*Rottnest-MSHR specification*, Release 1.1 as an ECO). Its
@@ -888,7 +889,7 @@ buffers that drive the new pins of released nets with five new pins or
 more, 258 repair buffers for slew and setup and 62 hold buffers. It removed
 279 released cells that the patch left without loads, moved and resized no
 released cell, and rerouted 5,448 nets by its routing stage's count
-(7,684 by the count of sign-off's frozen check in ``signoff-09``). The
+(7,684 by the count of sign-off's frozen check in ``signoff-09`` to ``signoff-11``). The
 150 new flops hang on existing leaves of the core clock tree and are
 stitched into the nearest of the 16 scan chains, which keep their scan-in
 and scan-out pins. A top's scan patterns of release 1.0 do not fit release

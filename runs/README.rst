@@ -42,6 +42,8 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``record-02``   ECO          partial run     +16.8     0           +6.4       n/a       n/a    16,634
 ``signoff-10``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
 ``signoff-10``  ECO          sign-off        +16.8     0           +6.4       n/a       0      16,634
+``signoff-11``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
+``signoff-11``  ECO          sign-off        +16.8     0           +6.4       n/a       0      16,634
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -96,4 +98,8 @@ in ``signoff-09.rst``.
 with the ECO's rows written; its ECO run ended the constraint audit and
 failed only record, on the audit's four figures that no run had written
 (``signoff-10.rst``).
-
+``signoff-11`` judged a clean checkout of ``9d9c004`` as ``make signoff``
+does, with ``--record`` on the ECO's run: release 1.0 OPEN on its four audit
+rows as before, and release 1.1 SIGNOFF PASS, its audit ended and its four
+figures written (``signoff-11.rst``); release 1.1 is recorded in
+``release-1.1.rst``.

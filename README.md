@@ -23,62 +23,61 @@ drawn beside it in [doc/images](doc/images) by `make pictures`.
 
 ## Status
 
-Release 1.1 is built but not released. It adds a report of
-corrected ECC errors (registers `CORR_FILL`, `CORR_VICTIM` and
-`CORR_FIRST`, `ID` revision 2) as a functional ECO on the routed database
-of release 1.0, which stays as it is: release 1.0 is commit `daba594` (tag
-`release-1.0`, RTL of `19c053f`, layout `route-09`), and `make` still
-rebuilds its final DEF to the same checksum (sha256 `5e17116c`). The ECO's
-RTL and bench changes are patches in `eco/`, applied to a copy under
-`build/eco`, and its stage script `eco/eco1.tcl` turns the released routed
-database into the layout `eco-08` (final DEF sha256 `3bf9cab9`, record
-`runs/eco-08.rst`, picture `doc/images/eco.png`).
+Release 1.1 is commit `72a6ec3` (tag `release-1.1`, record
+`runs/release-1.1.rst`), and its configuration is **signed off**: SIGNOFF
+PASS. It adds a report of corrected ECC errors (registers `CORR_FILL`,
+`CORR_VICTIM` and `CORR_FIRST`, `ID` revision 2) as a functional ECO on the
+routed database of release 1.0, which stays as it is: release 1.0 is commit
+`daba594` (tag `release-1.0`, RTL of `19c053f`, layout `route-09`), and
+`make` still rebuilds its final DEF to the same checksum (sha256
+`5e17116c`). The ECO's RTL and bench changes are patches in `eco/`, applied
+to a copy under `build/eco`, and its stage script `eco/eco1.tcl` turns the
+released routed database into the layout `eco-08` (final DEF sha256
+`3bf9cab9`, record `runs/eco-08.rst`, picture `doc/images/eco.png`).
 
-Neither release is **signed off**, because only SIGNOFF PASS signs off.
-`make signoff` in a clean checkout of `5b84cf0` (run `signoff-10`, record
-`runs/signoff-10.rst`) judged both side by side:
+The whole run `signoff-11` (record `runs/signoff-11.rst`) judged a clean
+checkout of `9d9c004` with an empty build folder as `make signoff` does,
+with `--record` on the ECO's run, and rebuilt both final DEFs to the
+checksums above:
 
 | configuration | verdict | passed | failed | open |
 |---|---|---|---|---|
+| release 1.1, `signoff/rottnest_mshr_eco1.toml` | SIGNOFF PASS | 29 | - | - |
 | release 1.0, `signoff/rottnest_mshr.toml` | SIGNOFF OPEN | 25 | - | sdc, constrained, exceptions, clocks |
-| release 1.1, `signoff/rottnest_mshr_eco1.toml` | SIGNOFF FAIL | 29 | record | - |
 
-The release's verdict and figures are those of `signoff-07` and
-`signoff-09`. The ECO's run passed every check of the design, and for the
-first time its constraint audit ended inside the four hours and passed
-(sdc, constrained, exceptions and clocks). It failed one check, record:
-the audit gives four figures (`timed_endpoints`, `excepted_endpoints`,
-`exceptions` and `max_delays_ns`) that `runs/signoff.csv` does not hold, because no
-earlier run had ended the audit, and only a run with `--record` that ends
-it can write them. Until a run has written them and a whole run gives the
-ECO's verdict, release 1.1 is not released and not tagged. Every check of
-function, equivalence, crossings, timing in both modes at every corner,
-electrical rules, placement, routing, power, static drop, DRC and LVS
-passed in both runs, and the ECO's frozen check found the ports, pins, pin
-order, outline and the place of every released cell unchanged. Later
-commits change only documents and `signoff/pending`: the ECO's four audit
-rows, under which nothing failed, are removed, and the release's rows carry
-this run's measurement.
+In release 1.1's run every check passed, the constraint audit's four
+(sdc, constrained, exceptions, clocks) among them, and its goals passed 9
+of 9 with the frozen check 6 of 6. Its record check was not applicable
+there: a run with `--record` writes its figures instead of comparing them.
+It wrote 18, fourteen equal to the rows already in `runs/signoff.csv` and
+the audit's four (`timed_endpoints`, `exceptions`, `excepted_endpoints`,
+`max_delays_ns`), which `72a6ec3` adds; `signoff-10` had failed on their
+absence. No whole run without `--record` has yet compared them. The
+audit's functional session ended 17 minutes before its four hours, and in
+`signoff-09` the same layout's audit timed out, so a later run may end open
+on those four checks. Later commits change only documents and the reasons
+of `signoff/pending`.
 
-The release's four audit checks stay open as rows of `signoff/pending`
+Release 1.0 gave the verdict and figures of `signoff-07`, `signoff-09` and
+`signoff-10`: its four audit checks stay open as rows of `signoff/pending`
 whose reason starts with 'tool:'. Sign-off's constraint audit traces each
-port bit on its own, twice, in one session a mode. In `signoff-10` the
-sessions traced 8 to 10 s a bit outside one fast stretch a pass; at the
-four-hour time-out the release's sessions had done the first pass and
-1,666 and 1,838 of about 2,085 bits of the second, and the ECO's had ended
-after 3 h 23 min and 3 h 40 min. In `signoff-09` the ECO's sessions had
-timed out too, so the time of a session moves by more than an hour between
-runs of the same layout. Two own runs stand in for the release, both in CI
-on the layouts that are judged: the early sign-off run on each final DEF,
-which traces the bits of a bus together and passes sdc, constrained and
-exceptions, and `make clock-report` for the clock targets. They are weaker
-than the whole audit. This is a limit of the sign-off command as it runs
-here, not a miss of the design.
+port bit on its own, twice, in one session a mode. In `signoff-11` the
+release's sessions traced 7.5 to 8 s a bit outside one fast stretch a pass,
+and at the four-hour time-out had done the first pass and 1,704 and 1,838
+of about 2,085 bits of the second, so a session needs about 4 h 50 min; the
+ECO's, on a layout of the same size, ended after 3 h 27 min and 3 h 43 min.
+Two own runs stand in for the release, both in CI on the layouts that are
+judged: the early sign-off run on each final DEF, which traces the bits of a
+bus together and passes sdc, constrained and exceptions, and `make
+clock-report` for the clock targets. They are weaker than the whole audit.
+This is a limit of the sign-off command as it runs here, not a miss of the
+design.
 
 CI (`.ci/run` on a clean clone of `5b84cf0` with an empty HOME) passed: 30
-steps passed and none failed, in 888 s (15 minutes) beside the audit
-sessions of `signoff-10`, with the ECO built through routing and checked in
-a lane of its own. It rebuilt both final DEFs to the same checksums.
+steps passed and none failed, in 888 s (15 minutes), with the ECO built
+through routing and checked in a lane of its own. It rebuilt both final
+DEFs to the same checksums. Later commits change documents,
+`runs/signoff.csv` and the reasons of `signoff/pending`.
 
 The outline was frozen with the RTL of `2ff03d7` at 233 rows of 6,940 sites:
 core 374.76 x 62.91 um (23,576 um2), die 376.92 x 65.07 um (24,526 um2).
@@ -87,38 +86,43 @@ changed, as recorded in `runs/route-07.rst` and C4 of the design review.
 
 | target | limit | release 1.1 | run | release 1.0 (`route-09`, `signoff-07`) |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | +16.8 / +172.8 / +224.7 ps | `signoff-10` | +60.6 / +174.3 / +222.2 ps |
-| hold, func, SS / TT / FF | >= 0, and +6 ps at FF for the top | +31.7 / +20.7 / +6.4 ps | `signoff-10` | +36.1 / +20.5 / +7.4 ps |
-| setup and hold, shift, worst corner | >= 0 | +481.7 ps, +6.4 ps | `signoff-10` | +505.3 ps, +7.4 ps |
+| setup, func, SS / TT / FF | >= 0 | +16.8 / +172.8 / +224.7 ps | `signoff-11` | +60.6 / +174.3 / +222.2 ps |
+| hold, func, SS / TT / FF | >= 0, and +6 ps at FF for the top | +31.7 / +20.7 / +6.4 ps | `signoff-11` | +36.1 / +20.5 / +7.4 ps |
+| setup and hold, shift, worst corner | >= 0 | +481.7 ps, +6.4 ps | `signoff-11` | +505.3 ps, +7.4 ps |
 | setup and hold, flow's extraction | >= 0 | +0.6 ps SS, +8.3 ps FF | `eco-08` | +39.1 ps SS, +10.2 ps FF |
 | clock insertion delay at SS | <= 380 ps | 370.7 ps | `eco-08` | 369.2 ps |
 | clock skew, flops and 64 SRAM clock pins | <= 60 ps | 50.6 ps | `eco-08` | 50.1 ps |
 | SLVT share of cells | <= 28% | 14.6% | `eco-08` | 13.8% |
 | hold buffers, share of cell area | < 7% | 4.43% | `eco-08` | 4.45% |
-| cells added, nets rerouted by the ECO | <= 3,000, <= 15,000 | 1,282, 7,684 | `signoff-10` | - |
-| released cells moved or resized, ports and pins changed | none | none (frozen: 6 of 6, 279 removed cells listed) | `signoff-10` | - |
+| cells added, nets rerouted by the ECO | <= 3,000, <= 15,000 | 1,282, 7,684 | `signoff-11` | - |
+| released cells moved or resized, ports and pins changed | none | none (frozen: 6 of 6, 279 removed cells listed) | `signoff-11` | - |
 | utilization | 62% at the start | routed 70.6% | `eco-08` | 62.0%, routed 70.0% |
-| die area | <= 24,527 um2 | 24,526.2 um2 | `signoff-10` | 24,526.2 um2 |
-| router violations, DRC, LVS | 0, clean, clean | 0, pass, pass | `eco-08`, `signoff-10` | 0, pass, pass |
-| static IR drop per rail at SS | 2.5% | 0.74% VDD, 0.73% VSS | `signoff-10` | 0.77% VDD, 0.76% VSS |
-| power at SS, workload activity | none | 140.3 mW (120.0 mW in the macros) | `signoff-10` | 146.2 mW (125.5 mW in the macros) |
-| fill and writeback interval, workload | <= 2.0 cycles | 2, 2 | `signoff-10` | 2.000, 2.000 |
-| fill latency | <= 6 cycles | 4 | `signoff-10` | 4 |
-| level-0 cycles lost to lower levels | <= 4 | at most 1 (inherited at most 1) | `signoff-10` | at most 1 |
-| coverage of lines and branches | 90% | 99.4%, 98.0% | `signoff-10` | 99.5%, 98.5% |
-| mutants caught, all modules / control | 85% / 70% | 29 of 30 / 100% | `signoff-10` | 29 of 30 / 100% |
+| die area | <= 24,527 um2 | 24,526.2 um2 | `signoff-11` | 24,526.2 um2 |
+| router violations, DRC, LVS | 0, clean, clean | 0, pass, pass | `eco-08`, `signoff-11` | 0, pass, pass |
+| static IR drop per rail at SS | 2.5% | 0.74% VDD, 0.73% VSS | `signoff-11` | 0.77% VDD, 0.76% VSS |
+| power at SS, workload activity | none | 140.3 mW (120.0 mW in the macros) | `signoff-11` | 146.2 mW (125.5 mW in the macros) |
+| fill and writeback interval, workload | <= 2.0 cycles | 2, 2 | `signoff-11` | 2.000, 2.000 |
+| fill latency | <= 6 cycles | 4 | `signoff-11` | 4 |
+| level-0 cycles lost to lower levels | <= 4 | at most 1 (inherited at most 1) | `signoff-11` | at most 1 |
+| coverage of lines and branches | 90% | 99.4%, 98.0% | `signoff-11` | 99.5%, 98.5% |
+| mutants caught, all modules / control | 85% / 70% | 29 of 30 / 100% | `signoff-11` | 29 of 30 / 100% |
 | scan flush, reset from unknown | no error | 18,520 bits, 0 unknown; both reset runs pass | CI at `5b84cf0` | 18,670 bits, 0 unknown |
-| constraint audit: sdc, constrained, exceptions, clocks | pass | pass (21, 19, 3 and 16 items) | `signoff-10` | open: time-out, 'tool:' rows |
+| constraint audit: sdc, constrained, exceptions, clocks | pass | pass (21, 19, 3 and 16 items) | `signoff-11` | open: time-out, 'tool:' rows |
 | equivalence of the routed netlist | equivalent | equivalent to the patched RTL's synthesis | CI at `5b84cf0` | equivalent |
 | Liberty views against the block | at most 1 ps kinder | at most 0.23 ps (func), 0.66 ps (shift) kinder | `eco-08` views | 0.23 ps, 0.67 ps |
-| size | about 80,000 cells | 70,902 synthesized logic cells, 93,984 placed without fillers and taps | `signoff-10`, `eco-08` | 70,596, 92,981 |
+| size | about 80,000 cells | 70,902 synthesized logic cells, 93,984 placed without fillers and taps | `signoff-11`, `eco-08` | 70,596, 92,981 |
 
-Open items besides the release's audit rows and the ECO's record: the
-ECO's patch logic has a mutant that
+Open items besides release 1.0's audit rows: no whole run without
+`--record` has yet compared release 1.1's figures with the rows that
+`signoff-11` wrote; the ECO's audit ended 17 minutes inside its time-out,
+so it may time out in a later run; the ECO's patch logic has a mutant that
 no port-level run can reach (C16 of the design review; the white-box run
-catches it), the release's surviving mutant stays, and the other checks
-that were not run or not complete are listed in `runs/release-1.0.rst` and
-under Not checked in `doc/integration.rst`.
+catches it); the ECO's hold at FF meets the top's 6 ps by 0.4 ps; release
+1.0's record holds none of the audit's four figures, so its record check
+would fail if its audit ever ended; the release's surviving mutant stays;
+and the other checks that were not run or not complete are listed in
+`runs/release-1.1.rst`, `runs/release-1.0.rst` and under Not checked in
+`doc/integration.rst`.
 
 ## Use
 
