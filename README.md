@@ -73,11 +73,12 @@ clock-report` for the clock targets. They are weaker than the whole audit.
 This is a limit of the sign-off command as it runs here, not a miss of the
 design.
 
-CI (`.ci/run` on a clean clone of `5b84cf0` with an empty HOME) passed: 30
-steps passed and none failed, in 888 s (15 minutes), with the ECO built
+CI (`.ci/run` on a clean clone of `a108c28` with an empty HOME) passed: 30
+steps passed and none failed, in 781 s (13 minutes), with the ECO built
 through routing and checked in a lane of its own. It rebuilt both final
-DEFs to the same checksums. Later commits change documents,
-`runs/signoff.csv` and the reasons of `signoff/pending`.
+DEFs to the same checksums, proved the ECO's routed netlist equivalent to
+the patched RTL's synthesis, and passed the ECO's scan flush (18,520 bits,
+none wrong or unknown), both reset runs and the white-box run.
 
 The outline was frozen with the RTL of `2ff03d7` at 233 rows of 6,940 sites:
 core 374.76 x 62.91 um (23,576 um2), die 376.92 x 65.07 um (24,526 um2).
@@ -106,9 +107,9 @@ changed, as recorded in `runs/route-07.rst` and C4 of the design review.
 | level-0 cycles lost to lower levels | <= 4 | at most 1 (inherited at most 1) | `signoff-11` | at most 1 |
 | coverage of lines and branches | 90% | 99.4%, 98.0% | `signoff-11` | 99.5%, 98.5% |
 | mutants caught, all modules / control | 85% / 70% | 29 of 30 / 100% | `signoff-11` | 29 of 30 / 100% |
-| scan flush, reset from unknown | no error | 18,520 bits, 0 unknown; both reset runs pass | CI at `5b84cf0` | 18,670 bits, 0 unknown |
+| scan flush, reset from unknown | no error | 18,520 bits, 0 unknown; both reset runs pass | CI at `a108c28` | 18,670 bits, 0 unknown |
 | constraint audit: sdc, constrained, exceptions, clocks | pass | pass (21, 19, 3 and 16 items) | `signoff-11` | open: time-out, 'tool:' rows |
-| equivalence of the routed netlist | equivalent | equivalent to the patched RTL's synthesis | CI at `5b84cf0` | equivalent |
+| equivalence of the routed netlist | equivalent | equivalent to the patched RTL's synthesis | CI at `a108c28` | equivalent |
 | Liberty views against the block | at most 1 ps kinder | at most 0.23 ps (func), 0.66 ps (shift) kinder | `eco-08` views | 0.23 ps, 0.67 ps |
 | size | about 80,000 cells | 70,902 synthesized logic cells, 93,984 placed without fillers and taps | `signoff-11`, `eco-08` | 70,596, 92,981 |
 
