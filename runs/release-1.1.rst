@@ -15,7 +15,8 @@ The whole run ``signoff-11`` (record ``runs/signoff-11.rst``) judged a clean
 checkout of ``9d9c004`` with an empty build folder: it rebuilt both layouts
 to the checksums above and judged both configurations side by side, the
 ECO's with ``--record``. ``72a6ec3`` is ``9d9c004`` with the four rows that
-this run wrote to ``runs/signoff.csv``; later commits change documents only.
+this run wrote to ``runs/signoff.csv``; later commits change documents and
+the reasons of ``signoff/pending`` only.
 
 Verdicts
 --------

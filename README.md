@@ -55,11 +55,11 @@ the audit's four (`timed_endpoints`, `exceptions`, `excepted_endpoints`,
 absence. No whole run without `--record` has yet compared them. The
 audit's functional session ended 17 minutes before its four hours, and in
 `signoff-09` the same layout's audit timed out, so a later run may end open
-on those four checks. Later commits change only documents and the reasons
-of `signoff/pending`.
+on those four checks. Commits after `72a6ec3` change only documents and
+the reasons of `signoff/pending`.
 
-Release 1.0 gave the verdict and figures of `signoff-07`, `signoff-09` and
-`signoff-10`: its four audit checks stay open as rows of `signoff/pending`
+In `signoff-11` release 1.0 gave the verdict and figures of `signoff-07`,
+`signoff-09` and `signoff-10`: its four audit checks stay open as rows of `signoff/pending`
 whose reason starts with 'tool:'. Sign-off's constraint audit traces each
 port bit on its own, twice, in one session a mode. In `signoff-11` the
 release's sessions traced 7.5 to 8 s a bit outside one fast stretch a pass,
