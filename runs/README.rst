@@ -44,6 +44,7 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``signoff-10``  ECO          sign-off        +16.8     0           +6.4       n/a       0      16,634
 ``signoff-11``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
 ``signoff-11``  ECO          sign-off        +16.8     0           +6.4       n/a       0      16,634
+``record-03``   ECO          partial run     +16.8     0           +6.4       n/a       n/a    16,634
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -103,3 +104,6 @@ does, with ``--record`` on the ECO's run: release 1.0 OPEN on its four audit
 rows as before, and release 1.1 SIGNOFF PASS, its audit ended and its four
 figures written (``signoff-11.rst``); release 1.1 is recorded in
 ``release-1.1.rst``.
+``record-03`` compared the ECO's figures of size, placement, bench, routing,
+slack and power with the rows of ``runs/signoff.csv`` at ``1ab5191``
+(record 15 of 15; ``signoff-11.rst``).

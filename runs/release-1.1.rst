@@ -37,7 +37,10 @@ Release 1.1's record check did not compare its figures in this run, because
 a run with ``--record`` writes them instead. Fourteen of the 18 equal the
 rows that ``record-02`` wrote at ``5f3f996``; the other four are the
 constraint audit's and are new. A whole run without ``--record`` on
-``72a6ec3``, which would compare all 18 with their rows, was not made.
+``72a6ec3``, which would compare all 18 with their rows, was not made; the
+partial run ``record-03`` at ``1ab5191`` compared the figures of size,
+placement, bench, routing, slack and power with the committed rows and
+passed record 15 of 15 (``signoff-11.rst``).
 
 ECO and release, before and after
 ---------------------------------

@@ -33,7 +33,13 @@ rows that ``record-02`` wrote and four are new, the audit's
 and ``max_delays_ns`` 0.901 (equal to ``signoff-10``'s audit and to the
 ECO's early run). The next commit holds those four rows and nothing else,
 so a whole run without ``--record`` on it compares every figure of this
-run with a row; that run was not made in this session.
+run with a row; that run was not made. The partial run ``record-03``
+(``signoff run -j 4 signoff/rottnest_mshr_eco1.toml --only
+size,placement,bench,routing,slack,power,record`` in a clean clone of
+``1ab5191`` with the layouts that CI had built there) compared the figures
+of those checks with the committed rows: record 15 of 15 items passed,
+SIGNOFF PARTIAL, 7 passed. The audit's four figures were not compared in
+it, since the audit did not run.
 
 Every figure of the ECO's ``report.json`` equals ``signoff-10``'s (108
 figures compared) but the bench's simulation time (3.955 s against

@@ -52,7 +52,10 @@ there: a run with `--record` writes its figures instead of comparing them.
 It wrote 18, fourteen equal to the rows already in `runs/signoff.csv` and
 the audit's four (`timed_endpoints`, `exceptions`, `excepted_endpoints`,
 `max_delays_ns`), which `72a6ec3` adds; `signoff-10` had failed on their
-absence. No whole run without `--record` has yet compared them. The
+absence. No whole run without `--record` has yet compared them all; the
+partial run `record-03` at `1ab5191` compared those of size, placement,
+bench, routing, slack and power with the committed rows and passed record
+15 of 15, leaving the audit's four uncompared. The
 audit's functional session ended 17 minutes before its four hours, and in
 `signoff-09` the same layout's audit timed out, so a later run may end open
 on those four checks. Commits after `72a6ec3` change only documents and
