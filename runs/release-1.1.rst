@@ -124,7 +124,8 @@ Checks not run or not complete
   writes them.
 * The ECO's audit ended 17 minutes before its four hours (functional
   session), and in ``signoff-09`` it timed out on the same layout, so a
-  later run may end open on these checks.
+  later run may fail these checks, which have no pending rows in the ECO's
+  configuration.
 * One mutant of the ECO's patch logic survives every port-level run (C16
   of the design review: group 1's read-done term of the corrected flag held
   at 1); the white-box run, which sign-off's bench cannot be, catches it.

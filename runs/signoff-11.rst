@@ -35,8 +35,9 @@ ECO's early run). The next commit holds those four rows and nothing else,
 so a whole run without ``--record`` on it compares every figure of this
 run with a row; that run was not made. The partial run ``record-03``
 (``signoff run -j 4 signoff/rottnest_mshr_eco1.toml --only
-size,placement,bench,routing,slack,power,record`` in a clean clone of
-``1ab5191`` with the layouts that CI had built there) compared the figures
+size,placement,bench,routing,slack,power,record`` in the clean clone
+of ``a108c28`` in which CI had built the layouts, brought to ``1ab5191``,
+whose later commits change documents only) compared the figures
 of those checks with the committed rows: record 15 of 15 items passed,
 SIGNOFF PARTIAL, 7 passed. The audit's four figures were not compared in
 it, since the audit did not run.

@@ -57,8 +57,8 @@ partial run `record-03` at `1ab5191` compared those of size, placement,
 bench, routing, slack and power with the committed rows and passed record
 15 of 15, leaving the audit's four uncompared. The
 audit's functional session ended 17 minutes before its four hours, and in
-`signoff-09` the same layout's audit timed out, so a later run may end open
-on those four checks. Commits after `72a6ec3` change only documents and
+`signoff-09` the same layout's audit timed out, so a later run may fail
+those four checks (the ECO's configuration has no pending rows for them). Commits after `72a6ec3` change only documents and
 the reasons of `signoff/pending`.
 
 In `signoff-11` release 1.0 gave the verdict and figures of `signoff-07`,
@@ -119,7 +119,7 @@ changed, as recorded in `runs/route-07.rst` and C4 of the design review.
 Open items besides release 1.0's audit rows: no whole run without
 `--record` has yet compared release 1.1's figures with the rows that
 `signoff-11` wrote; the ECO's audit ended 17 minutes inside its time-out,
-so it may time out in a later run; the ECO's patch logic has a mutant that
+so it may time out and fail in a later run; the ECO's patch logic has a mutant that
 no port-level run can reach (C16 of the design review; the white-box run
 catches it); the ECO's hold at FF meets the top's 6 ps by 0.4 ps; release
 1.0's record holds none of the audit's four figures, so its record check
