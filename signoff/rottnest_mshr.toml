@@ -1,8 +1,6 @@
 include = "signoff/rottnest_mshr.limits.toml"
-# every tool may take four hours: the constraint audit traces each of the 2,146 port bits twice,
-# which took about 2.4 s a bit in a clean-checkout run of 3bc9118 (three hours a session) but
-# 19 to 20 s a bit in signoff-08, whose sessions would need about 23 hours
-patience = 4
+# six hours a tool: signoff-11 measured the constraint audit's sessions at about 4 h 50 min
+patience = 6
 design = "design.json"
 
 # a trial layout is judged with -D layout=build/FOLDER

@@ -1,7 +1,7 @@
 include = ["signoff/rottnest_mshr.limits.toml", "signoff/rottnest_mshr_eco1.frozen.toml"]
 name = "rottnest_mshr-eco1"
-# the same four hours for every tool as the release, for the constraint audit
-patience = 4
+# six hours a tool: the audit's functional session took 3 h 43 min of four in signoff-11, and timed out in signoff-09
+patience = 6
 design = "build/eco/design.json"
 
 # release 1.1: the corrected-error report added by ECO to release 1.0's routed database
