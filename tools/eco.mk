@@ -57,3 +57,12 @@ ECO_BENCH_RUNS :=
 
 $(ECO_DESIGN): design.json eco/design.py $(ECO_DIR)/src.done
 	python3 eco/design.py design.json $(ECO_SRC) $@ --runs $(ECO_BENCH_RUNS)
+
+# random and backpressure runs of the patched copy at every seed, and its listed failing runs
+.PHONY: eco-seed-sweep eco-seed-pending
+
+eco-seed-sweep: $(ECO_DIR)/src.done $(BENCH_PENDING)
+	$(call bench_runs,release 1.1,$(ECO_RTL),$(ECO_BENCH),$(ECO_SRC)/tests/cases,$(SEEDS_DIR)/sweep/release-1.1,$(seed_list))
+
+eco-seed-pending: $(ECO_DIR)/src.done $(BENCH_PENDING)
+	$(call bench_runs,release 1.1,$(ECO_RTL),$(ECO_BENCH),$(ECO_SRC)/tests/cases,$(SEEDS_DIR)/pending/release-1.1,$(call pending_list,release 1.1))

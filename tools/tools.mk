@@ -46,6 +46,86 @@ sim:
 	    --seed $(or $(SEED),1) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) 2>&1 | tee $(SIM_DIR)/$(TEST).log
 	tail -n 1 $(SIM_DIR)/$(TEST).log | grep -q '^BENCH PASS'
 
+# bench runs at many seeds, one at a time on one core
+SEEDS_DIR := build/seeds
+SEEDS ?= $(shell seq 1 24)
+SEED_TESTS ?= random backpressure
+SEED_SIM := poppy sim --threads 1 --build-threads 1
+
+# runs that fail on an RTL, a line each, for example
+# +test=random +seed=6 | release 1.0 | the run's first failure message
+# Sign-off takes a file tb/pending for its own list of open items beside signoff/pending and refuses
+# to run with both, so this list has another name.
+BENCH_PENDING := tb/pending_runs
+
+# Two seeds of one run must give different traffic, and one seed the same traffic twice. The
+# backpressure run is used because its lines are fixed, so only the generators can tell its seeds apart.
+.PHONY: seed-check seed-sweep seed-pending
+
+seed-check:
+	rm -rf $(SEEDS_DIR)/check
+	mkdir -p $(SEEDS_DIR)/check
+	for run in 1 2 1-again; do \
+	    $(SEED_SIM) $(RTL) $(MACRO_MODEL) $(BENCH) -v $(CELL_MODELS) -I tests/cases --top $(BENCH_TOP) \
+	        +test=backpressure +seed=$${run%-again} > $(SEEDS_DIR)/check/seed-$$run.log 2>&1 || true; \
+	done
+	@for run in 1 2 1-again; do \
+	    digest=$$(sed -n 's/^INFO traffic digest \([0-9a-f]\{16\}\) .*/\1/p' $(SEEDS_DIR)/check/seed-$$run.log); \
+	    test -n "$$digest" || { echo "seed $$run: no traffic digest"; tail -n 5 $(SEEDS_DIR)/check/seed-$$run.log; exit 1; }; \
+	    echo "seed $$run: traffic digest $$digest" | tee -a $(SEEDS_DIR)/check/digests.txt; \
+	done
+	@cd $(SEEDS_DIR)/check && set -- $$(cut -d' ' -f5 digests.txt); \
+	test "$$1" = "$$3" || { echo "FAIL: seed 1 gave other traffic when run again"; exit 1; }; \
+	test "$$1" != "$$2" || { echo "FAIL: seeds 1 and 2 gave the same traffic"; exit 1; }; \
+	echo "PASS: seeds 1 and 2 gave different traffic, and seed 1 the same twice"
+
+# Each run's result, pass or its first failure, is held to the list of failing runs. A listed run
+# must fail with the listed message, so a line goes once its run passes, and a run that fails
+# unlisted fails the target.
+# $(1) release, $(2) RTL files, $(3) bench files, $(4) case folder, $(5) output folder, $(6) shell
+# command that prints the runs' plusargs, one run a line
+define bench_runs
+rm -rf $(5)
+mkdir -p $(5)
+$(6) > $(5)/runs.txt
+while read -r plusargs; do \
+    log=$(5)/$$(echo $$plusargs | tr -d + | tr ' =' '.-').log; \
+    $(SEED_SIM) $(2) $(MACRO_MODEL) $(3) -v $(CELL_MODELS) -I $(4) --top $(BENCH_TOP) $$plusargs > $$log 2>&1 || true; \
+    if tail -n 1 $$log | grep -q '^BENCH PASS$$'; then \
+        result=pass; \
+    else \
+        result=$$(sed -n 's/^BENCH FAIL cycle [0-9]*: //p' $$log | head -n 1); \
+        result=$${result:-no verdict: $$(tail -n 1 $$log)}; \
+    fi; \
+    echo "$$plusargs | $(1) | $$result" | tee -a $(5)/results.txt; \
+done < $(5)/runs.txt
+@test -s $(5)/runs.txt || echo "$(1): no runs"
+@status=0; \
+touch $(5)/results.txt; \
+while read -r line; do \
+    plusargs=$${line%% | *}; result=$${line#* | * | }; \
+    listed=$$(awk -v run="$$plusargs | $(1) | " 'index($$0, run) == 1 { print substr($$0, length(run) + 1); exit }' $(BENCH_PENDING)); \
+    if [ "$$result" = pass ] && [ -n "$$listed" ]; then \
+        echo "$$plusargs passes on $(1), so its $(BENCH_PENDING) line must go"; status=1; \
+    elif [ "$$result" != pass ] && [ -z "$$listed" ]; then \
+        echo "$$plusargs fails on $(1) and is not listed in $(BENCH_PENDING)"; status=1; \
+    elif [ "$$result" != pass ] && [ "$$result" != "$$listed" ]; then \
+        echo "$$plusargs fails on $(1) with another message than $(BENCH_PENDING) lists"; status=1; \
+    fi; \
+done < $(5)/results.txt; \
+echo "$(1): $$(grep -c ' | pass$$' $(5)/results.txt) passed, $$(grep -vc ' | pass$$' $(5)/results.txt) failed"; \
+exit $$status
+endef
+
+seed_list = for test in $(SEED_TESTS); do for seed in $(SEEDS); do echo "+test=$$test +seed=$$seed"; done; done
+pending_list = { grep ' | $(1) | ' $(BENCH_PENDING) || true; } | cut -d'|' -f1 | sed 's/ *$$//'
+
+seed-sweep: $(BENCH_PENDING)
+	$(call bench_runs,release 1.0,$(RTL),$(BENCH),tests/cases,$(SEEDS_DIR)/sweep/release-1.0,$(seed_list))
+
+seed-pending: $(BENCH_PENDING)
+	$(call bench_runs,release 1.0,$(RTL),$(BENCH),tests/cases,$(SEEDS_DIR)/pending/release-1.0,$(call pending_list,release 1.0))
+
 # worst setup slack after placement, held to signoff/pending
 # A negative slack passes only while the pending list has a placed_setup_slack row, and the
 # row must go once the slack is met.
