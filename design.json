@@ -76,7 +76,7 @@
       "+test=ring",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=15"
     ]
   },
   "spec": "doc/spec.rst",

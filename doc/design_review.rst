@@ -416,3 +416,23 @@ Changes after the plan
        fails on it too, with CORR_FILL unknown at the end of the run, since the
        macro output is unknown before its first read. Survivor 13 of
        sign-off's mutants check in ``signoff-09``
+   * - C17
+     - The generators of the slice driver and the fabric model were set to
+       constants in their own initial blocks. The four-state simulator ran
+       those after the testbench's seeding, so every ``+seed`` of a run gave
+       the same traffic there, while sign-off's bench check ran them in the
+       other order. Once seeds took effect in the simulator, random seeds 6,
+       8 and 15 failed, because the reference model bounded ``AWQOS`` and
+       ``ARQOS`` by the misses still waiting, while the interface keeps a
+       replayed miss in the effective level of its MSHR and of the victim
+       that the MSHR waits on.
+     - minor
+     - None in the design. The testbench alone seeds the generators, so
+       both simulators give one seed the same traffic, and the model bounds
+       the levels by every miss that reached the MSHR or the victim,
+       replayed ones included.
+     - ``make seed-check`` (failed on the unseeded testbench with equal
+       traffic digests at seeds 1 and 2), ``replayed_miss_level`` in
+       ``+test=dependency``, and ``make seed-sweep eco-seed-sweep``
+       (``+test=random`` and ``+test=backpressure`` at seeds 1 to 24 pass on
+       both releases)

@@ -1328,8 +1328,9 @@ figures of *Rottnest-MSHR interface* (Measured figures) that apply to it.
      - configuration, write slots, counters, snapshot
    * - ``+test=latency``
      - fill latency with competing replays
-   * - ``+test=random +seed=1``, ``+test=random +seed=2``
-     - long random runs
+   * - ``+test=random +seed=1``, ``+test=random +seed=15``
+     - long random runs (seed 15 replays level-0 misses from full MSHRs
+       whose lines wait on victims)
 
 .. list-table:: Directed cases (``tests/cases/``)
    :header-rows: 1
@@ -1383,6 +1384,10 @@ figures of *Rottnest-MSHR interface* (Measured figures) that apply to it.
    * - ``protocol_error``
      - dependency
      - a victim of a line that has a pending victim or an MSHR
+   * - ``replayed_miss_level``
+     - dependency
+     - a level-0 miss replayed at once from a full level-3 MSHR that waits
+       on a level-1 victim, whose read and write must then take level 0
    * - ``model_victim_with_miss``
      - dependency
      - a victim and a miss of its line in one cycle, and the miss one and two
@@ -1438,9 +1443,19 @@ scripts cover the rest, and each runs in CI:
    * - ``tb/gate/reset_x_tb.sv``
      - the routed netlist from unknown through both resets, with no control
        output unknown afterwards
+   * - ``make seed-check``
+     - ``+test=backpressure`` at seeds 1 and 2 gives two traffic digests at
+       the ports, and seed 1 run again gives its own digest once more
+   * - ``make seed-sweep``, ``make eco-seed-sweep``
+     - ``+test=random`` and ``+test=backpressure`` at seeds 1 to 24 on
+       each release's RTL, every failing run listed with its message in
+       ``tb/pending_runs``, and no listed run passing
 
 Each was seen to fail on a bad input; the gate-level runs have negative
-runs of their own in CI (a broken chain, resets never asserted).
+runs of their own in CI (a broken chain, resets never asserted). The seed
+check failed on the testbench whose driver and memory set their own
+generator states, and the sweep failed on an unlisted failing run, on a
+listed run that passed and on a listed run with another message.
 
 Release 1.1 as an ECO
 ---------------------

@@ -119,7 +119,6 @@ module axi_memory
     ar_hold = 0;
     aw_hold = 0;
     w_hold = 0;
-    random_state = 64'h5EED_0000_0000_0001;
     current_read = -1;
     current_response = 0;
     read_presented = 0;

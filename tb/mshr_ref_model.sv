@@ -114,6 +114,7 @@ module mshr_ref_model
     bit issued;
     int awid;
     int qos;
+    int raised;
     bit handshake;
     int beats;
     int inject;
@@ -136,6 +137,7 @@ module mshr_ref_model
   // misses, keyed by tag, and lines
   miss_t misses[int];
   longint last_fill[line_t];
+  int raised_level[line_t];
   longint victim_accepted[line_t];
   longint victim_retired[line_t];
   bit unknown_data[line_t];
@@ -240,6 +242,7 @@ module mshr_ref_model
   function automatic void clear();
     misses.delete();
     last_fill.delete();
+    raised_level.delete();
     victim_accepted.delete();
     victim_retired.delete();
     error_since.delete();
@@ -417,10 +420,20 @@ module mshr_ref_model
     misses[tag] = miss;
     level_event[miss.level] = cycle;
     misses_accepted++;
+
+    // A miss raises the MSHR of its line until the MSHR frees, also once it has been replayed
+    // (interface, "Effective levels"). A miss taken in the cycle of the line's fill is marked and raises nothing.
+    if (!(last_fill.exists(miss.line) && last_fill[miss.line] == cycle))
+      if (!raised_level.exists(miss.line) || miss.level < raised_level[miss.line])
+        raised_level[miss.line] = miss.level;
     foreach (victims[serial])
-      if (victims[serial].line == miss.line && miss.level == 0 && victims[serial].first_level0_miss < 0) begin
-        victims[serial].first_level0_miss = cycle;
-        victims[serial].first_level0_alone = miss.alone;
+      if (victims[serial].line == miss.line) begin
+        if (miss.level < victims[serial].raised)
+          victims[serial].raised = miss.level;
+        if (miss.level == 0 && victims[serial].first_level0_miss < 0) begin
+          victims[serial].first_level0_miss = cycle;
+          victims[serial].first_level0_alone = miss.alone;
+        end
       end
   endfunction
 
@@ -438,6 +451,7 @@ module mshr_ref_model
     victim.issued = 0;
     victim.awid = -1;
     victim.qos = -1;
+    victim.raised = victim.level;
     victim.handshake = 0;
     victim.beats = 0;
     victim.inject = victim_inject;
@@ -495,8 +509,6 @@ module mshr_ref_model
     // misses taken before the line's last fill are replayed and never allocate
     foreach (misses[tag])
       if (misses[tag].line == line) begin
-        if (misses[tag].level < most_critical)
-          most_critical = misses[tag].level;
         if (misses[tag].level == level && !(last_fill.exists(line) && misses[tag].accepted <= last_fill[line])) begin
           found = 1;
           if (allocator < 0)
@@ -505,12 +517,15 @@ module mshr_ref_model
             allocator = tag;
         end
       end
+    // every miss since the line's last fill, replayed ones too, and no marked one (interface, "Effective levels")
+    if (raised_level.exists(line))
+      most_critical = raised_level[line];
     if (!found)
       fail($sformatf("AR for line %h at level %0d (ARID %0d) with no miss of that level taken since the line's last fill",
                      line, level, id));
     else begin
       if (axi_arqos < 3 - level || axi_arqos > 3 - most_critical)
-        fail($sformatf("ARQOS %0d for line %h, own level %0d, most critical waiting level %0d",
+        fail($sformatf("ARQOS %0d for line %h, own level %0d, most critical level of its misses %0d",
                        axi_arqos, line, level, most_critical));
     end
     mshr.active = 1;
@@ -740,6 +755,7 @@ module mshr_ref_model
     mshrs[id].active = 0;
     line_mshr.delete(line);
     last_fill[line] = cycle;
+    raised_level.delete(line);
     fill_cycles.push_back(cycle);
     fills++;
   endfunction
@@ -798,13 +814,10 @@ module mshr_ref_model
     victims[serial].qos = int'(axi_awqos);
     if (axi_awuser != victims[serial].req_id)
       fail($sformatf("AWUSER %0d for line %h, requester %0d", axi_awuser, victims[serial].line, victims[serial].req_id));
-    most_critical = level;
-    foreach (misses[tag])
-      if (misses[tag].line == victims[serial].line && misses[tag].accepted >= victims[serial].accepted &&
-          misses[tag].level < most_critical)
-        most_critical = misses[tag].level;
+    // every miss of the line since the victim arrived, replayed ones too (interface, "Effective levels")
+    most_critical = victims[serial].raised;
     if (axi_awqos < 3 - level || axi_awqos > 3 - most_critical)
-      fail($sformatf("AWQOS %0d for line %h, own level %0d, most critical waiting level %0d",
+      fail($sformatf("AWQOS %0d for line %h, own level %0d, most critical level of its line's misses %0d",
                      axi_awqos, victims[serial].line, level, most_critical));
     if (write_outstanding[level] >= slots[level] && axi_awqos <= 3 - level)
       fail($sformatf("AW of level %0d with %0d writes outstanding and %0d slots, not inherited",

@@ -47,6 +47,15 @@ package mshr_tb_pkg;
     return int'((value >> 16) % limit);
   endfunction
 
+  // FNV-1a over the bytes of a word
+  function automatic longint unsigned fold(longint unsigned digest, logic [63:0] value);
+    for (int b = 0; b < 8; b++) begin
+      digest ^= longint'(value[8*b +: 8]);
+      digest *= 64'h0000_0100_0000_01B3;
+    end
+    return digest;
+  endfunction
+
   function automatic logic [31:0] initial_word(line_t line, int lane);
     logic [63:0] mix;
     mix = {26'd0, line} * 64'h9E3779B97F4A7C15 + 64'(lane) * 64'hBF58476D1CE4E5B9;

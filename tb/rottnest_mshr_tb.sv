@@ -459,6 +459,43 @@ module rottnest_mshr_tb;
   assign ring_held = (!ring_rst_n && ring_low_edges + 1 >= 5) || (ring_rst_n && ring_reset_acted && ring_high_edges + 1 <= 4);
   assign ring_live = ring_rst_n && ring_reset_acted && ring_high_edges + 1 >= 5;
 
+  // digest of the transfers at the ports, for telling runs apart
+  longint unsigned traffic_digest = 64'hCBF2_9CE4_8422_2325;
+  longint transfers = 0;
+
+  function automatic void add_transfer(int channel, logic [511:0] payload, int words);
+    traffic_digest = fold(traffic_digest, {32'(channel), 32'(cycle)});
+    for (int word = 0; word < words; word++)
+      traffic_digest = fold(traffic_digest, payload[64*word +: 64]);
+    transfers++;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [255:0] written;
+    if (core_live) begin
+      if (slc_miss_valid && slc_miss_ready[slc_miss_level])
+        add_transfer(0, {slc_miss_addr, slc_miss_level, slc_miss_tag}, 1);
+      if (slc_victim_valid && slc_victim_ready[slc_victim_level]) begin
+        add_transfer(1, {slc_victim_mask, slc_victim_addr, slc_victim_level}, 2);
+        add_transfer(2, slc_victim_data, 8);
+      end
+      if (slc_fill_valid && slc_fill_ready)
+        add_transfer(3, {slc_fill_target_valid, slc_fill_error, slc_fill_replay, slc_fill_addr}, 1);
+      if (axi_arvalid && axi_arready)
+        add_transfer(4, {axi_arqos, axi_arid, axi_araddr}, 1);
+      if (axi_rvalid && axi_rready)
+        add_transfer(5, {axi_rresp, axi_rid, axi_rdata}, 5);
+      if (axi_awvalid && axi_awready)
+        add_transfer(6, {axi_awqos, axi_awid, axi_awaddr}, 1);
+      if (axi_wvalid && axi_wready) begin
+        written = 256'(byte_mask_bits({32'd0, axi_wstrb}));
+        add_transfer(7, {axi_wstrb, axi_wdata & written}, 5);
+      end
+      if (axi_bvalid && axi_bready)
+        add_transfer(8, {axi_bresp, axi_bid}, 1);
+    end
+  end
+
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -773,6 +810,7 @@ module rottnest_mshr_tb;
   `include "s4_replay_latency.svh"
   `include "s5_inherited_slot.svh"
   `include "protocol_error.svh"
+  `include "replayed_miss_level.svh"
   `include "model_victim_with_miss.svh"
   `include "model_back_to_back_merge.svh"
   `include "model_merge_in_grant_cycle.svh"
@@ -847,6 +885,7 @@ module rottnest_mshr_tb;
     r3_inheritance();
     model_victim_with_miss();
     protocol_error();
+    replayed_miss_level();
     wait_quiet(2000, "dependency");
   endtask
 
@@ -1358,6 +1397,8 @@ module rottnest_mshr_tb;
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // The generators are seeded here alone. Simulators order the initial blocks of time 0
+    // differently, so a value set in the driver or the memory could win over the seed.
     u_slice.random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     u_memory.random_state = 64'hC2B2_AE3D_27D4_EB4F ^ longint'(seed);
     $display("INFO test %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
@@ -1393,6 +1434,7 @@ module rottnest_mshr_tb;
     int samples;
     $display("INFO misses %0d, fills %0d, replays %0d, victims %0d, writebacks %0d",
              u_model.misses_accepted, u_model.fills, u_model.replays, u_model.victims_accepted, u_model.writebacks);
+    $display("INFO traffic digest %016h over %0d transfers", traffic_digest, transfers);
     if (workload_measured) begin
       $display("FIGURE fill_interval_cycles %0.3f", fill_interval);
       $display("FIGURE writeback_interval_cycles %0.3f", writeback_interval);

@@ -96,7 +96,6 @@ module slice_driver
     drop_percent = 5;
     level_weight = '{1, 1, 1, 1};
     queue_limit = 3;
-    random_state = 64'h5EED_0000_0000_0002;
     next_miss = 0;
     next_victim = 0;
     next_tag = 0;
