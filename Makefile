@@ -89,7 +89,7 @@ eco1-sources: $(ECO_DESIGN)
 # own while the release is finished, and the checks of the release's final layout then run
 # in lanes side by side, the steps of a lane in order. The early runs judge the final
 # layouts' constraints.
-CI_BESIDE := signoff-sources eco1-sources eco-white-box
+CI_BESIDE := signoff-sources eco1-sources eco-white-box seed-check seed-sweep seed-pending eco-seed-sweep eco-seed-pending
 CI_STEPS := synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) equiv $(FLOORPLAN_CHECK_TARGET) \
     $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET)
 CI_FINAL_STEPS := $(LAYOUT_FINAL_STEPS)
