@@ -34,6 +34,7 @@ include tools/tools.mk
 -include tools/eco.mk
 -include tools/eco_patch.mk
 -include tools/eco_layout.mk
+-include tools/trial.mk
 -include model/model.mk
 -include pictures.mk
 
