@@ -45,6 +45,7 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``signoff-11``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
 ``signoff-11``  ECO          sign-off        +16.8     0           +6.4       n/a       0      16,634
 ``record-03``   ECO          partial run     +16.8     0           +6.4       n/a       n/a    16,634
+``trial-01``    ECO, 800 ps  clock tree      -55.2     -3,001      +14.8      n/a       n/a    16,766
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -83,7 +84,9 @@ written; its slack and area are sign-off's, as in ``signoff-07``.
 ``daba594`` (``signoff-07.rst``, ``release-1.0.rst``).
 
 Records of other kinds: ``bench-02`` (mutant survivors, inherited
-writebacks, the counter high half), ``gatesim-01`` (scan flush and reset from
+writebacks, the counter high half), ``bench-03`` (seeds of the random runs,
+the seed sweeps and sign-off's design, bench, coverage and mutants on both
+configurations at ``da038f6``), ``gatesim-01`` (scan flush and reset from
 unknown on the routed netlist) and ``views-01`` (routed equivalence and
 hand-off views).
 
@@ -107,3 +110,6 @@ figures written (``signoff-11.rst``); release 1.1 is recorded in
 ``record-03`` compared the ECO's figures of size, placement, bench, routing,
 slack and power with the rows of ``runs/signoff.csv`` at ``1ab5191``
 (record 15 of 15; ``signoff-11.rst``).
+``trial-01`` placed release 1.1's RTL at 800 ps with the release's flow and
+built its clock tree (``trial-01.rst``); its slack is the flow's after the
+tree, with wires estimated from placement.
