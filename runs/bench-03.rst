@@ -139,6 +139,8 @@ of group 5 and ``group_read_done[1]`` stuck at 1 in the ECO's
 corrected-error logic. No bench figure changed on either configuration: fill
 and writeback intervals 2 cycles, fill latency 4 cycles,
 ``level0_lost_cycles`` 0 (at most 1 over the runs) and
-``level0_inherited_lost_cycles`` 1. Gate-level simulation of the new bench
-on the netlists (sign-off's gatesim) was not run here; ``signoff-12``
-judged the bench of ``a1ef491``.
+``level0_inherited_lost_cycles`` 1. Sign-off's gatesim then ran the new
+bench on each configuration's synthesized and final netlists, from the
+layouts that ``signoff-12`` had rebuilt (``signoff run -j 2 CONFIG --only
+gatesim``, side by side): 24 of 24 items passed on each, in 670 and 692 s.
+``signoff-12`` itself judged the bench of ``a1ef491``.
