@@ -45,6 +45,8 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``signoff-11``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
 ``signoff-11``  ECO          sign-off        +16.8     0           +6.4       n/a       0      16,634
 ``record-03``   ECO          partial run     +16.8     0           +6.4       n/a       n/a    16,634
+``signoff-12``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
+``signoff-12``  ECO          sign-off        +16.8     0           +6.4       n/a       0      16,634
 ``trial-01``    ECO, 800 ps  clock tree      -55.2     -3,001      +14.8      n/a       n/a    16,766
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
@@ -110,6 +112,10 @@ figures written (``signoff-11.rst``); release 1.1 is recorded in
 ``record-03`` compared the ECO's figures of size, placement, bench, routing,
 slack and power with the rows of ``runs/signoff.csv`` at ``1ab5191``
 (record 15 of 15; ``signoff-11.rst``).
+``signoff-12`` judged a clean checkout of ``a1ef491``, six hours a tool, with
+``--record`` on release 1.0's run: release 1.1 SIGNOFF PASS with its
+record compared (``signoff-12.rst``); release 1.0 SIGNOFF PASS, its audit ended after 5 h 05 min and its four
+audit figures written.
 ``trial-01`` placed release 1.1's RTL at 800 ps with the release's flow and
 built its clock tree (``trial-01.rst``); its slack is the flow's after the
 tree, with wires estimated from placement.

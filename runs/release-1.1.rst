@@ -134,3 +134,14 @@ Checks not run or not complete
 * The kinds of checks that ``release-1.0.rst`` lists as not run or not
   complete (its counts are release 1.0's) apply to release 1.1 too, and the
   views' open items are under Not checked in ``doc/integration.rst``.
+
+After the release
+-----------------
+
+``signoff-12`` judged ``a1ef491``, which gives every tool six hours, without
+``--record`` on release 1.1's run: SIGNOFF PASS, 30 passed, record 20 of 20
+with all 18 recorded figures equal to their rows. The audit's functional
+session took 4 h 00 min there, past the four hours of this release's
+configuration, so the six hours of ``a1ef491`` are needed for the audit to
+end on this layout. The first and the third items of the list above are
+settled by that run; the other items stand.

@@ -12,9 +12,10 @@ reset and ring crossings (800 ps) and the scan ports' 30% of it (240 ps).
 Uncertainty, OCV derates and the slice, AXI and ring budgets (360, 450 and
 2,500 ps) are those of the release. Synthesis, floorplan, power grid, scan
 and placement took under a minute on four threads, and the clock tree a
-minute and a half. The trial ran beside the constraint audit of ``signoff-12``. A clean clone of ``cbfd1b5`` with an empty
-HOME repeated both stages in 2 minutes 25 seconds to the same placed and
-tree DEFs (sha256 ``0bb75aea`` and ``516b86ab``).
+minute and a half. The trial ran beside the constraint audit of
+``signoff-12``. A clean clone of ``cbfd1b5`` with an empty HOME repeated
+both stages in 2 minutes 25 seconds to the same placed and tree DEFs
+(sha256 ``0bb75aea`` and ``516b86ab``).
 
 The clock tree stage of ``flow/cts.tcl`` stopped at its first run:
 
