@@ -72,12 +72,11 @@ bench, coverage, mutants and gatesim checks passed on both configurations at
 `da038f6` with the same figures; the whole run judged the testbench of
 `a1ef491`.
 
-CI (`.ci/run` on a clean clone of `a108c28` with an empty HOME) passed: 30
-steps passed and none failed, in 781 s (13 minutes), with the ECO built
-through routing and checked in a lane of its own. It rebuilt both final
-DEFs to the same checksums, proved the ECO's routed netlist equivalent to
-the patched RTL's synthesis, and passed the ECO's scan flush (18,520 bits,
-none wrong or unknown), both reset runs and the white-box run.
+CI (`.ci/run` on a clean clone of `7be77ea` with an empty HOME) passed: 35
+steps passed and none failed, in 899 s (15 minutes), with the seed check and
+both releases' seed sweeps beside the flow and the ECO built through routing
+in a lane of its own. Later commits change records, the recorded rows and
+the pending list only.
 
 The outline was frozen with the RTL of `2ff03d7` at 233 rows of 6,940 sites:
 core 374.76 x 62.91 um (23,576 um2), die 376.92 x 65.07 um (24,526 um2).
