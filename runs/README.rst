@@ -114,8 +114,8 @@ slack and power with the rows of ``runs/signoff.csv`` at ``1ab5191``
 (record 15 of 15; ``signoff-11.rst``).
 ``signoff-12`` judged a clean checkout of ``a1ef491``, six hours a tool, with
 ``--record`` on release 1.0's run: release 1.1 SIGNOFF PASS with its
-record compared (``signoff-12.rst``); release 1.0 SIGNOFF PASS, its audit ended after 5 h 05 min and its four
-audit figures written.
+record compared (``signoff-12.rst``); release 1.0 SIGNOFF PASS, its audit
+ended after 5 h 05 min and its four audit figures written.
 ``trial-01`` placed release 1.1's RTL at 800 ps with the release's flow and
 built its clock tree (``trial-01.rst``); its slack is the flow's after the
 tree, with wires estimated from placement.

@@ -143,5 +143,6 @@ After the release
 with all 18 recorded figures equal to their rows. The audit's functional
 session took 4 h 00 min there, past the four hours of this release's
 configuration, so the six hours of ``a1ef491`` are needed for the audit to
-end on this layout. The first and the third items of the list above are
-settled by that run; the other items stand.
+end on this layout. The first three items of the list above are settled by
+that run, in which release 1.0's audit ended too and wrote its four figures
+(``4002922``); the other items stand.

@@ -23,7 +23,7 @@ configurations (two cores each, 04:49 to 04:57), their gatesim check (two
 cores each, 05:19 to 05:31), the trial at 800 ps (four threads, about seven
 minutes in all between 05:06 and 05:39, ``trial-01``), and the seed runs and
 source checks of CI's side lane on one or two cores (05:38 to 05:50). From
-05:50 the audit sessions ran alone, and the load average stayed at 4.0.
+05:50 the audit sessions ran alone (load average 4.0 when sampled at 06:56).
 
 .. code-block:: text
 
@@ -59,8 +59,8 @@ was open. Its audit sessions took 5 h 05 min (functional) and 4 h 42 min
 Record was not applicable because the run wrote its figures: 18, of which
 14 equal the rows that ``record-01`` wrote and four are new, the audit's
 ``timed_endpoints`` 67,794, ``exceptions`` 13, ``excepted_endpoints`` 192
-and ``max_delays_ns`` 0.901. The next commit adds exactly those four rows,
-so a later whole run compares all 18. Every figure that ``signoff-11``'s
+and ``max_delays_ns`` 0.901. ``4002922`` adds exactly those four rows, so a
+later whole run compares all 18. Every figure that ``signoff-11``'s
 report held is equal here but the bench's simulation time; the 20 new ones
 are those of the audit and of the clock checks that only an ended audit
 reports (insertion 313.1 ps to the register mean at SS, skew 45.6 ps, port

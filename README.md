@@ -57,8 +57,8 @@ Release 1.0's run gave SIGNOFF PASS for the first time: its constraint
 audit ended, after 5 h 05 min (functional) and 4 h 42 min (shift), and
 passed, so the four 'tool:' rows of `signoff/pending` are gone and the
 pending list is empty. The run wrote release 1.0's 18 figures: 14 equal to
-the committed rows and the audit's four, which the commit after `a1ef491`'s
-records adds to `runs/signoff.csv`. Release 1.0 at `a1ef491` and release
+the committed rows and the audit's four, which `4002922` adds to
+`runs/signoff.csv`. Release 1.0 at `a1ef491` and release
 1.1 are therefore both signed off, each with six hours a tool; with the four
 hours of the tagged commits, release 1.0's audit and release 1.1's
 functional session would time out.
@@ -83,7 +83,7 @@ core 374.76 x 62.91 um (23,576 um2), die 376.92 x 65.07 um (24,526 um2).
 Since then the macros' clocks were gated and the power grid and hold margin
 changed, as recorded in `runs/route-07.rst` and C4 of the design review.
 
-| target | limit | release 1.1 | run | release 1.0 (`route-09`, `signoff-07`) |
+| target | limit | release 1.1 | run | release 1.0 (`route-09`; `signoff-07`, audit `signoff-12`) |
 |---|---|---|---|---|
 | setup, func, SS / TT / FF | >= 0 | +16.8 / +172.8 / +224.7 ps | `signoff-12` | +60.6 / +174.3 / +222.2 ps |
 | hold, func, SS / TT / FF | >= 0, and +6 ps at FF for the top | +31.7 / +20.7 / +6.4 ps | `signoff-12` | +36.1 / +20.5 / +7.4 ps |
@@ -111,8 +111,8 @@ changed, as recorded in `runs/route-07.rst` and C4 of the design review.
 | Liberty views against the block | at most 1 ps kinder | at most 0.23 ps (func), 0.66 ps (shift) kinder | `eco-08` views | 0.23 ps, 0.67 ps |
 | size | about 80,000 cells | 70,902 synthesized logic cells, 93,984 placed without fillers and taps | `signoff-12`, `eco-08` | 70,596, 92,981 |
 
-Open items: no whole run has yet compared release 1.0's four audit rows; the ECO's patch logic has a mutant that no
-port-level run can reach (C16 of the design review; the white-box run
+Open items: no whole run has yet compared release 1.0's four audit rows;
+the ECO's patch logic has a mutant that no port-level run can reach (C16 of the design review; the white-box run
 catches it); the ECO's hold at FF meets the top's 6 ps by 0.4 ps; the
 release's surviving mutant stays; the clock tree stage stops when it
 shortens a macro clock chain (ODB-0372, seen in `trial-01`), which neither
