@@ -46,6 +46,18 @@ sim:
 	    --seed $(or $(SEED),1) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) 2>&1 | tee $(SIM_DIR)/$(TEST).log
 	tail -n 1 $(SIM_DIR)/$(TEST).log | grep -q '^BENCH PASS'
 
+# The run that looks inside the block (+test=corrected) needs WHITE_BOX, so sign-off's bench
+# cannot hold it; it runs here at two seeds.
+.PHONY: white-box
+white-box:
+	mkdir -p $(SIM_DIR)
+	for seed in 1 2; do \
+	    poppy sim $(RTL) $(MACRO_MODEL) +define+WHITE_BOX $(BENCH) -v $(CELL_MODELS) -I tests/cases --top $(BENCH_TOP) \
+	        --seed $$seed +test=corrected +seed=$$seed > $(SIM_DIR)/white_box.$$seed.log 2>&1 || true; \
+	    tail -n 1 $(SIM_DIR)/white_box.$$seed.log | grep -q '^BENCH PASS' || { tail -n 20 $(SIM_DIR)/white_box.$$seed.log; exit 1; }; \
+	    echo "seed $$seed: $$(tail -n 1 $(SIM_DIR)/white_box.$$seed.log)"; \
+	done
+
 # bench runs at many seeds, one at a time on one core
 SEEDS_DIR := build/seeds
 SEEDS ?= $(shell seq 1 24)
@@ -53,7 +65,7 @@ SEED_TESTS ?= random backpressure
 SEED_SIM := poppy sim --threads 1 --build-threads 1
 
 # runs that fail on an RTL, a line each, for example
-# +test=random +seed=6 | release 1.0 | the run's first failure message
+# +test=random +seed=6 | rtl | the run's first failure message
 # Sign-off takes a file tb/pending for its own list of open items beside signoff/pending and refuses
 # to run with both, so this list has another name.
 BENCH_PENDING := tb/pending_runs
@@ -121,10 +133,10 @@ seed_list = for test in $(SEED_TESTS); do for seed in $(SEEDS); do echo "+test=$
 pending_list = { grep ' | $(1) | ' $(BENCH_PENDING) || true; } | cut -d'|' -f1 | sed 's/ *$$//'
 
 seed-sweep: $(BENCH_PENDING)
-	$(call bench_runs,release 1.0,$(RTL),$(BENCH),tests/cases,$(SEEDS_DIR)/sweep/release-1.0,$(seed_list))
+	$(call bench_runs,rtl,$(RTL),$(BENCH),tests/cases,$(SEEDS_DIR)/sweep,$(seed_list))
 
 seed-pending: $(BENCH_PENDING)
-	$(call bench_runs,release 1.0,$(RTL),$(BENCH),tests/cases,$(SEEDS_DIR)/pending/release-1.0,$(call pending_list,release 1.0))
+	$(call bench_runs,rtl,$(RTL),$(BENCH),tests/cases,$(SEEDS_DIR)/pending,$(call pending_list,rtl))
 
 # worst setup slack after placement, held to signoff/pending
 # A negative slack passes only while the pending list has a placed_setup_slack row, and the

@@ -1,4 +1,4 @@
-# A trial of release 1.1's RTL at another core period, for a speed grade's target
+# A trial of the RTL at another core period, for a speed grade's target
 # The committed constraints stay as they are. A copy under the trial's folder gets the
 # period, the bounds of one period and the scan ports' 30% of it, and synthesis and the
 # release's flow read that copy, for example
@@ -21,9 +21,9 @@ $(TRIAL_SDC): constraints/func.sdc
 	test $$(diff $< $@ | grep -c '^>') = 6
 
 # synthesis reads constraints/func.sdc from the folder that it runs in
-$(TRIAL_NETLIST): $(TRIAL_SDC) $(ECO_DIR)/src.done tools/synth.tcl
+$(TRIAL_NETLIST): $(TRIAL_SDC) $(RTL) tools/synth.tcl
 	mkdir -p $(@D)
-	cd $(TRIAL_DIR)/run && gatesyn $(CURDIR)/tools/synth.tcl $(abspath $(TRIAL_SYNTH_DIR)) $(abspath $(ECO_RTL)) \
+	cd $(TRIAL_DIR)/run && gatesyn $(CURDIR)/tools/synth.tcl $(abspath $(TRIAL_SYNTH_DIR)) $(abspath $(RTL)) \
 	    > $(abspath $(TRIAL_SYNTH_DIR))/synth.log 2>&1
 	test -s $@
 
