@@ -2,9 +2,7 @@ TOP := rottnest_mshr
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv sim model signoff signoff-release signoff-eco1 signoff-sources eco1-early eco1-sources early ci \
-    eco-frozen-table eco-frozen-check \
-    placed-slack routed-slack FORCE
+.PHONY: all synth equiv sim model signoff signoff-sources early ci placed-slack routed-slack FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -31,9 +29,6 @@ include tools/tools.mk
 -include tools/routed.mk
 -include tools/views.mk
 -include tools/views_shift.mk
--include tools/eco.mk
--include tools/eco_patch.mk
--include tools/eco_layout.mk
 -include tools/trial.mk
 -include model/model.mk
 -include pictures.mk
@@ -48,21 +43,9 @@ SIGNOFF := signoff run -j 4
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 LAYOUT_FINAL_TARGET ?= $(if $(LAYOUT_DIR),final)
 
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
-
-# The release and its ECO are judged side by side, each run writing its own log.
-signoff: $(SYNTH_NETLIST) $(LAYOUT_FINAL_TARGET) $(ECO_SIGNOFF_INPUTS)
+signoff: $(SYNTH_NETLIST) $(LAYOUT_FINAL_TARGET)
 	mkdir -p build/signoff
-	$(SIGNOFF) $(SIGNOFF_CONFIG) > build/signoff/release.log 2>&1 & release=$$!; \
-	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) > build/signoff/eco1.log 2>&1 & eco=$$!; \
-	status=0; wait $$release || status=1; wait $$eco || status=1; \
-	tail -n 1 build/signoff/release.log build/signoff/eco1.log; exit $$status
-
-signoff-release: $(SYNTH_NETLIST) $(LAYOUT_FINAL_TARGET)
-	$(SIGNOFF) $(SIGNOFF_CONFIG)
-
-signoff-eco1: $(ECO_SIGNOFF_INPUTS)
-	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG)
+	$(SIGNOFF) $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff/release.log | tail -n 1
 
 # runs of a part of sign-off each write to a folder of their own
 early: $(EARLY_INPUT)
@@ -71,38 +54,18 @@ early: $(EARLY_INPUT)
 signoff-sources:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/sources
 
-eco1-early: $(ECO_LAYOUT_DIR)/final.def
-	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) --early $< --out build/signoff/eco1-early
-
-# the ECO's frozen table lists the released cells that its patch removes
-eco-frozen-table: $(ECO_PATCH)
-	python3 eco/frozen_table.py $(ECO_PATCH) signoff/$(TOP)_eco1.frozen.toml
-
-eco-frozen-check: $(ECO_PATCH)
-	python3 eco/frozen_table.py $(ECO_PATCH) signoff/$(TOP)_eco1.frozen.toml --check
-
-eco1-sources: $(ECO_DESIGN)
-	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco1-sources
-
 # continuous integration
 # The source checks share no file with the layout, so they run beside the flow, whose steps
-# run in order up to the routed layout. The ECO starts from that database in a lane of its
-# own while the release is finished, and the checks of the release's final layout then run
-# in lanes side by side, the steps of a lane in order. The early runs judge the final
-# layouts' constraints.
-CI_BESIDE := signoff-sources eco1-sources eco-white-box seed-check seed-sweep seed-pending eco-seed-sweep eco-seed-pending
+# run in order up to the routed layout. The checks of the final layout then run in lanes
+# side by side, the steps of a lane in order. The early run judges the final layout's
+# constraints.
+CI_BESIDE := signoff-sources white-box seed-check seed-sweep seed-pending
 CI_STEPS := synth $(LAYOUT_PLACED_TARGET) $(PLACED_SLACK_TARGET) equiv $(FLOORPLAN_CHECK_TARGET) \
     $(LAYOUT_ROUTED_TARGET) $(ROUTED_SLACK_TARGET)
 CI_FINAL_STEPS := $(LAYOUT_FINAL_STEPS)
-CI_ECO_STEPS := eco-synth eco-patch eco-frozen-check eco-place eco-route eco-routed-slack eco-final eco-checks
 CI_LANES := early $(subst $(space),+,$(strip $(GATESIM_STEPS))) equiv-routed \
     $(subst $(space),+,$(strip views $(VIEWS_CHECK_STEPS)))
 CI_DIR := build/ci
-
-# the ECO's checks of its final layout, side by side
-.PHONY: eco-checks
-eco-checks:
-	$(MAKE) --no-print-directory -j 3 eco1-early eco-equiv-routed eco-gatesim
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -127,7 +90,6 @@ ci:
 	for step in $(CI_STEPS); do \
 	    run $$step; report $$step; \
 	done; \
-	run $(CI_ECO_STEPS) & \
 	for step in $(CI_FINAL_STEPS); do \
 	    run $$step; report $$step; \
 	done; \
@@ -135,7 +97,7 @@ ci:
 	    run $${lane//+/ } & \
 	done; \
 	wait; \
-	for step in $(subst +, ,$(CI_LANES)) $(CI_ECO_STEPS) $(CI_BESIDE); do \
+	for step in $(subst +, ,$(CI_LANES)) $(CI_BESIDE); do \
 	    report $$step; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \

@@ -41,18 +41,3 @@ ir-pictures:
 pictures-commit:
 	@for picture in $(PICTURES); do test -s $(PICTURE_DIR)/$$picture || { echo "$(PICTURE_DIR)/$$picture is missing"; exit 1; }; done
 	cp $(addprefix $(PICTURE_DIR)/,$(PICTURES)) doc/images/
-
-# the ECO's cells over its final layout, with the released layout's places of the cells it removed
-ECO_PICTURE_LAYOUT_DIR ?= build/eco/layout
-ECO_PICTURE_DIR ?= build/eco/pictures
-ECO_RELEASED_DEF ?= $(LAYOUT_DIR)/final.def
-released_run = $(or $(ECO_RELEASED_RUN),$(error set ECO_RELEASED_RUN to the name of the released layout run))
-
-.PHONY: eco-picture
-
-eco-picture:
-	mkdir -p $(ECO_PICTURE_DIR) && rm -f $(ECO_PICTURE_DIR)/eco.png && \
-	$(PICTURE_PYTHON) scripts/draw_eco.py --def $(ECO_PICTURE_LAYOUT_DIR)/final.def \
-	    --cells $(ECO_PICTURE_LAYOUT_DIR)/eco_4_place.cells --released-def $(ECO_RELEASED_DEF) \
-	    --run $(picture_run) --released-run $(released_run) --width $(PICTURE_WIDTH) \
-	    --output $(ECO_PICTURE_DIR)/eco.png

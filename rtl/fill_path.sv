@@ -13,7 +13,9 @@ module fill_path (
   output logic         line_valid,
   output logic [511:0] line_data,
   output logic         line_error,
-  output logic         line_corrected
+  output logic         line_corrected,
+  output logic [15:0]  corrected_lanes,
+  output logic [4:0]   corrected_line
 );
 
   localparam int GROUPS = 8;
@@ -27,6 +29,10 @@ module fill_path (
   logic read_issued_q;
   logic line_valid_q;
   logic inject_now;
+  logic [GROUPS-1:0] group_read_done;
+  logic [4:0] done_line_q;
+  logic [4:0] corrected_line_q;
+  logic [LANES-1:0] corrected_q;
 
   // error injection on lane 0, first beat only
   assign inject_now = wr_valid && !wr_beat;
@@ -38,6 +44,7 @@ module fill_path (
     logic [38:0] code;
     logic read_enable_q;
     logic [4:0] read_line_q;
+    logic read_done_q;
 
     secded_encode #(
       .DATA_WIDTH(32)
@@ -55,8 +62,10 @@ module fill_path (
     always_ff @(posedge clk) begin
       if (rst) begin
         read_enable_q <= 1'b0;
+        read_done_q <= 1'b0;
       end else begin
         read_enable_q <= rd_valid;
+        read_done_q <= read_enable_q;
       end
     end
 
@@ -66,6 +75,7 @@ module fill_path (
 
     assign group_read_enable[group] = read_enable_q;
     assign group_read_line[group] = read_line_q;
+    assign group_read_done[group] = read_done_q;
   end
 
   // lane j is in group j mod 8 and is written by beat j / 8
@@ -94,7 +104,25 @@ module fill_path (
       .corrected(lane_corrected[lane]),
       .uncorrectable(lane_uncorrectable[lane])
     );
+
+    // corrected flag, registered next to the lane
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        corrected_q[lane] <= 1'b0;
+      end else begin
+        corrected_q[lane] <= group_read_done[GROUP] && lane_corrected[lane];
+      end
+    end
   end
+
+  // buffer line of the flags
+  always_ff @(posedge clk) begin
+    done_line_q <= group_read_line[0];
+    corrected_line_q <= done_line_q;
+  end
+
+  assign corrected_lanes = corrected_q;
+  assign corrected_line = corrected_line_q;
 
   // line timing, two cycles after the grant
   always_ff @(posedge clk) begin

@@ -24,7 +24,7 @@ module ring_node #(
     localparam logic [1:0] STATUS_IN_RESET = 2'd1;
     localparam logic [1:0] STATUS_NO_REGISTER = 2'd2;
 
-    localparam logic [15:0] ID_VALUE = {8'h4D, 4'd1, 4'(ENTRIES_PER_LEVEL)};
+    localparam logic [15:0] ID_VALUE = {8'h4D, 4'd2, 4'(ENTRIES_PER_LEVEL)};
 
     typedef enum logic [2:0] {
         IDLE,

@@ -535,6 +535,10 @@ module rottnest_mshr
   logic line_error;
   logic unused_line_valid;
   logic unused_line_corrected;
+  logic [15:0] fill_corrected_lanes;
+  logic [4:0] fill_corrected_line;
+  logic [15:0] victim_corrected_lanes;
+  logic [4:0] victim_corrected_line;
   logic [1:0] victim_inject;
   logic victim_inject_used;
 
@@ -553,7 +557,9 @@ module rottnest_mshr
     .line_valid(unused_line_valid),
     .line_data(line_data),
     .line_error(line_error),
-    .line_corrected(unused_line_corrected)
+    .line_corrected(unused_line_corrected),
+    .corrected_lanes(fill_corrected_lanes),
+    .corrected_line(fill_corrected_line)
   );
 
   victim_path victim_buffer (
@@ -572,7 +578,9 @@ module rottnest_mshr
     .beat_last(beat_last),
     .beat_data(beat_data),
     .beat_strb(beat_strb),
-    .beat_error(beat_error)
+    .beat_error(beat_error),
+    .corrected_lanes(victim_corrected_lanes),
+    .corrected_line(victim_corrected_line)
   );
 
   // fill output
@@ -695,7 +703,11 @@ module rottnest_mshr
     .sticky_valid(sticky_valid),
     .sticky_addr(sticky_line),
     .error_held_more(error_held_more),
-    .protocol_error_event(protocol_error_event)
+    .protocol_error_event(protocol_error_event),
+    .fill_corrected_lanes(fill_corrected_lanes),
+    .fill_corrected_line(fill_corrected_line),
+    .victim_corrected_lanes(victim_corrected_lanes),
+    .victim_corrected_line(victim_corrected_line)
   );
 
 endmodule

@@ -14,7 +14,9 @@ module victim_path (
   output logic         beat_last,
   output logic [255:0] beat_data,
   output logic [31:0]  beat_strb,
-  output logic         beat_error
+  output logic         beat_error,
+  output logic [15:0]  corrected_lanes,
+  output logic [4:0]   corrected_line
 );
 
   localparam int GROUPS = 8;
@@ -27,6 +29,12 @@ module victim_path (
   logic [1:0][GROUPS-1:0] group_read;
   logic [GROUPS-1:0][4:0] group_drain_line;
   logic [GROUPS-1:0] group_uncorrectable;
+  logic [GROUPS-1:0] group_corrected;
+  logic low_lanes_out;
+  logic high_lanes_out;
+  logic [1:0][GROUPS-1:0] corrected_q;
+  logic [4:0] high_line_q;
+  logic [4:0] corrected_line_q;
   logic drain_granted_q;
   logic first_beat_q;
   logic second_beat_q;
@@ -133,9 +141,25 @@ module victim_path (
     ) u_decode (
       .code(read_code),
       .data({dirty, beat_data[32*group +: 32]}),
-      .corrected(),
+      .corrected(group_corrected[group]),
       .uncorrectable(group_uncorrectable[group])
     );
+
+    // corrected flags, registered next to the group under the lane they came from
+    if (group == 0) begin : g_line_timing
+      assign low_lanes_out = read_high_q;
+      assign high_lanes_out = select_high_q;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        corrected_q[0][group] <= 1'b0;
+        corrected_q[1][group] <= 1'b0;
+      end else begin
+        corrected_q[0][group] <= read_high_q && group_corrected[group];
+        corrected_q[1][group] <= select_high_q && group_corrected[group];
+      end
+    end
 
     assign beat_strb[4*group +: 4] = group_uncorrectable[group] ? 4'd0 : dirty;
   end
@@ -158,6 +182,22 @@ module victim_path (
   end
 
   assign inject_used = inject_now && (inject_flips != 2'd0);
+
+  // buffer line of the flags
+  // A drain granted while the low lanes are read out loads the next line, so the line is
+  // kept for the high lanes.
+  always_ff @(posedge clk) begin
+    if (low_lanes_out) begin
+      high_line_q <= group_drain_line[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    corrected_line_q <= high_lanes_out ? high_line_q : group_drain_line[0];
+  end
+
+  assign corrected_lanes = {corrected_q[1], corrected_q[0]};
+  assign corrected_line = corrected_line_q;
 
   // beat timing
   always_ff @(posedge clk) begin

@@ -102,6 +102,8 @@ module mshr_ref_model
     bit complete;
     longint last_beat;
     int inject;
+    logic [15:0] planted;
+    bit shown;
   } mshr_t;
 
   typedef struct {
@@ -122,6 +124,9 @@ module mshr_ref_model
     bit violation;
     longint first_level0_miss;
     bit first_level0_alone;
+    logic [15:0] planted;
+    bit shown[2];
+    int first_correction;
   } victim_t;
 
   typedef struct {
@@ -131,6 +136,16 @@ module mshr_ref_model
     bit bresp;
     bit uncorrectable;
   } failure_t;
+
+  typedef struct {
+    int kind;
+    int lanes;
+    int lane;
+    int line;
+    longint earliest;
+    longint latest;
+    int after;
+  } correction_t;
 
   int errors;
 
@@ -175,6 +190,10 @@ module mshr_ref_model
   bit memory_write_error[line_t];
   int fill_inject;
   int victim_inject;
+
+  // corrected-error report: counts by kind (0 fill read, 1 drain) and every correction since CORR_FIRST was cleared
+  int corrected_count[2];
+  correction_t corrections[$];
 
   // R beats and B responses that the tests send for IDs with nothing outstanding
   int stray_beats;
@@ -264,6 +283,8 @@ module mshr_ref_model
     protocol_error_expected = 0;
     fill_inject = 0;
     victim_inject = 0;
+    corrected_count = '{0, 0};
+    corrections.delete();
   endfunction
 
   function automatic logic [511:0] expected_line(line_t line);
@@ -456,6 +477,9 @@ module mshr_ref_model
     victim.beats = 0;
     victim.inject = victim_inject;
     victim_inject = 0;
+    victim.planted = victim.inject == 1 ? 16'h0001 : 16'h0000;
+    victim.shown = '{0, 0};
+    victim.first_correction = -1;
     victim.bresp_error = memory_write_error.exists(victim.line);
     victim.first_level0_miss = -1;
     victim.first_level0_alone = 0;
@@ -540,6 +564,8 @@ module mshr_ref_model
     mshr.alone = 0;
     mshr.last_beat = -1;
     mshr.inject = 0;
+    mshr.planted = 0;
+    mshr.shown = 0;
     mshrs[id] = mshr;
     line_mshr[line] = id;
     last_ar_at[line] = cycle;
@@ -574,6 +600,8 @@ module mshr_ref_model
     mshrs[id].beat_error[beat] = axi_rresp != RESP_OKAY;
     if (beat == 0 && fill_inject != 0) begin
       mshrs[id].inject = fill_inject;
+      if (fill_inject == 1)
+        mshrs[id].planted[0] = 1;
       fill_inject = 0;
     end
     mshrs[id].beats = beat + 1;
@@ -893,6 +921,133 @@ module mshr_ref_model
     victims.delete(serial);
   endfunction
 
+  // A corrected word is counted after its last R beat or its victim transfers, and at the latest in the cycle
+  // after its fill or W beat is first shown. Corrections whose windows overlap may come in either order.
+  function automatic void count_correction(int kind, logic [15:0] lanes, int line, longint earliest, int after);
+    correction_t correction;
+    int total;
+    if (lanes == 0)
+      return;
+    total = corrected_count[kind] + $countones(lanes);
+    corrected_count[kind] = total > 65535 ? 65535 : total;
+    correction.kind = kind;
+    correction.lanes = $countones(lanes);
+    correction.lane = 0;
+    while (!lanes[correction.lane])
+      correction.lane++;
+    correction.line = line;
+    correction.earliest = earliest;
+    correction.latest = cycle + 1;
+    correction.after = after;
+    corrections.push_back(correction);
+  endfunction
+
+  function automatic void show_fill();
+    int id;
+    if (!line_mshr.exists(slc_fill_addr))
+      return;
+    id = line_mshr[slc_fill_addr];
+    if (!mshrs[id].complete || mshrs[id].shown)
+      return;
+    mshrs[id].shown = 1;
+    count_correction(0, mshrs[id].planted, id, mshrs[id].last_beat, -1);
+  endfunction
+
+  // a W beat shown: the low lanes leave in the first beat, the high lanes in the second
+  function automatic void show_w();
+    int serial;
+    int beat;
+    logic [15:0] planted;
+    serial = aw_order[0];
+    beat = victims[serial].beats;
+    if (beat > 1 || victims[serial].shown[beat])
+      return;
+    victims[serial].shown[beat] = 1;
+    planted = victims[serial].planted;
+    if (beat == 0) begin
+      if (planted[7:0] != 0)
+        victims[serial].first_correction = corrections.size();
+      count_correction(1, {8'd0, planted[7:0]}, victims[serial].awid, victims[serial].accepted, -1);
+    end else begin
+      count_correction(1, {planted[15:8], 8'd0}, victims[serial].awid, victims[serial].accepted,
+                       victims[serial].first_correction);
+    end
+  endfunction
+
+  // every planted word read and counted
+  function automatic bit corrections_settled();
+    for (int id = 0; id < MSHRS; id++)
+      if (mshrs[id].active && mshrs[id].planted != 0 && !mshrs[id].shown)
+        return 0;
+    foreach (victims[serial])
+      if (victims[serial].planted != 0 && !victims[serial].shown[1])
+        return 0;
+    return 1;
+  endfunction
+
+  // flips that the bench planted in the macros itself, in the stored line of a fill or a victim
+  function automatic void plant_fill(line_t line, logic [15:0] lanes);
+    if (line_mshr.exists(line))
+      mshrs[line_mshr[line]].planted |= lanes;
+    else
+      fail($sformatf("bench: flips planted in line %h, which no MSHR holds", line));
+  endfunction
+
+  function automatic void plant_victim(line_t line, logic [15:0] lanes);
+    foreach (victims[serial])
+      if (victims[serial].line == line && !victims[serial].shown[0]) begin
+        victims[serial].planted |= lanes;
+        return;
+      end
+    fail($sformatf("bench: flips planted in victim %h, which is not waiting to drain", line));
+  endfunction
+
+  function automatic void corrected_cleared(logic [7:0] address);
+    if (address == 8'h18)
+      corrected_count[0] = 0;
+    if (address == 8'h19)
+      corrected_count[1] = 0;
+    if (address == 8'h1A)
+      corrections.delete();
+  endfunction
+
+  function automatic logic [15:0] first_value(correction_t correction);
+    return {5'd0, 5'(correction.line), 4'(correction.lane), 1'(correction.kind), 1'b1};
+  endfunction
+
+  // CORR_FIRST may hold any correction that can have come no later than the one known to be counted first,
+  // taking a fill's whole read, or a drain's first beat before its second
+  function automatic bit first_candidate(int index);
+    longint counted_by;
+    if (corrections[index].after >= 0)
+      return 0;
+    counted_by = corrections[0].latest;
+    foreach (corrections[other])
+      if (corrections[other].latest < counted_by)
+        counted_by = corrections[other].latest;
+    return corrections[index].earliest < counted_by;
+  endfunction
+
+  function automatic bit first_matches(logic [15:0] value);
+    if (corrections.size() == 0)
+      return value === 16'h0;
+    foreach (corrections[index])
+      if (first_candidate(index) && value === first_value(corrections[index]))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string first_expected();
+    string text;
+    if (corrections.size() == 0)
+      return "0000";
+    text = "";
+    foreach (corrections[index])
+      if (first_candidate(index))
+        text = {text, text == "" ? "" : " or ", $sformatf("%h", first_value(corrections[index]))};
+    return text;
+  endfunction
+
   // handshakes, in the order the tables need them
   always @(posedge clk) begin
     bit ready_low;
@@ -955,6 +1110,8 @@ module mshr_ref_model
         take_b();
       if (axi_rvalid && axi_rready)
         take_r();
+      if (slc_fill_valid && !slc_fill_replay)
+        show_fill();
       if (slc_fill_valid && slc_fill_ready) begin
         if (slc_fill_replay)
           take_replay();
@@ -963,6 +1120,8 @@ module mshr_ref_model
       end
       if (axi_awvalid && !aw_showing)
         show_aw();
+      if (axi_wvalid && aw_order.size() > 0)
+        show_w();
       if (axi_wvalid && axi_wready)
         take_w();
       if (axi_awvalid && axi_awready)

@@ -737,6 +737,49 @@ module rottnest_mshr_tb;
     u_model.error_register_cleared();
   endtask
 
+  // the corrected-error report against the model, once every planted word has been read
+  task automatic check_corrected(string what);
+    logic [15:0] value;
+    int waited;
+    waited = 0;
+    while (!u_model.corrections_settled() && waited < 1000) begin
+      step();
+      waited++;
+    end
+    check(waited < 1000, $sformatf("%s: planted flips not read in 1000 cycles", what));
+    ring_read(8'h18, value);
+    check(value === 16'(u_model.corrected_count[0]),
+          $sformatf("%s: CORR_FILL %h, expected %h", what, value, 16'(u_model.corrected_count[0])));
+    ring_read(8'h19, value);
+    check(value === 16'(u_model.corrected_count[1]),
+          $sformatf("%s: CORR_VICTIM %h, expected %h", what, value, 16'(u_model.corrected_count[1])));
+    ring_read(8'h1A, value);
+    check(u_model.first_matches(value), $sformatf("%s: CORR_FIRST %h, expected %s", what, value, u_model.first_expected()));
+  endtask
+
+  task automatic clear_corrected(logic [7:0] address, logic [15:0] data);
+    check(u_model.corrections_settled(), $sformatf("bench: register %h cleared while planted flips wait to be read", address));
+    ring_write(address, data);
+    u_model.corrected_cleared(address);
+  endtask
+
+  // one fill read and one drain with a single flip each, one after the other
+  task automatic plant_corrections(int group, bit fill, bit drain, string what);
+    int serial;
+    if (fill) begin
+      inject(0, 1);
+      serial = u_slice.send_miss(test_line(group, 0), 1);
+      wait_answered(serial, 300, what);
+    end
+    if (drain) begin
+      inject(1, 1);
+      serial = u_slice.send_victim(test_line(group, 1), 2, 1);
+      wait_victim_taken(serial, 50, what);
+    end
+    wait_quiet(300, what);
+    check_corrected(what);
+  endtask
+
   // idle-block latencies of a level-0 read, write, fill and replay
   task automatic calibrate();
     line_t line;
@@ -822,6 +865,10 @@ module rottnest_mshr_tb;
   `include "counter_high_half.svh"
   `include "marked_replay_level.svh"
   `include "stray_responses.svh"
+  `include "corrected_clears.svh"
+`ifdef WHITE_BOX
+  `include "corrected_white_box.svh"
+`endif
 
   // runs
   real fill_interval;
@@ -1008,6 +1055,10 @@ module rottnest_mshr_tb;
     check(value === {4{4'(ENTRIES)}}, $sformatf("WRITE_SLOTS %h after a core reset", value));
     ring_read(8'h14, value);
     check(value === 16'h0, $sformatf("ERR_STATUS %h after a core reset", value));
+    for (int address = 8'h18; address <= 8'h1A; address++) begin
+      ring_read(8'(address), value);
+      check(value === 16'h0, $sformatf("register %h reads %h after a core reset", address, value));
+    end
     ring_write(8'h11, 16'h0001);
     ring_read(8'h11, value);
     check(value[0] === 1'b0, $sformatf("STATUS %h after core_reset_seen was cleared", value));
@@ -1020,6 +1071,7 @@ module rottnest_mshr_tb;
     int serial;
     int victim;
     int tries;
+    plant_corrections(73, 1, 1, "before a core reset");
     set_write_slots(16'h1234);
     ring_write(8'h10, 16'h0001);
     u_memory.any_order = 1;
@@ -1045,7 +1097,7 @@ module rottnest_mshr_tb;
     ring_access(0, 8'h10, 16'h0, status, value);
     check(status == 2'd1, $sformatf("CTRL read during a core reset answered with status %0d", status));
     ring_read(8'h00, value);
-    check(value === {8'h4D, 4'h1, 4'(ENTRIES)}, $sformatf("ID %h during a core reset", value));
+    check(value === {8'h4D, 4'h2, 4'(ENTRIES)}, $sformatf("ID %h during a core reset", value));
     @(negedge clk);
     #10ps;
     rst_n = 1;
@@ -1067,11 +1119,13 @@ module rottnest_mshr_tb;
     // the ring sees the core again within a few of its cycles
     tries = 0;
     do begin
-      ring_access(0, 8'h10, 16'h0, status, value);
+      ring_access(0, 8'h18, 16'h0, status, value);
       tries++;
     end while (status == 2'd1 && tries < 3);
     check(status == 2'd0, "core registers still answer in reset after the core reset ended");
+    check(value === 16'h0, $sformatf("CORR_FILL reads %h in the first access after a core reset", value));
     check_core_registers_reset();
+    plant_corrections(74, 1, 1, "after a core reset");
     u_slice.random_traffic = 1;
     wait_cycles(900);
     u_slice.random_traffic = 0;
@@ -1110,6 +1164,10 @@ module rottnest_mshr_tb;
     logic [15:0] saved[16];
     logic [15:0] value;
     logic [1:0] status;
+    logic [15:0] corrected[3];
+    plant_corrections(81, 1, 1, "before a ring reset");
+    for (int index = 0; index < 3; index++)
+      ring_read(8'(8'h18 + index), corrected[index]);
     set_write_slots(16'h5678);
     make_pool(80, 40);
     u_slice.reissue_replays = 1;
@@ -1135,7 +1193,7 @@ module rottnest_mshr_tb;
     ring_access(0, 8'h00, 16'h0, status, value);
     check(u_ring.header_sent_at == ring_released + 4,
           $sformatf("bench: first header after ring reset sent %0d ring cycles after release", u_ring.header_sent_at - ring_released));
-    check(status == 0 && value === {8'h4D, 4'h1, 4'(ENTRIES)},
+    check(status == 0 && value === {8'h4D, 4'h2, 4'(ENTRIES)},
           $sformatf("first frame after ring reset: status %0d, ID %h", status, value));
     ring_read(8'h12, value);
     check(value === 16'h5678, $sformatf("WRITE_SLOTS %h after a ring reset, 5678 written before", value));
@@ -1147,10 +1205,30 @@ module rottnest_mshr_tb;
     end
     ring_read(8'h11, value);
     check(value[0] === 1'b1, $sformatf("STATUS %h after a ring reset, core_reset_seen from the power-on reset expected", value));
+    for (int index = 0; index < 3; index++) begin
+      ring_read(8'(8'h18 + index), value);
+      check(value === corrected[index], $sformatf("register %h moved from %h to %h over a ring reset", 8'h18 + index,
+                                                  corrected[index], value));
+    end
     ring_write(8'h10, 16'h0000);
     u_slice.random_traffic = 0;
     wait_quiet(4000, "ring reset");
     u_slice.reissue_replays = 0;
+
+    // a core register in the first frame after a ring reset
+    ring_rst_n = 0;
+    repeat (6) @(negedge ring_clk);
+    #10ps;
+    ring_rst_n = 1;
+    ring_released = ring_cycle;
+    while (ring_high_edges < 2)
+      @(negedge ring_clk);
+    #10ps;
+    ring_access(0, 8'h1A, 16'h0, status, value);
+    check(u_ring.header_sent_at == ring_released + 4,
+          $sformatf("bench: first header after ring reset sent %0d ring cycles after release", u_ring.header_sent_at - ring_released));
+    check(status == 0 && value === corrected[2],
+          $sformatf("first frame after a ring reset: status %0d, CORR_FIRST %h, expected %h", status, value, corrected[2]));
   endtask
 
   // counters, read one after another
@@ -1182,7 +1260,7 @@ module rottnest_mshr_tb;
   endtask
 
   task automatic run_ring();
-    logic [7:0] absent[7] = '{8'h02, 8'h0F, 8'h18, 8'h20, 8'h3F, 8'h60, 8'hFF};
+    logic [7:0] absent[7] = '{8'h02, 8'h0F, 8'h1B, 8'h20, 8'h3F, 8'h60, 8'hFF};
     logic [15:0] value;
     logic [1:0] status;
     longint counters[16];
@@ -1193,7 +1271,7 @@ module rottnest_mshr_tb;
 
     // register map
     ring_read(8'h00, value);
-    check(value === {8'h4D, 4'h1, 4'(ENTRIES)}, $sformatf("ID reads %h", value));
+    check(value === {8'h4D, 4'h2, 4'(ENTRIES)}, $sformatf("ID reads %h", value));
     ring_read(8'h01, value);
     check(value === 16'h0, $sformatf("RING_STATUS reads %h out of reset", value));
     ring_read(8'h11, value);
@@ -1205,7 +1283,7 @@ module rottnest_mshr_tb;
     check(value === 16'h0, $sformatf("CTRL reads %h", value));
     ring_read(8'h12, value);
     check(value === {4{4'(ENTRIES)}}, $sformatf("WRITE_SLOTS reads %h", value));
-    for (int address = 8'h13; address <= 8'h17; address++) begin
+    for (int address = 8'h13; address <= 8'h1A; address++) begin
       ring_read(8'(address), value);
       check(value === 16'h0, $sformatf("register %h reads %h", address, value));
     end
@@ -1219,7 +1297,7 @@ module rottnest_mshr_tb;
     ring_access(1, 8'h00, 16'h1234, status, value);
     check(status == 2'd0, $sformatf("write to ID answered with status %0d", status));
     ring_read(8'h00, value);
-    check(value === {8'h4D, 4'h1, 4'(ENTRIES)}, $sformatf("ID reads %h after a write", value));
+    check(value === {8'h4D, 4'h2, 4'(ENTRIES)}, $sformatf("ID reads %h after a write", value));
     ring_write(8'h10, 16'h0003);
     ring_read(8'h10, value);
     check(value === 16'h0001, $sformatf("CTRL reads %h after writing freeze and clear", value));
@@ -1283,6 +1361,8 @@ module rottnest_mshr_tb;
     check(value === 16'h0, $sformatf("ERR_INJECT reads %h after both fields were used", value));
     ring_read(8'h14, value);
     check(value === 16'h0, $sformatf("ERR_STATUS reads %h after corrected flips", value));
+    check_corrected("single flips");
+    corrected_clears();
 
     // counters: clear, count, freeze
     ring_write(8'h10, 16'h0002);
@@ -1425,8 +1505,12 @@ module rottnest_mshr_tb;
       "ring": run_ring();
       "latency": run_latency();
       "random": run_random();
+`ifdef WHITE_BOX
+      "corrected": run_corrected();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    check_corrected($sformatf("end of test %s", test_name));
     finish_run(1);
   end
 
