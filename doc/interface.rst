@@ -317,7 +317,7 @@ lanes 0 to 7 and beat 1 lanes 8 to 15.
    * - ``axi_arqos``
      - out
      - 4
-     - 3 minus the MSHR's effective level at issue
+     - 3 minus the MSHR's effective level at its AR grant
    * - ``axi_aruser``
      - out
      - 4
@@ -365,7 +365,7 @@ lanes 0 to 7 and beat 1 lanes 8 to 15.
    * - ``axi_awqos``
      - out
      - 4
-     - 3 minus the victim's effective level at issue
+     - 3 minus the victim's effective level at its drain grant
    * - ``axi_awuser``
      - out
      - 4
@@ -486,8 +486,9 @@ and need no strap pins.
 
 The controller keeps one request outstanding on the ring. A request with hop
 zero that arrives while the node is still busy with an earlier one is
-dropped without a response. While a node sends a response, words that arrive
-at it are dropped. A response never splits a frame that the node forwards.
+dropped without a response. A frame whose header would leave in the same
+cycle as a word of the node's response is dropped with its data word. A
+response never splits a frame that the node forwards.
 If the data word of a forwarded frame leaves in the cycle in which the
 response header would, the header waits one cycle.
 
@@ -497,7 +498,10 @@ simulation of the node with the core registers started 9 ``ring_clk`` cycles
 after the data word.
 
 A write to a read-only register has no effect and completes with status 0.
-An address that is not in the table below completes with status 2.
+While the ring node sees the core domain in reset, it answers every access to
+an address from 0x10 up with status 1, with the timing of a ring register,
+whether or not the register exists. Otherwise an address that is not in the
+table below completes with status 2.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -604,16 +608,14 @@ Reset values are 0, except ``WRITE_SLOTS``, whose fields reset to ``N``, and
 ``STATUS[0]``, which a core reset sets. A change of ``WRITE_SLOTS`` applies to
 the next issue decision, and writes already issued are not affected.
 
-Core registers are reached through a request and acknowledge handshake
-between the two clock domains, in which address and data are held stable.
-While the ring node sees the core domain in reset, it answers a core
-register access with status 1 at once. An access that meets the start of a
-core reset is answered with status 1, and whether its write took effect is
-undefined. A request that the node raised before it saw a core reset, and
-that is still raised when the core domain is released, is answered with
-status 1 and not acted on. The core side answers it after two ``clk`` cycles
-out of reset. This covers a core reset too short for the node to see. The
-ring registers answer normally during a core reset.
+Core registers are reached through a request and acknowledge handshake between
+the two clock domains, in which address and data are held stable. An access
+that meets the start of a core reset is answered with status 1, and whether
+its write took effect is undefined. A request that the node raised before it
+saw a core reset, and that is still raised when the core domain is released,
+is answered with status 1 and not acted on. The core side answers it after two
+``clk`` cycles out of reset. This covers a core reset too short for the node
+to see. The ring registers answer normally during a core reset.
 
 Allocation and match
 --------------------
@@ -664,7 +666,8 @@ only when they are empty at the start of the cycle.
 
 A blocked level is skipped when the stage takes its next miss, with one
 exception. In every cycle in which the fill output presents what the level
-waits for, its head miss is offered to the stage again. For a level blocked
+waits for, its head miss is offered to the stage again, unless that miss is
+at the stage in that cycle. For a level blocked
 for want of an MSHR this is a fill of an MSHR of that level, and for a level
 blocked on its replay register it is that register's replay. If the slice
 does not take the transfer, the miss stays and the level is blocked again.
@@ -744,13 +747,19 @@ channels, and the fill output.
      - most critical effective level first, oldest allocation first within it
    * - AW and W
      - victim captured and not issued, with a free write slot of its own
-       level or an effective level more critical than its own, and no drain
-       granted in the previous cycle
+       level or an effective level more critical than its own, no drain
+       granted in the previous cycle, and at most three W beats granted and
+       not yet transferred
      - most critical effective level first, oldest first within it
    * - fill output
-     - fill from the cycle after its last R beat transfers, or a replay
-     - completed fills first, oldest completion first, then replays, most
-       critical level first and park register before replay register
+     - fill from the cycle after its last R beat transfers, or a replay, and
+       fewer than four fills and replays granted and not yet transferred
+     - completed fills first, oldest completion first, then replays by
+       level, most critical first, and within a level the park register
+       before the replay register
+
+These counts are taken at the start of the cycle, so a transfer in the grant
+cycle makes room from the next.
 
 Each level owns a number of write slots, set in ``WRITE_SLOTS`` from 1 to
 ``N``. A write holds a slot of its own level from its grant to its B
@@ -762,7 +771,9 @@ when its own level's slots are all in use, so the writes in flight of a
 level can exceed its setting. A write never takes a slot of another level.
 
 With the fabric and the slice ready, a level-0 request loses at most 4
-cycles to lower-level traffic on any resource.
+cycles to lower-level traffic on any resource. Levels 1 to 3 have no such
+bound, and a more critical level that keeps a resource busy holds them back
+for as long as it does.
 
 Fill timing
 -----------
@@ -840,8 +851,9 @@ Collisions at one address or resource
 
 An MSHR freed by its fill and a queue place freed by its head can be used
 again from the next cycle, and a victim entry from the second cycle after its
-B response transfers. The exact cycle at which ``slc_miss_ready`` or
-``slc_victim_ready`` rises again is not specified.
+B response transfers. ``slc_miss_ready`` and ``slc_victim_ready`` rise again
+in the first cycle in which the freed queue place or victim entry can be
+used.
 
 For a victim that transfers in cycle ``t``, ``STATUS.protocol_error`` is set
 at the end of cycle ``t+3``. It is checked only for a victim whose line has
@@ -889,7 +901,10 @@ register, whose fields then read 0, and the lowest-numbered held entry then
 moves into it and frees. A victim that fails in the cycle in which the
 register is cleared may be recorded before or after the held entries, and none
 is lost. While the register is valid, misses of its line are flagged as above.
-After software clears it, they are not.
+After software clears it, they are not. Besides ``slc_fill_error[1]`` on the
+fills that waited on it, no port signals a failed victim, so the ring
+controller polls ``ERR_STATUS``, and held entries free only as it clears the
+register.
 
 Both error bits of a fill can be set. A fill flagged with either bit is still
 delivered with all its targets.
@@ -965,17 +980,19 @@ up to 4 in a cycle.
      - the fill or replay in the port register, or else the one granted in
        that cycle
 
-The level of a miss at the allocation stage and of a replay is the miss's
-own level. The level of an MSHR or a victim is its effective level, taken at
-the grant for a request that has been granted. A granted request held behind
-the port register waits in a skid place of its channel's output queue. It is
-counted from the second cycle after its grant on AR and AW, and from the
-third for W beats and on the fill output. When a channel has no room for a
-grant, nothing is granted there and every eligible request waits.
+The level of a miss at the allocation stage and of a replay is the miss's own
+level. The level of an MSHR or a victim is its effective level, taken at the
+grant for a request that has been granted. A granted request held behind the
+port register waits in a skid place of its channel's output queue. It is
+counted from the second cycle after its grant on AR and AW, from the third for
+W beat 0 and on the fill output, and from the fourth for W beat 1. When a
+channel has no room for a grant, nothing is granted there and every eligible
+request waits.
 
 The charges of each cycle are added to the counters one cycle later.
-``CTRL.counters_freeze`` stops every counter. ``CTRL.counters_clear`` zeroes
-every counter, and the charges of the cycle before it takes effect are lost.
+``CTRL.counters_freeze`` stops every counter, and ``CTRL.counters_clear``
+zeroes every counter. ``CTRL.counters_freeze``, like ``CTRL.counters_clear``,
+applies from the charges of the cycle before it takes effect.
 
 Resets
 ------
@@ -1015,13 +1032,14 @@ survive a reset of one side, so the slice and the fabric must be reset with
 ``rst_n``. A transfer can be made in the cycle that starts at the 4th edge
 after release, and the testbench makes one there. The ring keeps running
 through a core reset. The ring node follows the core domain's synchronized
-reset, not ``rst_n`` itself, and answers core register accesses with status 1
-while it sees that reset. It sees the release at most 4 ``ring_clk`` cycles
-after the 4th ``clk`` edge after release. An access taken after that is served
-normally, and one taken earlier may be answered either way. A request that the
-node raised before it saw the reset is answered as `Register ring`_ states.
-``STATUS.core_reset_seen`` is set by every core reset, however short, and
-cleared only by a ring write.
+reset, not ``rst_n`` itself. While the ring node sees the core domain in
+reset, it answers every access to an address from 0x10 up with status 1, with
+the timing of a ring register, whether or not the register exists. It sees the
+release at most 4 ``ring_clk`` cycles after the 4th ``clk`` edge after
+release. An access taken after that is served normally, and one taken earlier
+may be answered either way. A request that the node raised before it saw the
+reset is answered as `Register ring`_ states. ``STATUS.core_reset_seen`` is
+set by every core reset, however short, and cleared only by a ring write.
 
 While the ring node is held, ``ring_out_valid`` is low. At most the ring
 access in flight is lost, and whether a write in flight took effect is
@@ -1029,8 +1047,8 @@ undefined. After release the node takes the next valid word as a header, so
 the controller starts a fresh frame and does not wait for a response to a
 request sent before the reset. A data word whose header was lost to the
 reset is read as a header with no data word behind it, and causes no
-access. A frame whose header arrives in the cycle
-that starts at the 4th edge after release is taken.
+access. The first header that the node can take is the one sampled at the
+4th edge after release.
 
 Measured figures
 ----------------
@@ -1112,8 +1130,9 @@ The worst loss of the inherited writes is also printed on its own as
 ``level0_inherited_lost_cycles``.
 
 The workload run sets the fabric read latency, from AR to the first R beat, to
-55 cycles. A miss then takes 64 cycles from its transfer to its fill (4 to its
-AR, 55, one for the second beat and 4 to the fill), so that at one fill every
-two cycles all ``4*N`` = 32 MSHRs are in flight. A longer latency makes the
+``8*N - 9`` cycles (55 at ``N`` = 8, 23 at ``N`` = 4). A miss then takes
+``8*N`` cycles from its transfer to its fill (4 to its AR, the read latency,
+one for the second beat and 4 to the fill), so that at one fill every two
+cycles all ``4*N`` MSHRs are in flight. A longer latency makes the
 miss ready bits fall and the fill interval grow. The limits are 2.0, 2.0, 6
 and 4 cycles.

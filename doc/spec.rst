@@ -424,10 +424,11 @@ A core register access puts its response header on ``ring_out`` at most 9
 within the 16 that the interface allows. The handshake returns to low before
 the response leaves, so the controller never sees a response while the core
 side still holds its acknowledge. While the node sees the core domain in
-reset, it answers with status 1 at once. The node follows the core domain's
-synchronized reset, not ``rst_n`` itself, so that a request is never raised to
-a core side that is still held, and the core side acts only on a request that
-rises after its reset.
+reset, it answers every access to an address from 0x10 up with status 1, with
+the timing of a ring register, whether or not the register exists. The node
+follows the core domain's synchronized reset, not ``rst_n`` itself, so that a
+request is never raised to a core side that is still held, and the core side
+acts only on a request that rises after its reset.
 
 Allocation outcomes
 -------------------
@@ -460,7 +461,8 @@ transfer and sends a match to the replay register, and every queued miss of
 the line is marked from the same registered event. A blocked level is offered
 to the stage again in every cycle in which the port presents the fill or
 replay that it waits for, since the stage cannot see whether the slice takes
-it. If the slice does not, the miss stays and the level blocks again.
+it, unless its miss is at the stage in that cycle. If the slice does not, the
+miss stays and the level blocks again.
 
 A victim is allocated on arrival into a free entry that its level's ready bit
 promises. Victims never queue, because a queued victim could be overtaken by
@@ -493,7 +495,8 @@ The arbiter grants three resources each cycle. AR goes to the most critical
 effective level first and the oldest allocation within it, by an age matrix.
 The write channel goes the same way among victims that are eligible. The fill
 output takes completed fills first, oldest completion first, and then
-replays, most critical level first and park register before replay register.
+replays by level, most critical first, and within a level the park register
+before the replay register.
 Fills go ahead of replays so that replays of a popular line cannot push a
 fill past its latency limit.
 
