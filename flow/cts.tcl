@@ -307,9 +307,9 @@ proc shorten {macro} {
       $load connect $source
     }
   }
-  $source setDoNotTouch $held
   odb::dbInst_destroy $head
   odb::dbNet_destroy $net
+  $source setDoNotTouch $held
   dict set chains $macro [lrange $chain 1 end]
 }
 
