@@ -46,17 +46,19 @@ sim:
 	    --seed $(or $(SEED),1) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) 2>&1 | tee $(SIM_DIR)/$(TEST).log
 	tail -n 1 $(SIM_DIR)/$(TEST).log | grep -q '^BENCH PASS'
 
-# The run that looks inside the block (+test=corrected) needs WHITE_BOX, so sign-off's bench
-# cannot hold it; it runs here at two seeds.
+# The runs that look inside the block need WHITE_BOX, so sign-off's bench cannot hold them;
+# they run here at two seeds each, with the handshake words watched.
+WHITE_BOX_TESTS := corrected answer_word
 .PHONY: white-box
 white-box:
 	mkdir -p $(SIM_DIR)
-	for seed in 1 2; do \
+	for test in $(WHITE_BOX_TESTS); do for seed in 1 2; do \
+	    log=$(SIM_DIR)/white_box.$$test.$$seed.log; \
 	    poppy sim $(RTL) $(MACRO_MODEL) +define+WHITE_BOX $(BENCH) -v $(CELL_MODELS) -I tests/cases --top $(BENCH_TOP) \
-	        --seed $$seed +test=corrected +seed=$$seed > $(SIM_DIR)/white_box.$$seed.log 2>&1 || true; \
-	    tail -n 1 $(SIM_DIR)/white_box.$$seed.log | grep -q '^BENCH PASS' || { tail -n 20 $(SIM_DIR)/white_box.$$seed.log; exit 1; }; \
-	    echo "seed $$seed: $$(tail -n 1 $(SIM_DIR)/white_box.$$seed.log)"; \
-	done
+	        --seed $$seed +test=$$test +seed=$$seed > $$log 2>&1 || true; \
+	    tail -n 1 $$log | grep -q '^BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
+	    echo "$$test, seed $$seed: $$(tail -n 1 $$log)"; \
+	done; done
 
 # bench runs at many seeds, one at a time on one core
 SEEDS_DIR := build/seeds

@@ -47,20 +47,8 @@ trial-release-timing: $(TRIAL_SDC)
 	LAYOUT_DIR=$(TRIAL_DIR)/release CHECK_DEF=$(TRIAL_DIR)/release/5_cts.def $(LAYOUT_TOOL) scripts/clock_report.tcl \
 	    > $(TRIAL_DIR)/release/clock_report.log 2>&1
 
-# The macro clock chains of flow/cts.tcl restore the hold on a spine before the chain buffer
-# that they drop is destroyed, which stops the stage (ODB-0372) once a chain is shortened. The
-# released layouts never shortened one. The trial runs a copy of the flow with the two steps in
-# the other order, so that the flow of the releases stays as it is.
-TRIAL_FLOW := $(TRIAL_DIR)/run/flow
-
-$(TRIAL_FLOW)/cts.tcl: flow/cts.tcl
-	rm -rf $(TRIAL_FLOW)
-	cp -r flow $(TRIAL_FLOW)
-	perl -0pi -e 's/(  \$$source setDoNotTouch \$$held\n)(  odb::dbInst_destroy \$$head\n  odb::dbNet_destroy \$$net\n)/$$2$$1/' $@
-	test "$$(diff flow/cts.tcl $@ | grep -c '^[<>]')" = 2
-
-trial-cts: trial-place $(TRIAL_FLOW)/cts.tcl
-	$(TRIAL_LAYOUT) $(LAYOUT_TOOL) -log $(TRIAL_DIR)/layout/5_cts.log $(TRIAL_FLOW)/cts.tcl
+trial-cts: trial-place
+	$(TRIAL_LAYOUT) $(LAYOUT_TOOL) -log $(TRIAL_DIR)/layout/5_cts.log flow/cts.tcl
 	$(TRIAL_LAYOUT) CHECK_STAGE=5_cts $(LAYOUT_TOOL) scripts/slack_by_unit.tcl > $(TRIAL_DIR)/layout/5_cts.slack.log 2>&1
 	$(TRIAL_LAYOUT) CHECK_DEF=$(TRIAL_DIR)/layout/5_cts.def $(LAYOUT_TOOL) scripts/clock_report.tcl \
 	    > $(TRIAL_DIR)/layout/clock_report.log 2>&1
