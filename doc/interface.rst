@@ -403,9 +403,9 @@ lanes 0 to 7 and beat 1 lanes 8 to 15.
 ``axi_rready`` and ``axi_bready`` are high in every cycle in which the core
 domain is out of reset, so R beats and B responses are never stalled. The two
 beats of one read must arrive in order, the second with ``axi_rlast``. Beats
-of different IDs may interleave. An R beat or a B response whose ID names no
-outstanding request is ignored. This is the outcome of a fabric protocol
-error. A B response that names a victim whose drain was granted but whose AW
+of different IDs may interleave. A read is outstanding from its AR handshake
+to its last beat. An R beat or a B response whose ID names no outstanding
+request is ignored. This is the outcome of a fabric protocol error. A B response that names a victim whose drain was granted but whose AW
 has not transferred is accepted, because the victim is marked as issued at
 the grant. A fabric that keeps the protocol never sends such a response, and
 the testbench does not.

@@ -11,6 +11,8 @@ module axi_manager
   input  logic [1:0]            ar_push_level,
   input  logic [3:0]            ar_push_user,
   output logic                  ar_accept,
+  output logic                  ar_sent,
+  output logic [ENTRY_BITS-1:0] ar_sent_id,
   output logic                  ar_holder_valid,
   output logic [1:0]            ar_holder_level,
   output logic [LEVELS-1:0]     ar_queued_levels,
@@ -153,6 +155,19 @@ module axi_manager
   assign ar_accept = ar_held && axi_arready;
   assign ar_holder_valid = ar_held;
   assign ar_holder_level = ~ar_qos;
+
+  // read address transfers, registered for the MSHR table
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_sent <= 1'b0;
+    end else begin
+      ar_sent <= ar_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ar_sent_id <= axi_arid;
+  end
 
   // requests held in the queue behind the one at the port still wait for the channel
   always_comb begin

@@ -25,6 +25,8 @@ module mshr_table
   input  logic [ENTRIES-1:0]                    ar_issue,
   output logic [LINE_BITS-1:0]                  ar_line,
   output logic [3:0]                            ar_user,
+  input  logic                                  ar_sent,
+  input  logic [ENTRY_BITS-1:0]                 ar_sent_id,
 
   input  logic                                  r_valid,
   input  logic [ENTRY_BITS-1:0]                 r_id,
@@ -64,6 +66,7 @@ module mshr_table
 
   logic [ENTRIES-1:0] allocating;
   logic [ENTRIES-1:0] issued;
+  logic [ENTRIES-1:0] reading;
   logic [ENTRIES-1:0] r_hit;
   logic [ENTRIES-1:0][1:0] own_level;
   logic [ENTRIES-1:0][3:0] way;
@@ -83,6 +86,7 @@ module mshr_table
     logic valid;
     logic [1:0] status;
     logic waiting;
+    logic sent;
     logic data_error;
     logic writeback_error;
     logic released;
@@ -116,7 +120,7 @@ module mshr_table
         status <= WAITING;
       end else if (fill_grant_valid && fill_grant_entry == ENTRY_BITS'(entry)) begin
         status <= GRANTED;
-      end else if (r_valid && r_last && r_hit[entry] && issued[entry]) begin
+      end else if (r_valid && r_last && r_hit[entry] && reading[entry]) begin
         status <= COMPLETE;
       end else if (ar_issue[entry]) begin
         status <= ISSUED;
@@ -136,9 +140,19 @@ module mshr_table
         if (released && release_error) begin
           writeback_error <= 1'b1;
         end
-        if (r_valid && r_error && r_hit[entry] && issued[entry]) begin
+        if (r_valid && r_error && r_hit[entry] && reading[entry]) begin
           data_error <= 1'b1;
         end
+      end
+    end
+
+    // R beats are taken only after the AR has transferred, which may be long after the
+    // grant while the AR queue waits for axi_arready
+    always_ff @(posedge clk) begin
+      if (alloc_here) begin
+        sent <= 1'b0;
+      end else if (ar_sent && ar_sent_id == ENTRY_BITS'(entry)) begin
+        sent <= 1'b1;
       end
     end
 
@@ -177,6 +191,7 @@ module mshr_table
 
     assign allocating[entry] = alloc_here;
     assign issued[entry] = valid && status == ISSUED;
+    assign reading[entry] = issued[entry] && sent;
     assign entry_valid[entry] = valid;
     assign entry_open[entry] = valid && status != GRANTED;
     assign entry_full[entry] = slot_valid[TARGETS-1];
@@ -200,7 +215,7 @@ module mshr_table
   end
 
   // R beats for entries not waiting for data are dropped
-  assign r_accept = r_valid && |(r_hit & issued);
+  assign r_accept = r_valid && |(r_hit & reading);
   assign complete_valid = r_accept && r_last;
 
   // read address fields, the cycle after the grant

@@ -225,6 +225,8 @@ module rottnest_mshr
   logic [1:0] ar_issue_level;
   logic [LINE_BITS-1:0] ar_line;
   logic [3:0] ar_user;
+  logic ar_sent;
+  logic [ENTRY_BITS-1:0] ar_sent_id;
   logic r_valid;
   logic [ENTRY_BITS-1:0] r_id;
   logic [255:0] r_data;
@@ -260,6 +262,8 @@ module rottnest_mshr
     .ar_issue(ar_issue),
     .ar_line(ar_line),
     .ar_user(ar_user),
+    .ar_sent(ar_sent),
+    .ar_sent_id(ar_sent_id),
     .r_valid(r_valid),
     .r_id(r_id),
     .r_last(r_last),
@@ -460,6 +464,8 @@ module rottnest_mshr
     .ar_push_level(ar_issue_level),
     .ar_push_user(ar_user),
     .ar_accept(ar_accept),
+    .ar_sent(ar_sent),
+    .ar_sent_id(ar_sent_id),
     .ar_holder_valid(ar_holder_valid),
     .ar_holder_level(ar_holder_level),
     .ar_queued_levels(ar_queued_levels),

@@ -866,6 +866,7 @@ module rottnest_mshr_tb;
   `include "marked_replay_level.svh"
   `include "stray_responses.svh"
   `include "corrected_clears.svh"
+  `include "beats_before_address.svh"
 `ifdef WHITE_BOX
   `include "corrected_white_box.svh"
 `endif
@@ -941,6 +942,7 @@ module rottnest_mshr_tb;
     s2_stale_after_error();
     error_kinds();
     stray_responses();
+    beats_before_address();
     wait_quiet(2000, "errors");
   endtask
 
