@@ -303,7 +303,10 @@ module miss_alloc
       end
     end
 
-    assign level_waiting[level] = slot_valid[head] && !blocked_for_entry[level] && !blocked_for_replay[level];
+    // a level blocked for an MSHR is released, and charged, from the cycle after one frees,
+    // while its flag clears a cycle later
+    assign level_waiting[level] = slot_valid[head] && !(blocked_for_entry[level] && &owned_valid[level])
+                               && !blocked_for_replay[level];
 
     // park register, replayed after the fill of the MSHR it hit
     logic park_filled;

@@ -867,6 +867,7 @@ module rottnest_mshr_tb;
   `include "stray_responses.svh"
   `include "corrected_clears.svh"
   `include "beats_before_address.svh"
+  `include "released_level_charge.svh"
 `ifdef WHITE_BOX
   `include "corrected_white_box.svh"
 `endif
@@ -1406,6 +1407,7 @@ module rottnest_mshr_tb;
     read_counters(counters);
     check(counters[12] >= held, $sformatf("C[3][0] reads %0d after counting resumed, at least %0d expected", counters[12], held));
     counter_charges();
+    released_level_charge();
     raised_fill_charges();
     counter_high_half();
   endtask
