@@ -613,9 +613,11 @@ the two clock domains, in which address and data are held stable. An access
 that meets the start of a core reset is answered with status 1, and whether
 its write took effect is undefined. A request that the node raised before it
 saw a core reset, and that is still raised when the core domain is released,
-is answered with status 1 and not acted on. The core side answers it after two
-``clk`` cycles out of reset. This covers a core reset too short for the node
-to see. The ring registers answer normally during a core reset.
+is answered with status 1 and not acted on. The core side answers it 16
+``clk`` cycles out of reset, once the node can no longer capture an answer
+from before the reset, so that an access that meets a reset gets either its
+real answer or status 1. This covers a core reset too short for the node to
+see. The ring registers answer normally during a core reset.
 
 Allocation and match
 --------------------

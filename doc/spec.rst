@@ -644,7 +644,13 @@ The exact rules are in *Rottnest-MSHR interface* (Resets).
 The only crossings are the reset of the core domain into the ring node and
 the request and acknowledge levels of the register handshake, each through
 ``sync_2ff``. The data of the handshake is sampled only after its level has
-been synchronized and is held stable until then.
+been synchronized and is held stable until then. The node's synchronizer can
+show an acknowledge for up to two ``ring_clk`` periods after it falls, and the
+node may capture the answer word under it. After a core reset, a request that
+is still raised is therefore answered from the 16th ``clk`` cycle out of
+reset, at least 19 cycles (17.1 ns) after the acknowledge fell, and not
+earlier. The wait assumes ``ring_clk`` at 200 MHz and ``clk`` at 1.11 GHz, as
+specified.
 
 Scan has 16 chains, balanced by length (958 or 959 of the 15,330 flops each)
 and stitched by location after a first placement. The ring-domain flops lead

@@ -72,21 +72,23 @@ module ring_regs #(
 
     assign start = req_sync && !req_prev;
 
-    // synchronizer settling after reset
-    // The synchronizer shows the real request level from the second cycle after reset, and
-    // a stale request is recognized only from then on.
-    logic settle_first;
-    logic settled;
+    // wait after reset
+    // The ring node's synchronizer can still show an acknowledge from before the reset for
+    // two ring_clk periods after it falls, and the node may capture the answer word under it.
+    // A stale request is answered only from the 16th cycle after reset, at least 19 cycles
+    // after the acknowledge fell, by when the synchronizer also shows the real request level.
+    logic [3:0] settle_count;
+    logic       settled;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            settle_first <= 1'b0;
-            settled <= 1'b0;
-        end else begin
-            settle_first <= 1'b1;
-            settled <= settle_first;
+            settle_count <= 4'd0;
+        end else if (!settled) begin
+            settle_count <= settle_count + 4'd1;
         end
     end
+
+    assign settled = &settle_count;
 
     // held request capture
     logic        busy;

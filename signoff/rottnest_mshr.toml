@@ -1,5 +1,6 @@
 include = "signoff/rottnest_mshr.limits.toml"
-# six hours a tool: signoff-11 measured the constraint audit's sessions at about 4 h 50 min
+# six hours a tool: the constraint audit's functional session took 4 h 00 min and 5 h 05 min
+# on the two layouts of signoff-12
 patience = 6
 design = "design.json"
 
@@ -46,7 +47,7 @@ reason = "request and acknowledge levels of the four-phase ring handshake, and t
 [[crossing]]
 scheme = "qualified"
 from = ["node.req_write", "node.req_addr", "node.req_wdata", "registers.ack_rdata", "registers.ack_status"]
-reason = "request and answer words are held stable from before their level rises until the other side has answered, and are sampled only after the synchronized level"
+reason = "request and answer words are held stable from before their level rises until the other side has answered, and are sampled only after the synchronized level; after a core reset the answer word is loaded again only 19 core cycles after the acknowledge fell, when the ring node's synchronizer can no longer show it"
 
 # constant AXI outputs
 [[allow]]

@@ -870,6 +870,7 @@ module rottnest_mshr_tb;
   `include "released_level_charge.svh"
 `ifdef WHITE_BOX
   `include "corrected_white_box.svh"
+  `include "handshake_words.svh"
 `endif
 
   // runs
@@ -1511,6 +1512,7 @@ module rottnest_mshr_tb;
       "random": run_random();
 `ifdef WHITE_BOX
       "corrected": run_corrected();
+      "answer_word": run_answer_word();
 `endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
