@@ -62,18 +62,40 @@ foreach inst [$block getInsts] {
 }
 
 # A chain must not end on the first stage of a synchronizer, whose D comes from a
-# reset input or from a flop of the other clock.
+# reset input or from a flop of the other clock. The source is searched for a few gates
+# back, since the synchronizers' own reset logic and inverters stand in front of D.
 proc first_stage {inst} {
   global async_inputs clock_of
-  set net [[$inst findITerm D] getNet]
-  foreach bterm [$net getBTerms] {
-    if {[lsearch -exact $async_inputs [$bterm getName]] >= 0} {
-      return 1
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set inputs {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[lsearch -exact $async_inputs [$bterm getName]] >= 0} {
+          return 1
+        }
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[dict exists $clock_of $source]} {
+        if {[dict get $clock_of $source] ne [dict get $clock_of $inst]} {
+          return 1
+        }
+        continue
+      }
+      if {[$source findITerm CLK] ne "NULL"} {
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
     }
-  }
-  set driver [driver_of $net]
-  if {$driver ne "NULL" && [dict exists $clock_of [$driver getInst]]} {
-    return [expr {[dict get $clock_of [$driver getInst]] ne [dict get $clock_of $inst]}]
+    set nets $inputs
   }
   return 0
 }
