@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_physical_views
 read_timing_views
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco.odb
 
 # filler and supplies
 filler_placement $filler_cells
