@@ -14,7 +14,7 @@ export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DIR
 
 # targets that the main Makefile runs in CI
 LAYOUT_PLACED_TARGET := place
-LAYOUT_ROUTED_TARGET := route
+LAYOUT_ROUTED_TARGET := eco
 FLOORPLAN_CHECK_TARGET := check-floorplan
 LAYOUT_FINAL_STEPS := final clock-report cell-mix
 EARLY_INPUT := $(LAYOUT_DIR)/final.def
@@ -67,7 +67,13 @@ $(LAYOUT_DIR)/6_route.inputs: flow/route.tcl flow/settings.tcl $(LAYOUT_SDC) $(L
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/6_route.inputs
 	$(LAYOUT_ROUTE_TOOL) -log $(LAYOUT_DIR)/6_route.log flow/route.tcl
 
-$(LAYOUT_DIR)/7_final.inputs: flow/finish.tcl flow/merge_gds.py flow/settings.tcl $(LAYOUT_DIR)/6_route.odb FORCE
+$(LAYOUT_DIR)/6_eco.inputs: flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/6_route.odb FORCE
+	@$(call stamp,$(filter-out FORCE,$^))
+
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.inputs
+	$(LAYOUT_TOOL) -log $(LAYOUT_DIR)/6_eco.log flow/eco.tcl
+
+$(LAYOUT_DIR)/7_final.inputs: flow/finish.tcl flow/merge_gds.py flow/settings.tcl $(LAYOUT_DIR)/6_eco.odb FORCE
 	@$(call stamp,$(filter-out FORCE,$^))
 
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/7_final.inputs
@@ -101,13 +107,14 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(LAYOUT_DIR)/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	test -s $@
 
-.PHONY: floorplan pdn scan place cts route final layout-picture routed-picture check-floorplan clock-report cell-mix
+.PHONY: floorplan pdn scan place cts route eco final layout-picture routed-picture check-floorplan clock-report cell-mix
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 scan: $(LAYOUT_DIR)/3_scan.odb
 place: $(LAYOUT_DIR)/4_place.odb
 cts: $(LAYOUT_DIR)/5_cts.odb
 route: $(LAYOUT_DIR)/6_route.odb
+eco: $(LAYOUT_DIR)/6_eco.odb
 final: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_DIR)/placed.png
 routed-picture: $(LAYOUT_DIR)/routed.png

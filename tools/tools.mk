@@ -159,8 +159,8 @@ placed-slack: $(LAYOUT_DIR)/4_place.odb
 # worst setup and hold slack after detailed routing, held to signoff/pending the same way
 ROUTED_SLACK_TARGET := routed-slack
 
-routed-slack: $(LAYOUT_DIR)/6_route.odb
-	$(call routed_slack,$(LAYOUT_DIR)/6_route.log,routed,after routing)
+routed-slack: $(LAYOUT_DIR)/6_eco.odb
+	$(call routed_slack,$(LAYOUT_DIR)/6_eco.log,routed,after routing and the routed ECO)
 endif
 
 # $(1) the routing log, $(2) the start of the pending keys, $(3) the stage in the message
