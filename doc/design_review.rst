@@ -410,7 +410,7 @@ Changes after the plan
      - minor
      - None in the design. The white-box run, which plants flips in every
        lane, fails on it.
-     - ``+test=corrected`` (``make eco-white-box``): fails on the fault
+     - ``+test=corrected`` (``make white-box``): fails on the fault
        at its first multi-lane case ("fill read, every lane: CORR_FILL
        0048, expected 0014"); the four-state simulator's ``+test=random``
        fails on it too, with CORR_FILL unknown at the end of the run, since the
@@ -433,6 +433,48 @@ Changes after the plan
        replayed ones included.
      - ``make seed-check`` (failed on the unseeded testbench with equal
        traffic digests at seeds 1 and 2), ``replayed_miss_level`` in
-       ``+test=dependency``, and ``make seed-sweep eco-seed-sweep``
-       (``+test=random`` and ``+test=backpressure`` at seeds 1 to 24 pass on
-       both releases)
+       ``+test=dependency``, and ``make seed-sweep`` (``+test=random`` and
+       ``+test=backpressure`` at seeds 1 to 24)
+   * - C18
+     - A level-2 miss allocates MSHR 16 while ``axi_arready`` is held low.
+       Its AR is granted and waits at the port, and the fabric sends two R
+       beats with ``axi_rid`` 16. The MSHR counted as issued from its grant,
+       so it took the beats, and its fill went out with their data and no
+       error flag. The real beats that follow the AR would then name a freed
+       MSHR or one reallocated to another line.
+     - minor
+     - An MSHR takes R beats only after its AR has transferred. A flag of
+       each MSHR is set from the registered AR transfer and cleared at
+       allocation.
+     - ``beats_before_address`` in ``+test=errors`` (on the RTL before the
+       fix: "fill of line 30a5c33c5a shown after R beats for MSHR 16, whose
+       AR waits for axi_arready")
+   * - C19
+     - Nine level-1 misses fill level 1's eight MSHRs and block it. MSHR 8's
+       fill transfers in cycle T together with a level-0 miss, which is at
+       the stage in T+1, while level 1's head waits behind it. Level 1 is
+       released in T+1, but its blocked flag clears only at the end of T+1,
+       so the cycle was charged to no counter and ``C[1][0]`` read 0.
+     - minor
+     - A level blocked for want of an MSHR counts as waiting from the cycle
+       in which one of its MSHRs is free, as the stage releases it.
+     - ``released_level_charge`` in ``+test=ring`` (on the RTL before the
+       fix: "C[1][0] reads 0, 1 expected")
+   * - C20
+     - A core register read is answered just before a ring edge, and the
+       shortest core reset starts about 3.7 ns later. After the reset, the
+       request is still raised, so the core side answered it with status 1
+       two cycles out of reset, about when the node captured the answer
+       word under the acknowledge that its synchronizer still showed. The
+       node could send a mix of the data and zeros with status 0.
+     - serious
+     - A request left raised after a core reset is answered from the 16th
+       ``clk`` cycle out of reset, at least 19 cycles (17.1 ns) after the
+       acknowledge fell, against two ``ring_clk`` periods (10 ns) in which
+       the node's synchronizer can still show it. Feeding the node's
+       synchronized acknowledge back to the core side was not enough, since
+       an acknowledge in the node's first stage is not seen there.
+     - White-box check ``handshake_words`` and ``+test=answer_word`` (``make
+       white-box``), which steps the reset across two ring periods: on the
+       RTL before the fix, "answer word changed from 08888 to 10000 while
+       the ring node held its acknowledge"

@@ -8,11 +8,9 @@ slice owner needs to place, connect, power and time it. The behaviour at the
 ports is specified in *Rottnest-MSHR interface*, and the design of the block
 in *Rottnest-MSHR specification*.
 
-The figures come from the layout ``route-09``, which the flow of
-``ff88173`` made from the RTL of ``19c053f``, and from the hand-off views
-written from it, unless a table names another run. ``route-09`` is the
-layout of release 1.0. Release 1.1 is a functional ECO of it, ``eco-08``,
-whose figures are given in Release 1.1 below.
+The figures come from the layout ``route-11``, which the flow of
+``1559b15`` made from the RTL of ``dccff6d``, and from the hand-off views
+written from it, unless a table or a sentence names another run.
 
 Outline and placement
 ---------------------
@@ -200,12 +198,16 @@ Power and static drop
 
 The static drop limit is 2.5% of 0.63 V (15.75 mV) on each rail at SS, for
 the block and the top's grid down to the block's M9 pins together, because
-their drops add. The block takes 0.77% of it, measured from ideal supplies
-on its M9 pins, which leaves 1.73% (10.9 mV) on each rail for the top. The macros have no power model. Sign-off counts each
+their drops add. The macros have no power model. Sign-off counts each
 macro at the clock power of its Liberty view at the workload's activity plus
 the requirements' 1.2 mW, and draws a macro's current at its centre. The
 workload is the testbench's sustained run, one fill and one writeback every
 two cycles.
+
+Sign-off has not yet judged the drop of ``route-11``, so the table gives
+that of ``route-09``, the layout of release 1.0. There the block took 0.77%
+of the limit, measured from ideal supplies on its M9 pins, which left 1.73%
+(10.9 mV) on each rail for the top.
 
 .. list-table:: Power and static drop at SS in sign-off
    :header-rows: 1
@@ -235,11 +237,11 @@ Clocks
      - use
    * - ``clk``
      - 901 ps
-     - south, M5, x = 188.46 um, 4.01 fF at SS
+     - south, M5, x = 188.46 um, 4.14 fF at SS
      - core domain and both clocks of the macros
    * - ``ring_clk``
      - 5 ns
-     - west, M4, y = 30.11 um, 3.03 fF at SS
+     - west, M4, y = 30.11 um, 3.52 fF at SS
      - register ring node at the west end
    * - both, scan shift
      - 10 ns
@@ -253,8 +255,8 @@ between the two clocks. In scan shift the tester drives both clocks at
 
 The timing views carry the clock latency inside the block as clock tree arcs
 of each clock pin. At an ideal edge the core clock reaches the first and last
-register 264.0 and 328.1 ps after the pin at SS, and 154.3 and 200.9 ps at
-FF. The ring clock takes 41.5 to 48.2 ps at SS and 26.3 to 30.3 ps at FF. A
+register 264.7 and 335.5 ps after the pin at SS, and 149.4 and 204.6 ps at
+FF. The ring clock takes 55.2 to 61.7 ps at SS and 34.5 to 38.3 ps at FF. A
 40 ps edge at the pin adds about 11 ps at SS and 7 ps at FF.
 
 Macro clock gates
@@ -311,16 +313,16 @@ Clock latency at the port registers
 
 The table gives the clock arrival at the registers behind each port, from an
 ideal edge at the block's clock pin, with 5% variation early and late and
-the extracted wires of ``route-09``. For an input it counts all registers
+the extracted wires of ``route-11``. For an input it counts all registers
 and clock-gate enables that check the input, and for an output the register
 that launches it. The ready and valid inputs that have rows of their own
 also drive clock-gate enables, whose gates are clocked ahead of the flops,
 and that gives their earlier early figure. No port reaches the enable of a
 macro clock gate.
-``make port-latency LAYOUT_RUN=route-09`` on the final layout writes the
-table of every port bit to ``build/integration/port_latency.route-09.rpt``.
+``make port-latency LAYOUT_RUN=route-11`` on the final layout writes the
+table of every port bit to ``build/integration/port_latency.route-11.rpt``.
 
-.. list-table:: Clock arrival at the port registers, ``route-09`` (ps)
+.. list-table:: Clock arrival at the port registers, ``route-11`` (ps)
    :header-rows: 1
    :widths: 30 10 15 15 15 15
 
@@ -332,88 +334,88 @@ table of every port bit to ``build/integration/port_latency.route-09.rpt``.
      - FF late
    * - ``slc_*`` outputs
      - ``clk``
-     - 257.5
-     - 328.6
-     - 153.9
-     - 201.4
+     - 257.7
+     - 338.3
+     - 153.0
+     - 204.8
    * - ``slc_*`` inputs other than below
      - ``clk``
-     - 257.3
-     - 328.2
-     - 152.8
-     - 200.5
+     - 261.0
+     - 338.7
+     - 155.0
+     - 205.5
    * - ``slc_fill_ready``
      - ``clk``
-     - 212.5
-     - 328.6
-     - 133.6
-     - 201.4
+     - 200.7
+     - 338.3
+     - 128.0
+     - 205.2
    * - ``slc_miss_valid``, ``slc_miss_level``
      - ``clk``
-     - 189.4
-     - 327.2
-     - 122.4
-     - 201.5
+     - 189.2
+     - 339.4
+     - 117.8
+     - 205.8
    * - ``slc_victim_valid``, ``slc_victim_level``
      - ``clk``
-     - 170.9
-     - 323.4
-     - 106.9
-     - 200.0
+     - 169.9
+     - 331.0
+     - 105.9
+     - 201.8
    * - ``axi_*`` outputs
      - ``clk``
-     - 256.1
-     - 324.0
-     - 152.1
-     - 201.5
+     - 262.4
+     - 335.1
+     - 155.1
+     - 204.3
    * - ``axi_*`` inputs other than below
      - ``clk``
-     - 258.1
-     - 324.2
-     - 152.8
-     - 201.1
+     - 258.2
+     - 344.1
+     - 152.7
+     - 202.1
    * - ``axi_awready``, ``axi_wready``
      - ``clk``
-     - 197.4
-     - 324.0
-     - 120.4
-     - 201.5
+     - 183.9
+     - 335.1
+     - 113.1
+     - 204.3
    * - ``axi_rvalid``
      - ``clk``
-     - 188.4
-     - 322.8
-     - 120.5
-     - 200.6
+     - 199.7
+     - 326.3
+     - 121.3
+     - 199.5
    * - ``rst_n``
      - ``clk``
-     - 276.1
-     - 323.4
-     - 172.9
-     - 201.2
+     - 279.7
+     - 326.2
+     - 172.6
+     - 199.5
    * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
      - ``ring_clk``
-     - 41.7
-     - 50.6
-     - 26.4
-     - 31.8
+     - 53.8
+     - 64.8
+     - 33.3
+     - 40.2
    * - ``scan_in[0]``
      - ``ring_clk``
-     - 42.2
-     - 50.5
-     - 26.9
-     - 31.8
+     - 55.4
+     - 64.8
+     - 34.8
+     - 40.2
    * - ``scan_in[15:1]``, ``scan_out``
      - ``clk``
-     - 256.0
-     - 308.1
-     - 153.2
-     - 185.1
+     - 253.8
+     - 312.5
+     - 151.1
+     - 189.4
    * - ``scan_en``, all flops and clock gates
      - both
-     - 41.7
-     - 344.5
-     - 26.4
-     - 211.0
+     - 53.8
+     - 352.3
+     - 33.3
+     - 214.8
 
 The constant outputs (``axi_arlock``, ``axi_arburst``, ``axi_arcache``,
 ``axi_arlen``, ``axi_arprot``, ``axi_arsize``, the same ``axi_aw*`` ports,
@@ -427,7 +429,7 @@ The timing views give each input a setup and a hold requirement and each
 output a clock-to-output delay, all counted from an ideal edge at the
 block's clock pin. The table holds the worst of each interface at a 20 ps
 input transition and a 5 fF load, from the block's own timing of
-``route-09`` without variation, which the views match (see `Hand-off
+``route-11`` without variation, which the views match (see `Hand-off
 views`_). Because the clock reaches the port registers about 300 ps after
 the pin at SS, the hold requirements are large and the setup requirements
 small or negative. A top that clocks its port registers at about the
@@ -443,39 +445,39 @@ latency of the table above sees them as ordinary margins again.
      - FF setup
      - FF hold
    * - ``slc_*``
-     - 97.8
-     - 202.9
-     - 40.9
-     - 133.8
+     - 103.6
+     - 209.8
+     - 49.5
+     - 131.7
    * - ``axi_*``
-     - -0.1
-     - 197.4
-     - -7.0
-     - 131.8
+     - 14.6
+     - 193.5
+     - -9.6
+     - 123.9
    * - ``ring_in_*`` (to ``ring_clk``)
-     - 414.9
-     - -12.2
-     - 193.6
-     - -0.6
+     - 404.5
+     - -3.0
+     - 185.0
+     - 5.4
    * - ``scan_in[0]`` (to ``ring_clk``)
-     - 53.2
-     - -19.0
-     - 20.1
-     - 0.7
+     - 95.5
+     - -36.8
+     - 31.0
+     - -11.1
    * - ``scan_in[15:1]``
-     - -101.0
+     - -65.7
      - 178.9
-     - -83.4
-     - 119.8
+     - -70.0
+     - 121.3
    * - ``rst_n`` (recovery)
-     - -238.3
+     - -238.6
      - none
-     - -154.0
+     - -152.7
      - none
    * - ``ring_rst_n`` (recovery, to ``ring_clk``)
-     - 15.0
+     - 0.6
      - none
-     - 2.3
+     - -5.9
      - none
 
 .. list-table:: Outputs (ps, worst of the interface)
@@ -488,25 +490,25 @@ latency of the table above sees them as ordinary margins again.
      - FF early
      - FF late
    * - ``slc_*``
-     - 425.3
-     - 674.6
-     - 241.0
-     - 360.4
-   * - ``axi_*``
-     - 412.4
-     - 574.9
+     - 423.3
+     - 664.6
      - 238.4
-     - 313.8
+     - 367.4
+   * - ``axi_*``
+     - 408.1
+     - 571.3
+     - 231.1
+     - 320.9
    * - ``ring_out_*`` (from ``ring_clk``)
-     - 185.5
-     - 217.9
-     - 97.4
-     - 109.4
+     - 198.4
+     - 233.7
+     - 104.2
+     - 117.8
    * - ``scan_out``
-     - 440.4
-     - 580.1
-     - 242.9
-     - 308.5
+     - 426.8
+     - 479.7
+     - 238.7
+     - 261.3
 
 Resets
 ------
@@ -537,8 +539,8 @@ relation to either clock. The full rules are in *Rottnest-MSHR interface*
 
 The slice and the AXI fabric must be reset together with ``rst_n``, because
 outstanding AXI transactions cannot survive a reset of one side. The ring
-keeps running through a core reset and answers core register accesses with
-status 1 until it sees the core domain released. Both resets are held
+keeps running through a core reset and answers every access to an address
+from 0x10 up with status 1 until it sees the core domain released. Both resets are held
 inactive while the scan chains shift.
 
 Register ring
@@ -556,14 +558,14 @@ period outside the block.
 Scan
 ----
 
-The block holds 16 scan chains of the 15,330 flops, balanced by length and
+The block holds 16 scan chains of the 15,520 flops, balanced by length and
 stitched by location. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. In shift mode ``scan_en`` is high, both clocks run at
 100 MHz and both resets are held inactive. ``scan_en`` is also the test
 enable of the clock gates, which are all open while the chains shift. In
 functional mode ``scan_en`` must be held low.
 
-.. list-table:: Chains of ``route-09``
+.. list-table:: Chains of ``route-11``
    :header-rows: 1
    :widths: 20 16 64
 
@@ -571,22 +573,19 @@ functional mode ``scan_en`` must be held low.
      - flops
      - content
    * - 0
-     - 958
+     - 970
      - 74 ``ring_clk`` flops, the lockup latch ``scan_lockup_ring``
-       (DLLx1), then 884 ``clk`` flops
-   * - 1 to 6, 8 to 14
-     - 958
-     - ``clk`` flops
-   * - 7, 15
-     - 959
+       (DLLx1), then 896 ``clk`` flops
+   * - 1 to 15
+     - 970
      - ``clk`` flops
 
-Chains 7 and 15 of ``route-09`` invert the data between ``scan_in`` and
-``scan_out``, and the others do not. The scan flops have only an inverted
+No chain of ``route-11`` inverts the data between ``scan_in`` and
+``scan_out``. The scan flops have only an inverted
 output and the shift paths contain inverters, so the inversion of each chain
 can change from layout to layout. The chain trace of ``make scan-flush``
-reports it for each routed netlist. The flush of the ``route-09`` netlist
-shifted 18,670 bits through the 16 chains in 2,124 cycles with no wrong or
+reports it for each routed netlist. The flush of the ``route-11`` netlist
+shifted 18,480 bits through the 16 chains in 2,124 cycles with no wrong or
 unknown bit.
 
 Hand-off views
@@ -595,9 +594,10 @@ Hand-off views
 ``make views`` writes the views into ``build/views`` from the final
 database, with ``flow/views.tcl`` (unchanged since ``25960d9``) and
 ``constraints/views.sdc`` (unchanged since ``4760e27``). The views listed
-here were written from the final database of ``route-09`` (sha256
-``1243981e``), which the flow of ``ff88173`` made from the synthesized
-netlist of the RTL of ``19c053f``.
+here were written from the final database of ``route-11`` (sha256
+``8d059da0``, final DEF ``097e9cad``), which the flow of ``1559b15`` made
+from the synthesized netlist of the RTL of ``dccff6d``. The manifest of
+these views names ``route-11`` and commit ``1559b15``.
 ``make views-check`` compares them with the layout and with the block's own
 timing, and both of its checks were seen to fail on an altered copy of a
 view. It also writes ``build/views/manifest.txt``, which stamps the views
@@ -612,7 +612,7 @@ final DEF and each view.
      - made from
      - checked by
    * - ``rottnest_mshr.gds``
-     - a link to the final GDS of ``route-09`` (``f7896c34``)
+     - a link to the final GDS of ``route-11`` (``e8683d6f``)
      - one top cell, whose outline is the die, and each pin a labelled pin
        shape on its layer, as in the abstract
    * - ``rottnest_mshr.lef`` (``abbcc5cc``)
@@ -622,22 +622,27 @@ final DEF and each view.
        with the shape of the final DEF, obstructions over the whole outline
        on M1 to M7, 28 straps of each supply net on M9, size equal to
        the die
-   * - ``rottnest_mshr.v`` (``9b4f41b7``)
+   * - ``rottnest_mshr.v`` (``825ae737``)
      - the final netlist without filler and tap cells
      - 2,146 ports, linked by the open timer, all loaded nets annotated by
        the parasitics
-   * - ``rottnest_mshr.slow.lib`` (``243bf116``), ``rottnest_mshr.fast.lib``
-       (``04f34a7f``)
+   * - ``rottnest_mshr.slow.lib`` (``a726d86a``), ``rottnest_mshr.fast.lib``
+       (``898bb3d5``)
      - one session a corner, with that corner's libraries alone,
        ``constraints/views.sdc`` and the corner's parasitics
      - all pins against the block's own timing on the same netlist and
        parasitics (below), and the fast clock-to-output below the slow one
        at all timed outputs
-   * - ``rottnest_mshr.slow.spef`` (``37d93dd2``), ``rottnest_mshr.fast.spef``
-       (``426e8579``)
+   * - ``rottnest_mshr.slow.spef`` (``916e24c6``), ``rottnest_mshr.fast.spef``
+       (``67ba0341``)
      - extraction of the final database with the kit's rules, one session a
        corner
      - read back onto the netlist
+   * - ``rottnest_mshr.shift_slow.lib`` (``7989f8cf``),
+       ``rottnest_mshr.shift_fast.lib`` (``1b45c067``)
+     - one session a corner, with ``constraints/views_shift.sdc`` and the
+       SPEF of the same corner
+     - all pins against the block's own timing in shift mode (below)
    * - ``rottnest_mshr.func.sdc``, ``rottnest_mshr.shift.sdc``
      - the block's constraints of each mode as the router writes them, with
        the port delays resolved to a reference register
@@ -657,7 +662,7 @@ the timer takes the block's clock tree arcs off all arcs, so the block's
 latency disappears from its ports. Each output has two clock-to-output arcs,
 the early one marked with ``sdf_cond : "1'b1"``, and a timer takes the
 smaller for hold and the larger for setup. An output pin's capacitance is
-the block's wire to the pin (up to 5.9 fF), and the delay tables start
+the block's wire to the pin (up to 4.6 fF), and the delay tables start
 at that load, so the top adds only its wire and loads. The functional views
 hold ``scan_en`` low and the shift views hold it high, so it has no arc in
 either.
@@ -682,17 +687,17 @@ functional views, with propagated clocks. The cell is ``rottnest_mshr`` in
 both, so a session loads the views of one mode only. ``rst_n`` and
 ``ring_rst_n`` have no arc in the shift views, and the top must hold them
 inactive while the chains shift. The other ports keep the arcs of the
-functional views, within 0.8 ps, because every clock gate is open in shift
-and the scan flops check their data input in either mode.
+functional views (within 0.8 ps in ``route-09``), because every clock gate
+is open in shift and the scan flops check their data input in either mode.
 
 OpenSTA passes no rising edge through a clock gate whose test enable is held
-high, and in shift mode it left 12,542 of the 15,362 register clock pins
-unclocked. The layout tool passes that edge, so it writes the views and
-times the block for the comparison below, and OpenSTA reads the views back.
-Both steps stop if any register clock pin lacks either clock edge. In
-functional mode the layout tool's timing of the block was never more than
-0.28 ps kinder than OpenSTA's and was harsher at up to 37 ports by up to
-20.9 ps, which is also where the functional views are pessimistic.
+high, and in shift mode it left 12,542 of the 15,362 register clock pins of
+``route-09`` unclocked. The layout tool passes that edge, so it writes the
+views and times the block for the comparison below, and OpenSTA reads the
+views back. Both steps stop if any register clock pin lacks either clock
+edge. In functional mode the layout tool's timing of ``route-09`` was never
+more than 0.28 ps kinder than OpenSTA's and was harsher at up to 37 ports by
+up to 20.9 ps, which is also where the functional views were pessimistic.
 
 Liberty against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -703,8 +708,9 @@ load) and loaded (20 ps, 5 fF). The block's netlist and parasitics were
 timed the same way with ``constraints/views.sdc``, one corner and load a
 session. 8,336 checks were compared at each corner. A view may be kinder
 than the block (a larger slack) by at most 1 ps, the size of the table
-interpolation, and no view was kinder by more than 0.23 ps. The views are
-pessimistic at some inputs by up to 21 ps.
+interpolation, and no view was kinder by more than 0.21 ps. The views are
+pessimistic at some inputs by up to 34 ps, most at the hold of
+``ring_in_data`` and ``slc_miss_addr``.
 
 .. list-table:: Largest difference, view slack minus block slack (ps)
    :header-rows: 1
@@ -718,72 +724,72 @@ pessimistic at some inputs by up to 21 ps.
      - FF kindest
    * - ``slc_*``
      - setup at input
-     - -13.29
-     - +0.18
-     - -7.22
-     - +0.05
+     - -18.92
+     - +0.14
+     - -10.25
+     - +0.07
    * - ``slc_*``
      - hold at input
-     - -20.87
-     - +0.05
-     - -10.67
-     - +0.09
+     - -29.20
+     - +0.06
+     - -17.47
+     - +0.08
    * - ``slc_*``
      - clock to output
-     - -1.24
-     - +0.23
-     - -0.63
-     - +0.09
+     - -1.27
+     - +0.21
+     - -0.62
+     - +0.11
    * - ``axi_*``
      - setup at input
-     - -2.77
-     - +0.15
-     - -2.63
-     - +0.08
+     - -0.27
+     - +0.16
+     - -1.55
+     - +0.05
    * - ``axi_*``
      - hold at input
-     - -5.24
+     - -6.81
      - +0.04
-     - -0.67
-     - +0.02
+     - -3.31
+     - +0.08
    * - ``axi_*``
      - clock to output
-     - -1.12
-     - +0.19
-     - -0.64
-     - +0.11
+     - -1.15
+     - +0.15
+     - -0.57
+     - +0.13
    * - ``ring_*``
      - setup and hold at input
-     - -15.89
-     - +0.03
-     - -7.62
+     - -33.77
+     - +0.02
+     - -16.98
      - +0.01
    * - ``ring_*``
      - clock to output
-     - -0.20
+     - -0.22
      - -0.03
-     - -0.12
-     - 0.00
+     - -0.14
+     - +0.01
    * - ``scan_*``
      - setup and hold at input
-     - +0.16
-     - +0.16
-     - +0.04
+     - +0.15
+     - +0.15
+     - -0.08
      - +0.04
    * - ``scan_*``
      - clock to output
-     - -1.09
-     - +0.11
-     - -0.49
+     - -0.86
+     - +0.12
+     - -0.48
      - +0.02
    * - ``rst_n``
      - recovery at input
-     - +0.16
-     - +0.16
-     - +0.05
-     - +0.05
+     - +0.09
+     - +0.09
+     - -0.03
+     - -0.02
 
-A copy of the slow view with the late clock-to-output arc of
+A copy of the slow view of ``route-09`` with the late clock-to-output arc of
 ``axi_arvalid`` made 20 ps faster failed at 19.20 ps (bare) and 19.59 ps
 (loaded). A copy of the abstract with ``slc_fill_valid`` moved to M6,
 ``axi_rdata[3]`` moved one track east and the M3 obstruction cut to half the
@@ -792,7 +798,7 @@ outline failed with 7 findings.
 The shift views are compared with the block's own timing in shift mode by
 ``make views-shift-check``, under the rules of the functional comparison.
 The figures below come from ``make views-shift views-shift-check`` on the
-final database of ``route-09``.
+final database of ``route-11``.
 
 .. list-table:: Shift views against the block (view slack minus block slack, ps)
    :header-rows: 1
@@ -806,140 +812,36 @@ final database of ``route-09``.
    * - SS
      - 8,332
      - 0
-     - +0.66 (``slc_miss_addr[9]`` setup)
-     - -1.01 (``slc_fill_target_kind[7]`` late)
+     - +0.71 (``slc_miss_addr[7]`` setup)
+     - -1.05 (``slc_fill_target_offset[16]`` late)
    * - FF
      - 8,332
      - 0
-     - +0.67 (``slc_miss_addr[9]`` setup)
-     - -0.57 (``slc_fill_target_tag[13]`` late)
+     - +0.72 (``slc_miss_addr[7]`` setup)
+     - -0.57 (``slc_fill_target_offset[16]`` late)
 
 The 8,332 checks are the functional 8,336 without the four checks of the
-resets. A copy of the slow shift view with the late clock-to-output arc of
-``scan_out[4]`` made 20 ps faster failed at 19.05 ps (bare) and 19.89 ps
-(loaded). A shift view written from ``constraints/views.sdc`` passed,
-because it differs only in the recovery arcs of the two resets and by up to
-0.79 ps in the clock tree arcs, so the comparison does not tell the two
-modes apart.
+resets. A copy of the slow shift view of ``route-09`` with the late
+clock-to-output arc of ``scan_out[4]`` made 20 ps faster failed at 19.05 ps
+(bare) and 19.89 ps (loaded). A shift view of ``route-09`` written from
+``constraints/views.sdc`` passed, because it differs only in the recovery
+arcs of the two resets and by up to 0.79 ps in the clock tree arcs, so the
+comparison does not tell the two modes apart.
 
-Release 1.1
------------
+Releases 1.0 and 1.1
+--------------------
 
-Release 1.1 adds the corrected-error report: the registers ``CORR_FILL``
-(0x18), ``CORR_VICTIM`` (0x19) and ``CORR_FIRST`` (0x1A), and revision 2 in
-``ID`` (*Rottnest-MSHR interface*, Registers and Corrected errors). The
-registers belong to the core domain and are read through the existing
-core-register handshake of the ring, so a ring master reaches them like the
-other core registers. The ports, pins, pin order, outline, grid and the
-place of every released cell are those of release 1.0, so a top that has
-placed release 1.0 keeps its floorplan, its pin routes and its supply
-connections.
-
-Release 1.1 is commit ``72a6ec3`` (tag ``release-1.1``, record
-``runs/release-1.1.rst``). Its whole sign-off run ``signoff-11``, on a clean
-checkout of ``9d9c004`` with ``--record``, gave SIGNOFF PASS: every check
-passed, the constraint audit among them, and the record check wrote its
-figures rather than comparing them, as such a run does; ``72a6ec3`` adds
-the four rows that it wrote.
-
-Release 1.1 is built by a functional ECO on the routed database of
-``route-09`` (*Rottnest-MSHR specification*, Release 1.1 as an ECO). Its
-layout is ``eco-08`` (run record ``runs/eco-08.rst``, picture
-``doc/images/eco.png``), and the figures of this section come from it and
-from the views written from its final database, unless a line names a
-sign-off run.
-
-.. list-table:: What the ECO changed in the layout
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - item
-     - release 1.0 (``route-09``)
-     - release 1.1 (``eco-08``)
-   * - standard cells, without fillers and taps
-     - 92,981
-     - 93,984
-   * - cell area
-     - 13,122.5 um2
-     - 13,259.3 um2
-   * - utilization with taps and macros
-     - 70.0%
-     - 70.6%
-   * - flops
-     - 15,330
-     - 15,480
-   * - scan chain lengths
-     - 958 to 959
-     - 966 to 968
-   * - clock insertion at SS
-     - 369.2 ps
-     - 370.7 ps
-   * - clock skew, flops and macro clock pins
-     - 50.1 ps
-     - 50.6 ps
-   * - SLVT share of cells
-     - 13.8%
-     - 14.6%
-   * - hold buffers, share of cell area
-     - 4.45%
-     - 4.43%
-
-The ECO added 1,282 cells: 950 of the patch's logic (150 of them flops), 12
-buffers that drive the new pins of released nets with five new pins or
-more, 258 repair buffers for slew and setup and 62 hold buffers. It removed
-279 released cells that the patch left without loads, moved and resized no
-released cell, and rerouted 5,448 nets by its routing stage's count
-(7,684 by the count of sign-off's frozen check in ``signoff-09`` to ``signoff-11``). The
-150 new flops hang on existing leaves of the core clock tree and are
-stitched into the nearest of the 16 scan chains, which keep their scan-in
-and scan-out pins. A top's scan patterns of release 1.0 do not fit release
-1.1, whose chains hold 966 to 968 flops where release 1.0's held 958 to
-959.
-
-The hand-off views of release 1.1 are written by ``make eco-views`` into
-``build/eco/views`` (functional and shift Liberty views at SS and FF, SPEF
-at SS and FF, abstract LEF, GDS, netlist and the SDC of both modes) and
-checked as those of release 1.0. Their manifest names the ECO's final
-database and GDS, and ``make eco-views-database`` fails if it names another.
-
-.. list-table:: Checks of the views of release 1.1 (``make eco-views``, ``eco-08``)
-   :header-rows: 1
-   :widths: 28 14 16 21 21
-
-   * - view
-     - checks
-     - kinder than 1 ps
-     - kindest
-     - most pessimistic
-   * - functional, SS
-     - 8,336
-     - 0
-     - +0.23 (``axi_awaddr[19]`` early)
-     - -20.85 (``slc_miss_addr[24]`` hold)
-   * - functional, FF
-     - 8,336
-     - 0
-     - +0.12 (``axi_awaddr[14]`` early)
-     - -10.67 (``slc_miss_addr[24]`` hold)
-   * - shift, SS
-     - 8,332
-     - 0
-     - +0.65 (``slc_miss_addr[9]`` setup)
-     - -1.01 (``slc_fill_target_kind[7]`` late)
-   * - shift, FF
-     - 8,332
-     - 0
-     - +0.66 (``slc_miss_addr[9]`` setup)
-     - -0.56 (``slc_fill_target_offset[18]`` late)
-
-The abstract check passed with no finding: every pin on the side and layer
-of the DEF, M1 to M7 obstructed, and the M9 supply pins. The clock arrival
-at the port registers (``make port-latency`` on the ECO's database) is 173.4
-to 333.2 ps at SS and 109.1 to 204.9 ps at FF for the core clock (release
-1.0: 170.9 to 328.6 ps and 106.9 to 201.5 ps), and 41.7 to 50.7 ps at SS
-and 26.4 to 31.9 ps at FF for the ring clock. A top that has timed release
-1.0 against its views should time release 1.1 again with the new views; no
-port changed its clock or its mode.
+The layout ``route-11`` replaces ``eco-08``, the ECO's layout of release
+1.1, and was placed and routed anew. Its cells, clock tree and scan chains
+differ from those of both releases (970 flops a chain, against 958 or 959 in
+release 1.0 and 966 to 968 in release 1.1), so a top that placed release 1.0
+or 1.1 must place and time the block again with the views of ``route-11``,
+and its scan patterns must be made again. The pins, the outline and the
+supply pins are placed by the same scripts from the same outline, and the
+abstract is the same file as that of release 1.0 (sha256 ``abbcc5cc``).
+Releases 1.0 and 1.1 stand at commits ``daba594`` (tag ``release-1.0``)
+and ``72a6ec3`` (tag ``release-1.1``), and the ECO's scripts run at commit
+``fb9004d``.
 
 Not checked
 -----------

@@ -652,15 +652,15 @@ reset, at least 19 cycles (17.1 ns) after the acknowledge fell, and not
 earlier. The wait assumes ``ring_clk`` at 200 MHz and ``clk`` at 1.11 GHz, as
 specified.
 
-Scan has 16 chains, balanced by length (958 or 959 of the 15,330 flops each)
-and stitched by location after a first placement. The ring-domain flops lead
-chain 0 behind a lockup latch. Clock gates are ``clock_gate`` instances, with
-``scan_en`` on the test enable, on the wide registers: the places of the
-output queues and the miss queues, the stage, park and replay registers, the
-R beat register, the victim capture registers, the table entries and the
-registered fill at the port (108 gates), and the read and write clocks of
-every macro (64 gates). No gate enable depends on a
-ready input in the same cycle: a skid place of an output queue is written on
+Scan has 16 chains, balanced by length (970 of the 15,520 flops each in
+``route-11``) and stitched by location after a first placement. The
+ring-domain flops lead chain 0 behind a lockup latch. Clock gates are
+``clock_gate`` instances, with ``scan_en`` on the test enable, on the wide
+registers: the places of the output queues and the miss queues, the stage,
+park and replay registers, the R beat register, the victim capture
+registers, the table entries and the registered fill at the port (108
+gates), and the read and write clocks of every macro (64 gates). No gate
+enable depends on a ready input in the same cycle: a skid place of an output queue is written on
 every push at its tail, and the output register's payload gate opens on a
 possible load, with the ready input selecting new or held data behind it.
 Two valid inputs do reach gate enables in the same cycle, ``axi_rvalid`` at
@@ -749,7 +749,7 @@ below come from the frozen netlist of 70,856 cells.
    * - die area
      - 24,526.2 um2
    * - utilization of that core
-     - 62.0%, about 65% after placement and 69% routed
+     - 62.0%, 66.1% after placement and 70.8% routed (``route-11``)
 
 The plan's estimate was 8,600 um2 of cells, with 12,000 flip-flops. The
 flip-flop count came out at 15,330, and the cell area at 9,544 um2 before the
@@ -1009,6 +1009,21 @@ The fake macro model has no internal clock latency, so the macros' clock pins
 count as leaves. The clock latency at each port register is handed to the
 slice owner for balancing.
 
+The macro chains are balanced on placement wires, and routing adds more
+delay to the register tree than to the chains. After routing, a stage of its
+own (``flow/eco.tcl``) therefore takes the gate of every macro clock pin that
+arrives more than 57 ps before the latest register from the LVT to the RVT
+``ICGx4``, which has the same footprint and pins, so the routes stand. Only
+those gates change, because a later macro clock takes hold slack from the
+macro's inputs. In ``route-10``, which ended at routing, the macro clock pins
+arrived from 316.4 ps and the registers at 321.5 to 377.7 ps, a skew of
+61.2 ps. ``route-11`` is that database with the stage, which changed 16
+gates: on its extracted wires at SS the clock report gives 377.7 ps of
+insertion delay and 57.0 ps of skew over 15,510 flop and macro clock pins,
+with the earliest at 320.7 ps. The stage took the flow's hold at FF from
++11.2 to +9.0 ps, against the 8.9 ps that the top's 6 ps and the difference
+between the flow and sign-off need (see `Hold`_).
+
 Budgets
 -------
 
@@ -1120,8 +1135,9 @@ Core paths
 Hold
 ~~~~
 
-Hold buffers must stay under 7% of cell area, about 840 um2 of the
-11,950 um2 of standard cells in the latest placement.
+Hold buffers must stay under 7% of cell area, about 930 um2 of the
+13,314 um2 of standard cells in ``route-11``, where 8,731 hold buffers take
+549.3 um2 (4.13%).
 The budget is split between the macro inputs, the scan shift paths and the
 ports. Hold repair may use the HB1xp67 to HB4xp67 delay cells, which the
 platform's default list bars, because buffers alone would exceed the limit.
@@ -1455,9 +1471,9 @@ scripts cover the rest, and each runs in CI:
    * - ``make seed-check``
      - ``+test=backpressure`` at seeds 1 and 2 gives two traffic digests at
        the ports, and seed 1 run again gives its own digest once more
-   * - ``make seed-sweep``, ``make eco-seed-sweep``
-     - ``+test=random`` and ``+test=backpressure`` at seeds 1 to 24 on
-       each release's RTL, every failing run listed with its message in
+   * - ``make seed-sweep``
+     - ``+test=random`` and ``+test=backpressure`` at seeds 1 to 24 on the
+       RTL, every failing run listed with its message in
        ``tb/pending_runs``, and no listed run passing
 
 Each was seen to fail on a bad input; the gate-level runs have negative
@@ -1466,77 +1482,9 @@ check failed on the testbench whose driver and memory set their own
 generator states, and the sweep failed on an unlisted failing run, on a
 listed run that passed and on a listed run with another message.
 
-Release 1.1 as an ECO
----------------------
+Release 1.1
+-----------
 
-Release 1.1 adds the corrected-error report to the routed layout of release
-1.0 by a functional ECO. The RTL, constraints, flow and sign-off
-configuration of release 1.0 stay as they are, and ``make`` still rebuilds
-its layout. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy
-under ``build/eco/src``, whose synthesis is the ECO's netlist for
-equivalence. Besides the report, the patch registers the selects of the
-core-register read multiplexer, the answer's status and the three new
-registers' clears when an access starts, and ORs the read data under
-exclusive selects, because in the ECO's first layouts the address decode
-ahead of them missed setup by up to 640 ps (C12 in *Rottnest-MSHR design
-review*). The function at the ports is unchanged by that.
-
-No tool computes a functional patch. ``eco/netlist_patch.py`` compares the
-ECO's synthesized netlist with the released routed netlist before fill. It
-simulates both on the same random values of every register, port and macro
-output (8,192 even patterns, and blocks biased towards zeros and towards
-ones), and copies the fan-in of each new register and of each register,
-port or macro pin whose function changed, stopping at any released net that
-already carries the needed value or its complement. Functions with fewer
-than 2% ones or zeros are copied, not tapped, because chance matches among
-them are likely. A self-check on fresh patterns, and the equivalence of the
-patched netlist with the ECO's netlist, guard against a wrong tap.
-
-``eco/eco1.tcl`` applies the patch to the released routed database:
-
-#. the edits, and removal of the released cells left without loads;
-#. scan: each new flop becomes a scan flop and joins the nearest chain
-   that is not longer than the shortest plus two;
-#. clock: each new flop hangs on the nearest leaf of the core clock tree
-   that drives registers alone, at most four new flops a leaf;
-#. placement: a new cell starts at the centroid of the pins that it
-   connects to, a flop at that of the cells that drive it, leaving out
-   widely buffered values such as the core reset; the detailed placer then
-   legalizes the new cells with every released cell locked, and the stage
-   fails if a released cell moved;
-#. each new pin on a buffered released value moves to the copy in that
-   value's buffer tree whose driver is nearest;
-#. a released net that the patch gives five new pins or more drives them
-   through a new buffer placed among them, because a released driver was
-   sized for its own loads and repair may not resize it;
-#. incremental global and detailed routing of the changed nets;
-#. the patch's gates are taken to SLVT, which keeps their footprint and
-   pins, so the routes stand (flops keep the release's threshold);
-#. repair on extracted wires with every released cell held in place and
-   size: design rules and setup on the new logic with the hold cells left
-   out, and then hold; then routing of the nets that repair changed.
-
-The hold margin of that repair is 9 ps: the top's 6 ps and the 2.9 ps
-between the flow and sign-off (see `Hold`_). The release's other terms, the
-spread between layouts and the loss from global to detailed routing, do not
-apply to a repair on the ECO's own extracted wires. The margin lies below
-the release's own worst hold in the flow (+10.2 ps), and the repair pads
-only the ends that miss it, so released paths that the ECO left alone keep
-the release's hold (+7.4 ps at FF in sign-off). A margin of 12 ps, and
-padding of the ends that met it, added about 1,800 hold buffers along the
-whole strip in trial layouts, which took the cells added and the nets
-rerouted to their limits.
-
-The release's finishing stage then fills the rows and writes DEF, GDS and
-the netlist.
-
-The ECO's targets are the release's, setup at every corner and hold with
-the top's 6 ps at FF among them, and two of its own. Cells added may be at
-most 3,000: the patch's cells (950 in ``eco-03``), one repair buffer for
-every eight of them, and hold buffers for released paths whose wires the
-router moved around the new cells, up to about 1,900. Nets rerouted may be
-at most 15,000, about 15% of the block's 98,000 nets, which covers the nets
-of the new cells and the hold buffers and the released nets that the router
-moved aside. The ECO's sign-off configuration, ``signoff/rottnest_mshr_eco1.toml``,
-includes the same locked limits and freezes the ports, pins, outline and
-the place of every released cell against the released database.
+Release 1.1 was made by a functional ECO on the routed database of release
+1.0. Its method, its scripts (``eco/``) and its sign-off configuration
+(``signoff/rottnest_mshr_eco1.toml``) run at commit ``fb9004d``.

@@ -48,6 +48,8 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``signoff-12``  ``19c053f``  sign-off        +60.6     0           +7.4       n/a       0      16,391
 ``signoff-12``  ECO          sign-off        +16.8     0           +6.4       n/a       0      16,634
 ``trial-01``    ECO, 800 ps  clock tree      -55.2     -3,001      +14.8      n/a       n/a    16,766
+``route-10``    ``dccff6d``  GDS             +32.1     0           +11.2      0         0      16,688
+``route-11``    ``dccff6d``  GDS             +32.1     0           +9.0       0         0      16,688
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -119,3 +121,10 @@ ended after 5 h 05 min and its four audit figures written.
 ``trial-01`` placed release 1.1's RTL at 800 ps with the release's flow and
 built its clock tree (``trial-01.rst``); its slack is the flow's after the
 tree, with wires estimated from placement.
+``route-10`` and ``route-11`` are the mended RTL with release 1.1's patches
+folded in, laid out anew by the flow of ``4dd7479`` and, for ``route-11``,
+the routed ECO stage of ``1559b15`` that brought the skew within its limit
+(``route-10.rst``). A partial run on ``route-10`` failed crossings on a
+scan chain that ended on a synchronizer's first stage, and the whole run
+begun on ``route-10`` was stopped after its clock report failed; both are
+in ``route-10.rst``.
