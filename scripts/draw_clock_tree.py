@@ -86,6 +86,10 @@ def main():
     for clock_gate in clock_gates:
         if clock_gate not in masters:
             raise InputError(f"the clock gate {clock_gate} is in no LEF")
+
+    # the routed ECO stage may take a gate to another threshold of the same cell
+    gate_cells = {re.sub(r"_(R|L|SL)$", "", clock_gate) for clock_gate in clock_gates}
+    clock_gates |= {name for name in masters if re.sub(r"_(R|L|SL)$", "", name) in gate_cells}
     layout = Layout(arguments.def_path, masters, nets=True)
 
     # clock nets by level
