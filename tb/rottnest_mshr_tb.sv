@@ -867,6 +867,7 @@ module rottnest_mshr_tb;
   `include "stray_responses.svh"
   `include "corrected_clears.svh"
   `include "beats_before_address.svh"
+  `include "beats_in_every_mshr.svh"
   `include "released_level_charge.svh"
 `ifdef WHITE_BOX
   `include "corrected_white_box.svh"
@@ -945,6 +946,7 @@ module rottnest_mshr_tb;
     error_kinds();
     stray_responses();
     beats_before_address();
+    beats_in_every_mshr();
     wait_quiet(2000, "errors");
   endtask
 
