@@ -448,7 +448,10 @@ Changes after the plan
        allocation.
      - ``beats_before_address`` in ``+test=errors`` (on the RTL before the
        fix: "fill of line 30a5c33c5a shown after R beats for MSHR 16, whose
-       AR waits for axi_arready")
+       AR waits for axi_arready"), and ``beats_in_every_mshr`` there, which
+       sends stray beats to every MSHR while its AR waits and again after
+       its last beat and catches the two mutants of the fix that the first
+       case let survive in ``signoff-13``
    * - C19
      - Nine level-1 misses fill level 1's eight MSHRs and block it. MSHR 8's
        fill transfers in cycle T together with a level-0 miss, which is at
