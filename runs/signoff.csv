@@ -4,19 +4,19 @@ rottnest_mshr,bench_fill_latency_cycles,4
 rottnest_mshr,bench_level0_inherited_lost_cycles,1
 rottnest_mshr,bench_level0_lost_cycles,0
 rottnest_mshr,bench_writeback_interval_cycles,2
-rottnest_mshr,cell_area_um2,13122.5
+rottnest_mshr,cell_area_um2,13313.5
 rottnest_mshr,core_area_um2,23576.2
 rottnest_mshr,die_area_um2,24526.2
-rottnest_mshr,excepted_endpoints,192
+rottnest_mshr,excepted_endpoints,260
 rottnest_mshr,exceptions,13
-rottnest_mshr,hold_slack_ns,0.007402
+rottnest_mshr,hold_slack_ns,0.006986
 rottnest_mshr,max_delays_ns,0.901
 rottnest_mshr,period_ns,0.901
-rottnest_mshr,power_mw,146.227
-rottnest_mshr,setup_slack_ns,0.060613
-rottnest_mshr,synth_cells,70884
-rottnest_mshr,timed_endpoints,67794
-rottnest_mshr,wire_length_um,658344
+rottnest_mshr,power_mw,140.368
+rottnest_mshr,setup_slack_ns,0.03432
+rottnest_mshr,synth_cells,71585
+rottnest_mshr,timed_endpoints,68514
+rottnest_mshr,wire_length_um,677096
 rottnest_mshr-eco1,bench_fill_interval_cycles,2
 rottnest_mshr-eco1,bench_fill_latency_cycles,4
 rottnest_mshr-eco1,bench_level0_inherited_lost_cycles,1
