@@ -204,10 +204,9 @@ the requirements' 1.2 mW, and draws a macro's current at its centre. The
 workload is the testbench's sustained run, one fill and one writeback every
 two cycles.
 
-Sign-off has not yet judged the drop of ``route-11``, so the table gives
-that of ``route-09``, the layout of release 1.0. There the block took 0.77%
-of the limit, measured from ideal supplies on its M9 pins, which left 1.73%
-(10.9 mV) on each rail for the top.
+In ``route-11`` the block takes 0.74% of the limit, measured from ideal
+supplies on its M9 pins, which leaves 1.76% (11.1 mV) on each rail for the
+top.
 
 .. list-table:: Power and static drop at SS in sign-off
    :header-rows: 1
@@ -218,11 +217,11 @@ of the limit, measured from ideal supplies on its M9 pins, which left 1.73%
      - of it in the macros
      - drop on ``VDD``
      - drop on ``VSS``
-   * - ``route-09``, ``signoff-07``
-     - 146.2 mW
-     - 125.5 mW
-     - 0.77% (4.86 mV)
-     - 0.76% (4.79 mV)
+   * - ``route-11``, ``signoff-13``
+     - 140.4 mW
+     - 120.0 mW
+     - 0.74% (4.65 mV)
+     - 0.73% (4.58 mV)
 
 Clocks
 ------

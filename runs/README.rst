@@ -50,6 +50,8 @@ run             RTL          stage reached   WNS       TNS         hold       ov
 ``trial-01``    ECO, 800 ps  clock tree      -55.2     -3,001      +14.8      n/a       n/a    16,766
 ``route-10``    ``dccff6d``  GDS             +32.1     0           +11.2      0         0      16,688
 ``route-11``    ``dccff6d``  GDS             +32.1     0           +9.0       0         0      16,688
+``signoff-13``  ``dccff6d``  sign-off        +34.3     0           +7.0       n/a       0      16,688
+``bench-04``    ``dccff6d``  partial run     n/a       n/a         n/a        n/a       n/a    n/a
 ==============  ===========  ==============  ========  ==========  =========  ========  =====  ==========
 
 ``place-01`` to ``place-03`` used netlists of RTL that was not yet committed
@@ -128,3 +130,7 @@ the routed ECO stage of ``1559b15`` that brought the skew within its limit
 scan chain that ended on a synchronizer's first stage, and the whole run
 begun on ``route-10`` was stopped after its clock report failed; both are
 in ``route-10.rst``.
+``signoff-13`` judged a clean checkout of ``1559b15`` (``route-11``) with
+``--record`` and gave SIGNOFF PASS; ``bench-04`` ran the bench's checks on
+``f498ccc`` with the case added for the run's two new mutant survivors
+(``signoff-13.rst``).
