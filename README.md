@@ -48,7 +48,7 @@ after it for two mutants that the run's mutation check left
 (`beats_in_every_mshr`, `f498ccc`) was judged by the partial run
 `bench-04` (bench, coverage, mutants and gatesim, all passed).
 
-CI (`.ci/run` on a clean clone of `5f90f99` with an empty HOME) passed: 24
+CI (`.ci/run` on a clean clone of the tree of `5f90f99`, with an empty HOME) passed: 24
 steps and none failed, in 9 min 45 s, with the final DEF `097e9cad` built
 again. Later commits change records and documents only.
 
